@@ -1,0 +1,14 @@
+// ============================================================================
+// tsi_clock_mux.sv: test clock selection at a clock root
+// ============================================================================
+
+module tsi_clock_mux (
+  input  logic clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  assign clk_out = test_mode ? scan_clk : clk;
+
+endmodule

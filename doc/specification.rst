@@ -1,0 +1,805 @@
+.. ============================================================================
+.. specification.rst: design specification of the ODUflex switch
+.. ============================================================================
+
+===========================
+Bergerac-TSI specification
+===========================
+
+1 Design
+========
+
+Bergerac-TSI is the fine-grain ODUflex switch of an 800G OTN line card. It
+connects eight OTU4 ports, each carried without FEC on four 27.95 Gb/s lanes
+in each direction, and runs on a 1.00 GHz core clock in ASAP7. Each port
+terminates its lanes, descrambles the frame, demaps up to 64 GMP clients and
+writes their words into its own bank. Any egress port reads any bank through
+a 128-bit 8x8 crossbar, maps its own clients with GMP and sends the frame on
+its four lanes. The ODUflex payload, which carries GFP-F, is opaque to the
+switch.
+
+The design has two levels. The port partition is hardened once and placed
+eight times in the top, as shown in the table below.
+
+============  ==========  ========================  ======================
+Level         Module      Instances                 Macros
+============  ==========  ========================  ======================
+partition     tsi_port    u_port0 to u_port7        10 fakeregfile_64x64
+top           tsi_top     none                      48 fakeregfile_128x64
+============  ==========  ========================  ======================
+
+Port P writes bank P. The design holds 128 macros in all (8 x 10 + 48).
+
+The sizing parameter and the main widths are listed in the next table.
+
+===============  ==========  ===============================================
+Name             Value       Note
+===============  ==========  ===============================================
+CLIENTS          64          sub-slots per multiframe (S), allowed 32, 34,
+                             56 and 64, because S must divide 15,232
+client id        6 bits      values of CLIENTS and above are unused
+word             128 bits    one 16-byte block
+lane word        64 bits     one lane clock
+BANK_WORDS       384         bank address of 9 bits
+pointer          10 bits     {lap, offset[8:0]}
+RR_LATENCY       4 cycles    read request to read return at the pins
+CFG_LATENCY      3 cycles    config request to acknowledge at the pins
+TX_START_FILL    32 words    tx buffer fill at which reading starts
+===============  ==========  ===============================================
+
+Every port moves at most one word per core cycle in each direction. Four
+lanes of 64 bits at 436.76 MHz carry 873.52 million words a second, so a
+port is busy in 87.35% of core cycles (873.52 words per 1000 cycles).
+
+2 Frame format
+==============
+
+2.1 Frame and multiframe
+------------------------
+
+The frame is the project's own, modeled on OTU4 with OPU4 GMP, and is the
+same at ingress and egress. A frame holds 4 rows of 255 words. Block index
+b = 255 row + word runs from 0 to 1019. Word 0 of each row is an overhead
+(OH) word. Words 1 to 238 are payload and words 239 to 254 are the FEC area,
+which is zero before scrambling. A frame carries 952 payload words.
+
+A multiframe (MF) is 16 frames and is also the GMP period. MFAS is an 8-bit
+frame counter, the frame in the MF is MFAS[3:0], and an MF starts at
+MFAS[3:0] = 0. The payload words of an MF are numbered k = 0 to 15,231, and
+word k lies in sub-slot k mod CLIENTS. The sub-slot counter is cleared at
+each MF start and steps once per payload word. Every sub-slot occurs
+15,232 / CLIENTS times per MF (238 at CLIENTS = 64).
+
+2.2 Overhead word
+-----------------
+
+The OH word has the layout in the table below. Bit 127 is sent first.
+
+==========  ===================================  =====================
+Bits        Field                                Rows
+==========  ===================================  =====================
+[127:96]    FAS, 32'hF6F6_2828                   all
+[95:88]     MFAS                                 all
+[87:86]     row number (0 to 3)                  all
+[85]        CP, calendar page in use in this MF  row 0, else 0
+[84]        NP, page announced for the next MF   row 0, else 0
+[83:70]     JC Cm                                all
+[69:62]     CRC-8 of Cm                          all
+[61:54]     JC ΣCnD                              all
+[53:49]     CRC-5 of ΣCnD                        all
+[48:0]      zero                                 all
+==========  ===================================  =====================
+
+2.3 Scrambling
+--------------
+
+Every word of the frame except the four OH words is XORed with a keystream.
+The keystream comes from a 16-bit Fibonacci LFSR with the polynomial
+x^16 + x^12 + x^3 + x + 1. Its state s is set to 16'hFFFF at block 0 of
+every frame. Each keystream bit is s[15], after which the state becomes
+{s[14:0], s[15] ^ s[11] ^ s[2] ^ s[0]}. A block uses 128 bits, the first of
+them on bit 127. The keystream also runs over the OH blocks, whose 128 bits
+are generated and discarded. Stuff, replacement and FEC words are zero
+before scrambling and therefore not zero on the line.
+
+2.4 Lanes and lane markers
+--------------------------
+
+Block b of the frame with MFAS m is sent on logical lane (b + m) mod 4 as
+two lane words, block[127:64] first. Bit 63 of a lane word is first on the
+wire. Each lane thus carries 255 blocks of every frame, exactly one of them
+an OH block. The OH block of row r lies on lane (m - r) mod 4 at lane block
+0, 63, 127 or 191 for rows 0 to 3. The pair (MFAS, row) in that block is the
+lane marker, and the logical lane is (MFAS - row) mod 4. From one OH block
+to the next on the same lane there are 318, 319, 319 and 64 lane blocks
+after rows 0, 1, 2 and 3.
+
+A port sends logical lane L on txL_data. The rx lanes can arrive permuted
+and skewed, and the deskew restores the order.
+
+3 GMP mapping
+=============
+
+3.1 Sigma-delta rule
+--------------------
+
+A client owns n sub-slots, spread evenly over the calendar by software. Its
+server size is P = n x 15,232 / CLIENTS words per period (n x 238 at 64),
+of which Cm carry data. The context stores D = P - Cm beside Cm. The
+client's words of an MF are taken in order with acc = 0 at the first word:
+
+* if acc >= D, the word is data and acc becomes acc - D
+* otherwise the word is stuff and acc becomes acc + Cm
+
+Exactly Cm words of the MF are data, and Cm = 0 gives an MF of stuff. Both
+results stay below P, which is at most 15,232, so every operand fits in 14
+bits. Because the data test is a compare with D, the add no longer sits in
+series with the compare.
+
+3.2 Justification control records
+---------------------------------
+
+Record j = 4 frame_in_MF + row (0 to 63) belongs to client j and carries the
+Cm that client j uses in the next MF, with the CRC-8 of Cm and a ΣCnD with
+its CRC-5. Records of j >= CLIENTS are all zero, CRCs included. The switch
+keeps no sub-word phase, so the egress sends in ΣCnD the fill of the
+client's source region at the record slot, saturated at 255, and the
+ingress only checks its CRC-5.
+
+Both CRCs start from zero, have no final XOR and run over their field from
+the most significant bit. For each input bit d, fb = crc[msb] ^ d and crc
+becomes (crc << 1) ^ (fb ? poly : 0), kept to its width.
+
+=======  ==========  ===================  ==========================
+CRC      Polynomial  Covers               On failure at the ingress
+=======  ==========  ===================  ==========================
+CRC-8    0x07        14 bits of Cm        record ignored, counted
+CRC-5    0x05        8 bits of ΣCnD       counted only
+=======  ==========  ===================  ==========================
+
+When the CRC-8 of a record fails, the client keeps its present Cm in the
+next MF. A client whose Cm has not been received since MF alignment
+(ICM valid = 0), or whose Cm exceeds P, carries only stuff.
+
+3.3 Egress Cm
+-------------
+
+The mapper sets each egress client's Cm from the fill of its source region.
+At the client's JC record slot it computes the fill from the last write
+pointer returned by the bank and its own read pointer, with the lap bit
+taken into account, and the Cm of the next MF::
+
+    fill    = last_wp - rp
+    Cm_next = clamp(Cnom + ((fill - size / 2) >>> 1), 0, P - 1)
+
+Cm_next is sent in the record and used in the next MF. A client with n = 0
+sends Cm = 0. The cap at P - 1 lets a client cross from a +20 ppm
+ingress to a -20 ppm egress. Such a client must carry at most P - 2 words
+per nominal period, because 40 ppm of the largest period (P = 15,232) is
+0.61 words.
+
+3.4 Replacement words
+---------------------
+
+At a data position the mapper reads the next word of the source region. When
+the source client is down or its region is empty, it sends a replacement
+word (128'h0) in the data position and its read pointer stays where it is.
+Every occurrence of a valid calendar entry issues a request, with
+rq_data = 0 at stuff positions, so that last_wp stays current. A return
+with rr_error set leaves last_wp and the down flag unchanged.
+
+When the fill lies outside 0 to size, because the writer has lapped the
+reader or the reader has passed the writer, the position gets a
+replacement word, an overflow event is counted (CNT_OVERFLOW, IRQ_STATUS
+bit 2) and the read pointer moves to half a region behind last_wp.
+
+4 Calendars and page switch
+===========================
+
+Each port has an ingress and an egress calendar of two pages with one entry
+per sub-slot. An ingress entry names the client whose word occupies the
+sub-slot. An egress entry names the egress client, its source bank and its
+source client, so a change of source moves with the page.
+
+The egress pages switch on the common egress timing of the top. Software
+writes PAGE with arm set. At the next egress MF start the armed page is
+announced, and NP carries it in all 16 frames of that MF. At the MF start
+after that the announced page is put in use, and CP carries it. When no
+switch is armed, NP equals the page in use.
+
+The ingress counts the NP copies of each received MF. Nine or more ones
+select page 1 and seven or fewer select page 0, while eight keep the
+present page. The result is used from the next received MF start, so both
+ends of a link switch at the same MF boundary, and a single line bit error
+in an NP bit changes nothing. CP is not used by the ingress.
+
+5 Port partition
+================
+
+5.1 Units
+---------
+
+The partition contains the units in the table below.
+
+=====================  ================  ====================================
+Unit                   Clock             Function
+=====================  ================  ====================================
+lane_align (x4)        rxL_clk           input register, FAS search, slip,
+                                         frame states, marker capture
+lane_rx_buffer (x4)    rxL_clk, core     64-word macro, Gray pointers
+deskew                 core_clk          lane order and skew, 128-bit blocks
+descrambler            core_clk          frame-synchronous keystream
+ingress_framer         core_clk          row and word counts, MF alignment,
+                                         JC records, NP majority
+ingress_calendar       core_clk          2 pages x CLIENTS {valid, client}
+demapper               core_clk          context RMW with the sigma-delta
+bank_writer            core_clk          region address, write pointer
+egress_calendar        core_clk          2 pages x CLIENTS {valid, egress
+                                         client, source bank, source client}
+mapper                 core_clk          context RMW, Cm from fill, requests
+egress_framer          core_clk          OH, JC records, stuff and FEC
+scrambler              core_clk          frame-synchronous keystream
+lane_distributor       core_clk          blocks to four tx buffers
+lane_tx_buffer (x4)    core, tx_clk      64-word macro, Gray pointers
+port_regs              core_clk          config slave, status, counters
+=====================  ================  ====================================
+
+5.2 Ingress
+-----------
+
+The lane aligner searches for the FAS at all 64 bit offsets of the 128-bit
+window of two consecutive lane words. Offset k means that the FAS starts k
+bits after the first bit of a lane word. In hunt, a hit at k > 0 issues k
+slip pulses on rxL_slip, one every 2 lane cycles, waits 8 cycles and
+searches again. A slip pulse asks the SerDes to move its word boundary one
+bit later, which it does within 4 lane clocks. A hit at offset 0 (FAS in
+[63:32]) enters pre-sync, and the next OH block is then expected after the
+lane block distance of section 2.4. A good FAS is one found there with the
+expected row number. Two consecutive good FAS make the lane in frame, and
+four consecutive misses return it to hunt. A miss in pre-sync also returns
+to hunt. A lane in frame writes every lane word into its rx buffer, starting
+with the first half of an OH block.
+
+The rx buffer holds 64 lane words, which is 146 ns of one lane. A skew of
+100 ns takes 44 of them and leaves 20 for pointer synchronization and read
+pacing. The deskew starts reading once every lane has delivered its first
+OH block. It checks that the four markers name four different logical
+lanes, drops the words before the first frame whose blocks are present on
+all lanes, and then reads the lanes in frame order, one block per cycle at
+most. It loses lock when a lane leaves frame, and then raises a loss of
+frame event.
+
+The descrambler and framer count rows and words from block 0 and take the
+frame in the MF from MFAS. The ingress becomes MF aligned, and demapping
+starts, at the first MF start after the deskew locks. The NP vote of a
+partly received MF is not used, so the first aligned MF keeps the page
+held before (page 0 after a core reset). While the ingress is not MF
+aligned, is disabled or is in reset, bw_down is asserted and the bank marks
+all the port's clients down.
+
+Each payload word is looked up in the ingress page in use by its sub-slot.
+A word whose entry is valid goes to the demapper, and a data word is
+written to the bank at base + offset of the client's region, after which
+the write pointer advances. The offset counts 0 to size - 1, and the lap
+bit toggles at each wrap.
+
+5.3 Sigma-delta loop
+--------------------
+
+The demapper and the mapper update a client in one cycle, because a client
+may own consecutive sub-slots. The context macro output is registered before
+the loop stage, which holds the forwarding mux, the compare with D and both
+results, acc - D and acc + Cm, with the compare selecting one.
+
+The result of an update is written back at the end of the cycle after the
+loop stage. A client that recurs at a distance of 1, 2 or 3 cycles, with or
+without idle cycles between, therefore reads a context that is either not
+yet written or written on the edge of its own read, which the macro leaves
+undefined. The results of the last three cycles are held as forwarding
+sources tagged with their client and a valid bit. The newest matching
+source wins, and from a distance of 4 cycles on the macro returns the
+newest state. The mux select is decoded one stage early from the calendar's
+client IDs, so the loop carries one mux level.
+
+The first access of a client in an MF takes acc = 0 and loads Cm and
+D = P - Cm from Cm_next. The demapper marks the clients already loaded in
+the MF with per-client flops cleared at each MF start, and its context bit
+42 tells whether the client is active (Cm received and at most P). The
+mapper keeps the MF parity of the last update in its context bit 42 and
+reads every client's context at its JC record slot, so the parity is
+refreshed in every MF. A context whose valid flop is clear reads as zero
+and is taken as a first access. The valid flops are cleared by reset.
+
+5.4 Context words
+-----------------
+
+Each context macro holds one 64-bit word per client, laid out as in the
+table below. Unused bits are written as zero.
+
+========  ======================  =====================================
+Bits      Demapper                Mapper
+========  ======================  =====================================
+[13:0]    acc                     acc
+[27:14]   D                       D
+[41:28]   Cm                      Cm
+[42]      active                  epoch
+[52:43]   wp {lap, offset}        rp {lap, offset}
+[63:53]   unused                  unused
+========  ======================  =====================================
+
+Beside the macros, per-client flops hold Cm_next and its valid bit at both
+ends, and last_wp with the down flag of the last return at the egress.
+
+5.5 Egress
+----------
+
+The egress runs on the common egress timing of the top, so all eight ports
+step through the same sub-slot in the same cycle. Each eg_slot is one word
+slot, and eg_frame marks block 0 of a frame. The egress calendar is read by
+sub-slot, the mapper updates the client's context, and a read request is
+issued a fixed lead ahead of the word slot. The return arrives exactly
+RR_LATENCY cycles after the request at the pins. The framer inserts the OH
+words with FAS, MFAS, row, CP, NP and record j, fills stuff and FEC words
+with zero, and the scrambler and lane distributor write each block as two
+64-bit words into tx buffer (b + m) mod 4. A payload word whose entry is
+not valid is sent as zero. With egress_enable at 0 the mapper issues no
+requests and every payload word is sent as zero, while OH words go on.
+
+6 Top
+=====
+
+6.1 Units
+---------
+
+The top contains the units in the table below.
+
+==================  ==============  =========================================
+Unit                Clock           Function
+==================  ==============  =========================================
+axi_lite_slave      ctl_clk         AXI4-Lite slave, 16-bit address
+top_regs            ctl_clk         top registers
+cfg_bridge          ctl, core       toggle handshake to the config bus
+egress_timing       core_clk        slot pace, trim, frame, MF and page
+bank (x8)           core_clk        six 128x64 macros, pointer table
+request_crossbar    core_clk        bank arbitration of read requests
+data_crossbar       core_clk        8 x 8:1 of 141 bits to the columns
+==================  ==============  =========================================
+
+6.2 Banks
+---------
+
+A bank contains three pairs of fakeregfile_128x64. Pair k holds addresses
+128k to 128k + 127, its left macro bits [127:64] and its right macro bits
+[63:0]. Both clocks of every bank macro are core_clk. Beside the macros a
+pointer table in flops holds {wptr[9:0], down} for each of 64 clients,
+reset to {0, 1}. A bank write stores the word, sets wptr[client] to bw_wptr
+and clears down[client]. While bw_down is asserted every down flag of the
+bank is set and writes are ignored.
+
+Each client owns a region of its ingress port's bank, with base and size
+set by software. The ingress and egress frame phases are unrelated, so a
+region must hold the worst swing between the client's writes and reads.
+The swing comes from the spread of its sub-slots over the calendar, the
+row gaps of overhead and FEC (about n/2 words), and Cm dither and pointer
+latency (about 4 words). The region size R(n) is derived by the region-size
+run of the reference model.
+
+The regions of a bank must obey these rules:
+
+* every region lies within addresses 0 to 383 (base + size <= 384)
+* the regions of active clients do not overlap
+* the size of a client with n sub-slots is at least R(n)
+* the sum of R(n) over a port's active clients is at most 384
+
+A 128-word bank would hold only about 19 active clients with all 64
+sub-slots in use, while a port must carry 64 clients of one sub-slot each.
+The bank is therefore three times the macro depth, 384 words, at a cost of
+32 macros more than one pair per bank.
+
+The region sizes below come from the region-size run of the reference model
+(python3 model/region_size.py --check). It sweeps 32 relative frame phases,
++20 and -20 ppm, a far-end rate half a word above and below the nominal Cm,
+and spread and consecutive allocations at both ends, with the egress Cm
+controller of section 3.3 at its set point of half the region. R(n) is the
+smallest region that neither overflows nor lets the mapper see an empty
+region at a data position, with spread allocations at both ends.
+
+=====  =====  ==============  ===================  ==========================
+n      P      R(n), words     R(n), any placement  Clients that one bank holds
+=====  =====  ==============  ===================  ==========================
+1      238    9               9                    42 (64 sub-slots allow 64)
+2      476    9               13                   32
+4      952    11              21                   16
+8      1904   13              37                   8
+16     3808   17              45                   4
+32     7616   27              69                   2
+64     15232  47              47                   1
+=====  =====  ==============  ===================  ==========================
+
+Note that a bank of 384 words does not hold 64 active clients of one
+sub-slot each. R(1) is 9 words, so 64 such clients need 576 words, and the
+limit at 384 words is 42. With an ideal far end (exact nominal rate) the
+same run gives R(1) = 7, still 448 words. This is an open item of the design
+review (finding S1). Every other allocation that fits in 64 sub-slots fits in
+a bank.
+
+6.3 Crossbar
+------------
+
+Each egress request carries its source bank, source client, address and a
+data flag. The bank returns the word, that client's write pointer and its
+down flag. The round trip is exactly 4 cycles from rq\_ to rr\_ at the
+partition pins, equal for every port and bank. Software programs the egress
+calendars so that no two ports read one bank in the same sub-slot.
+
+When requests of two or more ports meet at one bank in one cycle, the
+lowest-numbered port is served. Every other requester gets a return with
+rr_valid and rr_error set and rr_data, rr_wptr and rr_down zero, and each
+loser is counted in CONFLICTS and in its port's CNT_CONFLICT. The losing
+port has already advanced its read pointer, so that word of the client is
+lost.
+
+A request and a bank write for the same client in the same cycle at the
+pins return the write pointer from before the write. The return of a
+request at the pins in cycle t reflects every bank write presented up to
+cycle t - 1 and none from cycle t on. The mapper reads only below a write
+pointer that it has received, so it never reads a word in the cycle of its
+write.
+
+6.4 Egress pace and trim
+------------------------
+
+The egress timing adds PACE_NUM plus the trim to an accumulator in every
+core cycle. When the sum reaches PACE_DEN, PACE_DEN is subtracted and
+eg_slot is asserted. The reset values 10,919 / 12,500 = 0.87352 give one
+slot per line word at 436.76 MHz. A block counter from 0 to 1019 runs over
+the slots, eg_frame marks block 0 and MFAS steps once per frame.
+
+The exact OTU4 lane rate (436.7577 MHz) is 5.3 ppm below the nominal one,
+which would fill every tx buffer by about 2,300 lane words a second with an
+open loop. The trim therefore follows the fill of one selected tx buffer.
+Every TRIM_INTERVAL = 4096 cycles it compares eg_tx_fill of the selected
+port with the target (32). Above the target the trim steps down by one,
+below it the trim steps up by one, and at the target it is left unchanged.
+The trim is clamped to the range -8 to +8. One unit moves the slot rate by
+1/12,500 of the core rate, which is 92 ppm of the line rate, so the range
+covers the 5.3 ppm offset with room to spare.
+
+While the selected port's eg_tx_run is low, the trim follows the lowest-
+numbered running port instead, and it returns to the selected port when that
+port runs again. While the port in use is not running, the trim keeps its
+value and does not step. A tx reset of the selected port therefore never
+drives the common pace from a stopped buffer. After its release that port
+clears both pointers of its tx buffers and starts reading when the fill
+reaches TX_START_FILL, which is also the trim target. TRIM_STATUS shows the
+port in use, the hold and the trim.
+
+6.5 Config bridge
+-----------------
+
+The AXI4-Lite slave takes one access at a time. The ctl half of the bridge
+toggles a request, the core half sees it through a two-flop synchronizer,
+issues cfg_req to the addressed port, takes cfg_ack exactly CFG_LATENCY
+cycles later and toggles the acknowledge back. Both halves are reset
+together when either ctl_rst_n or core_rst_n is asserted. The top registers
+live in the ctl domain, and the fields that core logic uses cross as static
+configuration, because the two clocks are synchronous.
+
+7 Clocks
+========
+
+Every clock is an input port, and the SDC clock name equals the port name.
+The clocks are listed in the table below. Setup uncertainty is 3% of each
+period and hold uncertainty is 8 ps.
+
+=================  ==========  ===============================  ============
+Clock              Period      Source                           Setup unc.
+=================  ==========  ===============================  ============
+core_clk           1.000 ns    chip core PLL, west edge         30 ps
+ctl_clk            2.000 ns    core_clk/2, clock controller     60 ps
+pP_rxL_clk         2.2895 ns   lane CDR, partition outer edge   68.7 ps
+pP_tx_clk          2.2895 ns   port tx PLL, outer edge          68.7 ps
+scan_clk           10.0 ns     tester, west edge                300 ps
+=================  ==========  ===============================  ============
+
+The lane and port period is that of 436.76 MHz at +20 ppm. ctl_clk rises
+with every second rising edge of core_clk, so paths between the two are
+timed as synchronous and the two trees are balanced. The 32 lane clocks and
+8 port clocks are asynchronous to every other clock. The tx clocks must be
+frequency-locked to the core PLL's reference with free phase, which lets
+all eight egress ports share one egress timing. The ±20 ppm of an incoming
+line is absorbed by GMP through Cm and the bank fill.
+
+Each of the eight lane buffers of a port passes a 7-bit Gray pointer in
+each direction, so the design has 128 Gray pointer buses.
+
+8 Resets
+========
+
+8.1 Reset behaviour
+-------------------
+
+Every reset is active low and asynchronous to its clock at the pin. Each
+raw reset drives only a tsi_reset_sync in its own domain, and every other
+flop uses the synchronized reset synchronously or has none, because ASAP7
+has no scan flop with an asynchronous reset. A two-clock buffer whose one
+side is in reset holds its other side empty (read side) or full (write
+side) through a synchronized peer-reset flag until both sides are out of
+reset. The context macros are not reset. The effect of each reset alone is
+given in the table below.
+
+.. list-table:: Behaviour of each reset asserted alone
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Behaviour
+   * - rxL_rst_n
+     - Lane L's aligner and the write side of its rx buffer are reset, and
+       rxL_slip is low. The core side sees the peer-reset flag and reads the
+       buffer as empty, the deskew loses lock, the ingress leaves MF
+       alignment and the port's clients are marked down. After release the
+       lane realigns and the ingress recovers by itself. Other lanes and
+       ports keep running.
+   * - tx_rst_n
+     - The read sides of the port's tx buffers are reset and txL_data is
+       zero. The core side holds the buffers full and drops writes, and
+       eg_tx_run is low. After release both pointers are cleared and
+       reading starts at a fill of TX_START_FILL. The trim moves to a
+       running port as in section 6.4.
+   * - core_rst_n
+     - All core logic of every port and of the top is reset, including the
+       pointer tables, crossbars, egress timing and the core half of the
+       bridge, and the ctl half of the bridge with it. The rx buffers' write
+       sides hold full and drop words, and the tx read sides hold empty and
+       send zeros. The AXI slave answers SLVERR to every access.
+   * - ctl_rst_n
+     - The AXI slave, the top registers and both halves of the bridge are
+       reset. Traffic continues with the top registers at their reset
+       values, so the pace returns to its reset ratio and the page in use
+       stays. A switch that was armed but not yet announced may or may not
+       take place.
+
+8.2 Reset length
+----------------
+
+Every reset must be held for at least 50 ns. A reset must last 20 cycles of
+the slowest clock that it touches, which covers the crossing of every
+peer-reset flag, the reaction on the other side and the flushing of every
+pipeline that carries a valid bit. To this are added the two stages of the
+core synchronizer that every reset crosses and the 0.8 ns bound on raw reset
+paths. The derivation is shown in the table below.
+
+===========  ========================  ========  =========  ========
+Reset        Slowest clock touched     20 T      Sum        Minimum
+===========  ========================  ========  =========  ========
+rxL_rst_n    rxL_clk, 2.2895 ns        45.8 ns   48.6 ns    50 ns
+tx_rst_n     tx_clk, 2.2895 ns         45.8 ns   48.6 ns    50 ns
+core_rst_n   lane clocks, 2.2895 ns    45.8 ns   48.6 ns    50 ns
+ctl_rst_n    ctl_clk, 2.0 ns           40.0 ns   42.8 ns    50 ns
+===========  ========================  ========  =========  ========
+
+Resets may be asserted and released in any order and together.
+
+9 Modes
+=======
+
+The design has two modes. In func, test_mode and scan_en are 0. In shift,
+both are 1, every clock root selects scan_clk through a tsi_clock_mux and
+the synchronized resets are held inactive by test_mode.
+
+The design is full scan with four chains. The RTL carries scan_in[3:0] and
+scan_out[3:0], with scan_out tied to 0, and the chains are stitched after
+synthesis. In the top, chain k runs through u_port0 to u_port7 in order and
+then through the top's own segment. A chain that crosses from one clock
+domain to another does so through a lockup latch, and no chain ends on the
+first stage of a synchronizer. Clock gates are tsi_clock_gate instances of
+the kit's ICG cell, with the test enable on scan_en. They gate the wide
+datapath registers, the per-client tables and the calendar and context
+pipelines.
+
+10 Memories
+===========
+
+Both memories are the ASAP7 platform's two-clock 1R1W register-file
+abstracts, used through tsi_ram_64x64 and tsi_ram_128x64. Their LEF and
+Liberty are taken as the kit ships them. The shipped Verilog models have
+the wrong ports, so the project has its own models with the LEF's pins
+(wclk, wen_in, waddr_in, wdata_in, wmask_in, rclk, ren_in, raddr_in,
+rdata_out). A write takes place on the rising wclk edge with wen_in set.
+A read on the rising rclk edge with ren_in set presents the word until the
+next read. A read of an address written on the same edge is undefined, and
+the design never relies on it. The macros are listed in the table below.
+
+===================  =========  ===============  =====  ===================
+Macro                Words      Size (um)        Count  Use
+===================  =========  ===============  =====  ===================
+fakeregfile_64x64    64 x 64    8.36 x 28.0      80     lane buffers and
+                                                        contexts, 10 a port
+fakeregfile_128x64   128 x 64   8.36 x 33.6      48     banks, 6 each
+===================  =========  ===============  =====  ===================
+
+All pins lie on the west edge on M4, and the macros block M1 to M4. The
+Liberty is typical only (218 ps clock to output, 50 ps setup and hold), so
+the macro instances carry a 10% derate, and every figure that rests on them
+is an estimate. Power is taken as 1.5 mW per 64x64 and 2 mW per 128x64
+macro, which is 15 mW per partition and 96 mW in the top's banks. The
+macros have no GDS, so DRC and LVS treat them as black boxes.
+
+11 Floorplan and clocking
+=========================
+
+11.1 Partition
+--------------
+
+The partition outline follows from its area at 52% utilization. The
+estimates behind it are given in the table below.
+
+=======================================  ==============
+Item                                     Area
+=======================================  ==============
+23,000 cells at 0.187 um2 (estimate)     4,300 um2
+10 macros of 8.36 x 28.0 um              2,341 um2
+total                                    6,641 um2
+outline at 52%                           12,770 um2
+=======================================  ==============
+
+The height is 370 rows of 0.27 um (99.9 um), an even number, and the width
+is then 128 um. The outline is taken as 130 x 99.9 um until RTL freeze,
+when it is fixed from the synthesized cell area by the same rule.
+
+The lane pins, lane clocks and resets lie on the outer edge, lanes 0 to 3
+from west to east, with the rx and tx pins of a lane side by side. The
+eight lane buffers stand in a row about 10 um inside the outer edge, their
+pins facing a channel that holds the lane clock logic and the core-side
+pointer logic. The bw\_, rq\_, rr\_, eg\_ and cfg\_ pins lie on the inner edge,
+with core_clk at its middle. The ingress context macro is placed near the
+inner edge on the west half and the egress one on the east half.
+
+11.2 Top
+--------
+
+Ports 0 to 3 are placed in the north row (R0) and ports 4 to 7 in the south
+row (MX), with 10 um channels between columns and 5 um to the die edge.
+Four columns of 130 um and three channels give a width of 560 um, and two
+rows of 100 um, the band of 80 um and the two edge margins give a height of
+290 um.
+
+The middle band holds the banks and the top logic. Bank i runs along the
+band's north edge below port i and bank i + 4 along its south edge above
+port i + 4. Each bank is a row of six macros. The two banks of a column are
+offset in x, so that no vertical cut crosses two macros. Such a cut then
+crosses 33.6 um of macro and 46.4 um of open band. M4 (48 nm pitch) offers
+about 960 tracks over the open part and M6 (64 nm pitch) about 1,250 over
+the whole band, before power straps, against about 1,320 crossbar, request
+and control wires. The pointer tables and muxes stand beside the banks, the
+long crossbar spans run on M6 and the AXI slave and registers sit at the
+west end. AXI4-Lite and core_clk enter on the west edge.
+
+A 40 x 40 um keep-out at the middle of the east edge holds the chip's
+process monitor. It blocks placement and routing on M1 to M7, and the banks
+of column 3 sit west of it. The partitions route on M1 to M6 and the top on
+M1 to M7.
+
+11.3 Clock tree
+---------------
+
+core_clk enters at the middle of the west edge. A trunk runs along the
+band's centre line with one tap per column, which feeds both partitions'
+core_clk pins and the banks. The insertion delay budget is 330 ps from the
+top pin to the partition pin and 250 ps inside the partition, 580 ps
+against the limit of 600 ps. The longest trunk path runs about 490 um along
+the band and 40 um up a tap. Skew is at most 100 ps over every register of
+the top and of all eight partitions, and the top is balanced to the
+latency that the partition's views give. SRAM clock pins hang on the
+register tree. Each lane and tx clock drives a small tree from its pin, at
+most 350 ps long with at most 80 ps of skew.
+
+11.4 Power grid
+---------------
+
+The partition grid has M1 and M2 rails, M5 and M6 straps with the M5 straps
+across the macros' M4 power pins, and its supply pins on M6. The top has M7
+straps onto the partition pins and an M8 and M9 mesh fed at bump sites on a
+40 um pitch. The partition drop adds to the top drop, so the static IR
+limit of 2.5% per rail is split as 1.0% for the partition and 1.5% for the
+top.
+
+12 Timing budgets
+=================
+
+Timing closes at SS, 0.63 V, 100 C, with 5% OCV, and hold also closes at
+FF. The budgets are derived in the table below.
+
+.. list-table:: Timing budgets
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Path
+     - Budget
+     - Derivation
+   * - core_clk register to register
+     - 970 ps
+     - 1000 ps less 30 ps uncertainty
+   * - partition core ports
+     - 450 ps outside, 520 ps inside
+     - every core port is registered on both sides, and 450 + 520 + 30 =
+       1000 ps
+   * - macro to first register
+     - 240 ps clock to output
+     - 218 ps typical with the 10% derate, leaving 730 ps
+   * - sigma-delta stage
+     - one cycle, about 12 gate levels
+     - one mux level, a 14-bit compare with both results in parallel, a
+       final select
+   * - crossbar hop
+     - about 610 to 700 ps (estimate)
+     - up to 450 um on M6 from the register after the bank, which is a
+       hop from the macro (800 to 890 ps) without the macro's 240 ps clock
+       to output and with about 50 ps of register
+   * - rx lane data
+     - 1.19 ns plus clock insertion
+     - 2289.5 ps less 68.7 ps and the 1.03 ns input delay at the pin
+   * - tx lane data and slip
+     - 1.30 ns including insertion
+     - 2289.5 ps less 68.7 ps and the 0.92 ns output delay, leaving
+       950 ps after a 350 ps tree
+   * - AXI4-Lite
+     - 840 ps inside each way
+     - 2000 ps less 60 ps and the 1.10 ns outside
+   * - Gray pointer buses
+     - 800 ps, 150 ps spread
+     - set_max_delay with -ignore_clock_latency and no hold check,
+       spread measured in flat timing
+   * - other crossings, raw resets
+     - 800 ps
+     - below the 1 ns core period
+
+The rx input delay of 1.03 ns at the pin leaves about 670 ps of hold
+margin under a 350 ps lane tree. The planned critical paths are the two
+sigma-delta loops, macro clock to output into logic, the 64:1 calendar read
+in two stages, the deskew lane selection and the crossbar hops. The band's
+routing and the hops are judged by the runs 'tsi_top placement and global
+route' and 'tsi_top placed timing at SS' before the outline is frozen.
+
+13 Size
+=======
+
+The size is planned at CLIENTS = 64, before layout buffers. The per-client
+state is the main part of a partition and is counted in flops in the table
+below.
+
+============================================  ======  ======  ======
+State                                         Bits    Copies  Flops
+============================================  ======  ======  ======
+ingress calendar {valid, client}              7       128     896
+egress calendar {valid, client, bank,         16      128     2,048
+source client}
+ingress client {base, size, n, Cm_next,       41      64      2,624
+valid, context valid}
+egress client {base, size, n, Cnom, Cm_next,  65      64      4,160
+last_wp, down, context valid}
+total                                                         9,728
+============================================  ======  ======  ======
+
+At the 1.5 cells per bit assumed for the calendars, with write enables and
+read muxes, this state is about 14,600 cells. The planned cells of both
+levels are shown in the next table.
+
+===========  =========================================================  =======
+Level        Main contributors                                          Cells
+===========  =========================================================  =======
+tsi_port     per-client state 14,600, deskew and framing 5,300, lanes   30,000
+             and buffers 5,000, egress framing 2,500, sigma-delta
+             datapaths 1,500, registers and counters 1,000
+tsi_top      pointer tables 10,400, data crossbar 6,600, bank write     21,800
+             1,500, AXI and registers 1,500, request crossbar 1,300,
+             egress timing 500
+design       8 partitions and the top                                   262,000
+===========  =========================================================  =======
+
+These estimates lie above the 24,000 and 17,000 cells of the requirements
+and within the limits of 48,000 and 34,000. At 30,000 cells and the same
+0.187 um2 per cell the partition needs about 7,950 um2, or 153 x 100 um at
+52%, and the die grows to about 650 um in width. The outline of section
+11.1 is recomputed with the synthesized area at RTL freeze.

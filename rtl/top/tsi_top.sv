@@ -2,9 +2,7 @@
 // tsi_top.sv: switch top with eight port partitions and banks
 // ============================================================================
 
-module tsi_top #(
-  parameter int CLIENTS = 64
-) (
+module tsi_top (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        ctl_clk,
@@ -328,9 +326,7 @@ module tsi_top #(
   assign scan_chain[0] = scan_in;
   assign scan_out      = scan_chain[8];
 
-  tsi_port #(
-    .CLIENTS (CLIENTS)
-  ) u_port0 (
+  tsi_port u_port0 (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .rx0_clk      (p0_rx0_clk),
@@ -392,9 +388,7 @@ module tsi_top #(
     .scan_out     (scan_chain[1])
   );
 
-  tsi_port #(
-    .CLIENTS (CLIENTS)
-  ) u_port1 (
+  tsi_port u_port1 (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .rx0_clk      (p1_rx0_clk),
@@ -456,9 +450,7 @@ module tsi_top #(
     .scan_out     (scan_chain[2])
   );
 
-  tsi_port #(
-    .CLIENTS (CLIENTS)
-  ) u_port2 (
+  tsi_port u_port2 (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .rx0_clk      (p2_rx0_clk),
@@ -520,9 +512,7 @@ module tsi_top #(
     .scan_out     (scan_chain[3])
   );
 
-  tsi_port #(
-    .CLIENTS (CLIENTS)
-  ) u_port3 (
+  tsi_port u_port3 (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .rx0_clk      (p3_rx0_clk),
@@ -584,9 +574,7 @@ module tsi_top #(
     .scan_out     (scan_chain[4])
   );
 
-  tsi_port #(
-    .CLIENTS (CLIENTS)
-  ) u_port4 (
+  tsi_port u_port4 (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .rx0_clk      (p4_rx0_clk),
@@ -648,9 +636,7 @@ module tsi_top #(
     .scan_out     (scan_chain[5])
   );
 
-  tsi_port #(
-    .CLIENTS (CLIENTS)
-  ) u_port5 (
+  tsi_port u_port5 (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .rx0_clk      (p5_rx0_clk),
@@ -712,9 +698,7 @@ module tsi_top #(
     .scan_out     (scan_chain[6])
   );
 
-  tsi_port #(
-    .CLIENTS (CLIENTS)
-  ) u_port6 (
+  tsi_port u_port6 (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .rx0_clk      (p6_rx0_clk),
@@ -776,9 +760,7 @@ module tsi_top #(
     .scan_out     (scan_chain[7])
   );
 
-  tsi_port #(
-    .CLIENTS (CLIENTS)
-  ) u_port7 (
+  tsi_port u_port7 (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .rx0_clk      (p7_rx0_clk),

@@ -1,0 +1,45 @@
+# ============================================================================
+# tsi_top.toml: sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/tsi_top.limits.toml"
+design  = "designs/tsi_top.json"
+
+[files]
+synth = "build/tsi_top/synth.v"
+odb   = "build/tsi_top/final.odb"
+gds   = "build/tsi_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tsi_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tsi_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"

@@ -23,6 +23,7 @@ package tsi_pkg;
   localparam logic [15:0] SCRAMBLER_SEED = 16'hFFFF;
 
   // Clients, banks and pointers
+  localparam int PORT_CLIENTS    = 32;
   localparam int CLIENT_BITS     = 6;
   localparam int MAX_CLIENTS     = 64;
   localparam int BANK_WORDS      = 384;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module egress #(
-  parameter int CLIENTS = 64
+  parameter int CLIENTS = tsi_pkg::PORT_CLIENTS
 ) (
   input  logic          clk,
   input  logic          rst_n,

@@ -5,7 +5,7 @@
 module ingress_calendar
   import tsi_pkg::*;
 #(
-  parameter int CLIENTS = 64
+  parameter int CLIENTS = tsi_pkg::PORT_CLIENTS
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

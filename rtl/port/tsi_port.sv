@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tsi_port #(
-  parameter int CLIENTS = 64
+  parameter int CLIENTS = tsi_pkg::PORT_CLIENTS
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,

@@ -25,7 +25,8 @@ module bank (
 );
 
   localparam int PAIRS   = 3;
-  localparam int ENTRIES = 64;
+  localparam int ENTRIES    = tsi_pkg::PORT_CLIENTS;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
 
   // ==========================================================================
   // Write input register
@@ -207,8 +208,8 @@ module bank (
 
   always_ff @(posedge out_gclk) begin
     out_data <= word;
-    out_wptr <= entry_wptr[read_client_q];
-    out_down <= entry_down[read_client_q];
+    out_wptr <= entry_wptr[read_client_q[INDEX_BITS-1:0]];
+    out_down <= entry_down[read_client_q[INDEX_BITS-1:0]];
   end
 
 endmodule

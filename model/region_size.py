@@ -1,9 +1,6 @@
 # =============================================================================
 # region_size.py: worst-case bank region fill per client
 # =============================================================================
-# Usage: python3 model/region_size.py [--phases N] [--check]
-# Prints the region size R(n) for n = 1 to 64 sub-slots at CLIENTS = 64.
-# --check first compares the event model with a plain cycle loop.
 
 import argparse
 import math
@@ -23,7 +20,7 @@ import tsi_model as tsi
 # Model settings
 # =============================================================================
 
-SUBSLOT_COUNTS   = (1, 2, 4, 8, 16, 32, 64)
+CLIENTS          = tsi.CLIENTS
 PPM_CASES        = (+20e-6, -20e-6)
 FRACTIONS        = (-0.5, +0.5)
 ALLOCATIONS      = (("spread", "spread"), ("consecutive", "consecutive"),
@@ -42,28 +39,45 @@ VIEW_DELAY       = 7
 READ_ACCESS      = 2
 WRITE_COMMIT     = 1
 
+QUICK_PHASES     = 4
+
+# R(n) at CLIENTS = 32 with spread allocations, from the full run
+STATED_REGION    = {1: 9, 2: 11, 4: 13, 8: 17, 16: 27, 32: 49}
+
 ROW_CYCLES       = tsi.ROW_WORDS * 1000.0 / tsi.LINE_BLOCKS_PER_KCYCLE
 GOLDEN           = (math.sqrt(5) - 1) / 2
 
 
 def slot_cycles(multiframes):
     slots = np.arange(multiframes * tsi.MF_BLOCKS, dtype=np.int64)
-    return ((slots + 1) * tsi.PACE_DEN + tsi.PACE_NUM - 1) // tsi.PACE_NUM - 1
+    return ((slots + 1) * tsi.PACE_DEN + tsi.PACE_NUM - 1) // tsi.PACE_NUM
 
 
 SLOT_CYCLE = slot_cycles(TOTAL_MF)
+
+
+def subslot_counts(clients):
+    counts = [1]
+    while counts[-1] * 2 < clients:
+        counts.append(counts[-1] * 2)
+    return tuple(counts) + (clients,)
 
 # =============================================================================
 # Positions and patterns
 # =============================================================================
 
-@lru_cache(maxsize=None)
 def position_blocks(n, allocation, first):
+    return positions_at(n, allocation, first, CLIENTS)
+
+
+@lru_cache(maxsize=None)
+def positions_at(n, allocation, first, clients):
     if allocation == "spread":
-        subslots = tsi.spread_subslots(n, first)
+        subslots = tsi.spread_subslots(n, first, clients)
     else:
-        subslots = tsi.consecutive_subslots(n, first)
-    blocks = [f * tsi.FRAME_BLOCKS + b for f, b in map(tsi.payload_block, tsi.client_positions(subslots))]
+        subslots = tsi.consecutive_subslots(n, first, clients)
+    positions = tsi.client_positions(subslots, clients)
+    blocks = [f * tsi.FRAME_BLOCKS + b for f, b in map(tsi.payload_block, positions)]
     return np.array(blocks, dtype=np.int64)
 
 
@@ -112,7 +126,7 @@ def case_phase(k, phases):
 # overflows nor runs empty. Returns the highest true fill after a bank
 # write and the lowest fill the mapper sees at a data position.
 def simulate(n, allocation, ingress_first, egress_first, client, phase, ppm, cnom, fraction):
-    p = tsi.server_words(n)
+    p = tsi.server_words(n, CLIENTS)
     ingress_blocks = position_blocks(n, allocation[0], ingress_first)
     egress_blocks = position_blocks(n, allocation[1], egress_first)
 
@@ -183,7 +197,7 @@ def simulate(n, allocation, ingress_first, egress_first, client, phase, ppm, cno
 # =============================================================================
 
 def cycle_model(n, allocation, ingress_first, egress_first, client, phase, ppm, cnom, fraction):
-    p = tsi.server_words(n)
+    p = tsi.server_words(n, CLIENTS)
     group = GROUP_CYCLES / (1.0 + ppm)
     far_mf_cycles = tsi.MF_BLOCKS / 4 * group
 
@@ -262,16 +276,16 @@ def region_for(fill_high, fill_low):
 
 
 def sweep(n, allocations, phases):
-    p = tsi.server_words(n)
+    p = tsi.server_words(n, CLIENTS)
     cnom = p - CNOM_BELOW_P
     high, low, swing = -10**9, 10**9, 0
     worst = {}
     for allocation in allocations:
-        span_in = tsi.CLIENTS // n if allocation[0] == "spread" else tsi.CLIENTS
-        span_out = tsi.CLIENTS // n if allocation[1] == "spread" else tsi.CLIENTS
+        span_in = CLIENTS // n if allocation[0] == "spread" else CLIENTS
+        span_out = CLIENTS // n if allocation[1] == "spread" else CLIENTS
         for k in range(phases):
             phase = case_phase(k, phases)
-            client = (29 * k + 5) % tsi.CLIENTS
+            client = (29 * k + 5) % CLIENTS
             for ppm in PPM_CASES:
                 for fraction in FRACTIONS:
                     peak, empty, cm_low, cm_high = simulate(
@@ -287,66 +301,147 @@ def sweep(n, allocations, phases):
     return high, low, swing, worst
 
 
-def check(phases):
+def check(phases, quick=False):
+    if quick:
+        steps, ppms, fractions = (1,), PPM_CASES[:1], FRACTIONS[1:]
+    else:
+        steps, ppms, fractions = range(0, phases, 3), PPM_CASES, FRACTIONS
     cases = 0
     for n, allocation in ((1, ("spread", "spread")), (4, ("consecutive", "spread"))):
-        span_in = tsi.CLIENTS // n if allocation[0] == "spread" else tsi.CLIENTS
-        p = tsi.server_words(n)
-        for k in range(0, phases, max(1, phases // 4)):
-            for fraction in FRACTIONS:
-                arguments = (n, allocation, (7 * k) % span_in, (13 * k + 3) % (tsi.CLIENTS // n),
-                             (29 * k + 5) % tsi.CLIENTS, case_phase(k, phases), PPM_CASES[0],
-                             p - CNOM_BELOW_P, fraction)
-                event = simulate(*arguments)[:2]
-                loop = cycle_model(*arguments)
-                if event != loop:
-                    print("check failed: n=%d k=%d fraction=%+.1f event %s loop %s" % (n, k, fraction, event, loop))
-                    return False
-                cases += 1
+        span_in = CLIENTS // n if allocation[0] == "spread" else CLIENTS
+        p = tsi.server_words(n, CLIENTS)
+        for k in steps:
+            for ppm in ppms:
+                for fraction in fractions:
+                    arguments = (n, allocation, (7 * k) % span_in, (13 * k + 3) % (CLIENTS // n),
+                                 (29 * k + 5) % CLIENTS, case_phase(k, phases), ppm,
+                                 p - CNOM_BELOW_P, fraction)
+                    event = simulate(*arguments)[:2]
+                    loop = cycle_model(*arguments)
+                    if event != loop:
+                        print("check failed: n=%d k=%d ppm=%+d fraction=%+.1f event %s loop %s"
+                              % (n, k, round(ppm * 1e6), fraction, event, loop))
+                        return False
+                    cases += 1
     print("check: event model and cycle loop agree on %d cases" % cases)
     return True
+
+# =============================================================================
+# Bank totals
+# =============================================================================
+
+# Largest sum of R(n) over client mixes that fill every sub-slot, using
+# only the n values in the table.
+def worst_mix(region):
+    best = [(0, ())] + [None] * CLIENTS
+    for total in range(1, CLIENTS + 1):
+        for n, size in region.items():
+            if n <= total and best[total - n] is not None:
+                words = best[total - n][0] + size
+                if best[total] is None or words > best[total][0]:
+                    best[total] = (words, best[total - n][1] + (n,))
+    words, mix = best[CLIENTS]
+    counts = sorted(((mix.count(n), n) for n in set(mix)), key=lambda item: item[1])
+    return words, " + ".join("%d x n=%d" % item for item in counts)
+
+
+def bank_verdict(words):
+    return "fits" if words <= tsi.BANK_WORDS else "does not fit"
+
+# =============================================================================
+# Runs
+# =============================================================================
+
+def full_run(phases, counts):
+    rows = []
+    for n in counts:
+        spread = sweep(n, ALLOCATIONS[:1], phases)
+        other = sweep(n, ALLOCATIONS[1:], phases) if 1 < n < CLIENTS else spread
+        rows.append((n, spread, other))
+
+    print("Region size per client at CLIENTS = %d" % CLIENTS)
+    print("%d phases, ppm +20 and -20, Cnom = P - %d, far rate Cnom +-0.5, %d warm-up and %d measured multiframes"
+          % (phases, CNOM_BELOW_P, WARMUP_MF, MEASURE_MF))
+    print("peak: highest fill above size/2; empty: lowest fill seen at a data position, relative to size/2")
+    print()
+    print("    n       P   peak  empty  Cm swing   R(n)  R(n) any  R(n) x %d/n  best target" % CLIENTS)
+    spread_region = {}
+    any_region = {}
+    for n, spread, other in rows:
+        spread_region[n] = region_for(spread[0], spread[1])
+        any_region[n] = region_for(max(spread[0], other[0]), min(spread[1], other[1]))
+        best = spread[0] - spread[1] + 1
+        print("%5d  %6d  %5d  %5d  %8d  %5d  %8d  %11d  %11d" % (
+            n, tsi.server_words(n, CLIENTS), spread[0], spread[1], max(spread[2], other[2]),
+            spread_region[n], any_region[n], spread_region[n] * (CLIENTS // n), best))
+    print()
+    print("Worst cases (allocation at ingress/egress, phase index, line offset, far rate fraction):")
+    for n, spread, other in rows:
+        print("%5d  %-5s %-48s  %-5s %s" % (n, "peak", spread[3]["peak"], "empty", spread[3]["empty"]))
+    print()
+
+    single = spread_region[1] * CLIENTS
+    print("%d clients of n = 1 need %d words: %s in a bank of %d"
+          % (CLIENTS, single, bank_verdict(single), tsi.BANK_WORDS))
+    for name, region in (("spread", spread_region), ("any placement", any_region)):
+        words, mix = worst_mix(region)
+        print("worst mix of %d sub-slots, %s: %s, %d words: %s"
+              % (CLIENTS, name, mix, words, bank_verdict(words)))
+
+
+# A few phases and spread allocations only, so a region that grows past
+# STATED_REGION shows up in seconds. A short sweep can only miss a worst
+# case, never invent one.
+def quick_run():
+    passed = True
+    print("quick sweep at CLIENTS = %d, %d phases, spread allocations" % (CLIENTS, QUICK_PHASES))
+    print("    n   R(n)  stated")
+    region = {}
+    for n in subslot_counts(CLIENTS):
+        high, low, _, _ = sweep(n, ALLOCATIONS[:1], QUICK_PHASES)
+        region[n] = region_for(high, low)
+        stated = STATED_REGION.get(n) if CLIENTS == tsi.CLIENTS else None
+        if stated is not None and region[n] > stated:
+            passed = False
+        print("%5d  %5d  %6s" % (n, region[n], "-" if stated is None else stated))
+
+    if CLIENTS == tsi.CLIENTS and STATED_REGION:
+        region = STATED_REGION
+    words, mix = worst_mix(region)
+    passed = passed and words <= tsi.BANK_WORDS
+    print("worst mix of %d sub-slots: %s, %d words: %s in a bank of %d"
+          % (CLIENTS, mix, words, bank_verdict(words), tsi.BANK_WORDS))
+    return passed
 
 # =============================================================================
 # Main
 # =============================================================================
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--phases", type=int, default=32)
-    parser.add_argument("--check", action="store_true")
+    global CLIENTS
+
+    parser = argparse.ArgumentParser(description="Bank region size R(n) per client.")
+    parser.add_argument("--clients", type=int, default=tsi.CLIENTS, help="sub-slots per period (S)")
+    parser.add_argument("--phases", type=int, default=32, help="relative frame phases per case")
+    parser.add_argument("--check", action="store_true", help="compare the event model with a cycle loop first")
+    parser.add_argument("--quick", action="store_true", help="short check against the stated R(n), for CI")
+    parser.add_argument("--every", action="store_true", help="sweep every n from 1 to CLIENTS")
     args = parser.parse_args()
+    if tsi.MF_PAYLOAD % args.clients or not 1 <= args.clients <= 64:
+        parser.error("CLIENTS must divide %d and be at most 64" % tsi.MF_PAYLOAD)
+    CLIENTS = args.clients
     began = time.time()
+
+    if args.quick:
+        passed = check(args.phases, quick=True) and quick_run()
+        print("region size quick: %s, run time %.1f s" % ("PASS" if passed else "FAIL", time.time() - began))
+        sys.exit(0 if passed else 1)
 
     if args.check and not check(args.phases):
         sys.exit(1)
 
-    rows = []
-    for n in SUBSLOT_COUNTS:
-        spread = sweep(n, ALLOCATIONS[:1], args.phases)
-        other = sweep(n, ALLOCATIONS[1:], args.phases) if 1 < n < tsi.CLIENTS else spread
-        rows.append((n, spread, other))
-
-    print("Region size per client at CLIENTS = 64")
-    print("%d phases, ppm +20 and -20, Cnom = P - %d, far rate Cnom +-0.5, %d warm-up and %d measured multiframes"
-          % (args.phases, CNOM_BELOW_P, WARMUP_MF, MEASURE_MF))
-    print("peak: highest fill above size/2; empty: lowest fill seen at a data position, relative to size/2")
-    print()
-    print("    n       P   peak  empty  Cm swing   R(n)  R(n) any  R(n) x 64/n  best target")
-    for n, spread, other in rows:
-        r_spread = region_for(spread[0], spread[1])
-        r_any = region_for(max(spread[0], other[0]), min(spread[1], other[1]))
-        best = spread[0] - spread[1] + 1
-        print("%5d  %6d  %5d  %5d  %8d  %5d  %8d  %11d  %11d" % (
-            n, tsi.server_words(n), spread[0], spread[1], max(spread[2], other[2]),
-            r_spread, r_any, r_spread * (tsi.CLIENTS // n), best))
-    print()
-    print("Worst cases (allocation at ingress/egress, phase index, line offset, far rate fraction):")
-    for n, spread, other in rows:
-        print("%5d  peak %-48s  empty %s" % (n, spread[3]["peak"], spread[3]["empty"]))
-    print()
-    r1 = region_for(rows[0][1][0], rows[0][1][1])
-    verdict = "fits" if r1 * tsi.CLIENTS <= tsi.BANK_WORDS else "does not fit"
-    print("64 clients of n = 1 need %d words: %s in a bank of %d" % (r1 * tsi.CLIENTS, verdict, tsi.BANK_WORDS))
+    counts = range(1, CLIENTS + 1) if args.every else subslot_counts(CLIENTS)
+    full_run(args.phases, counts)
     print("run time %.0f s" % (time.time() - began))
 
 

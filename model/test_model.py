@@ -11,6 +11,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import tsi_model as tsi
+import vectors
 
 # =============================================================================
 # Helpers
@@ -44,26 +45,53 @@ def crc_table(poly, crc_bits, value_bits):
 
 
 def loopback_case():
-    calendar = [None] * tsi.CLIENTS
-    clients = [
-        tsi.Client(40, 1, 231),
-        tsi.Client(45, 2, 470),
-        tsi.Client(50, 4, 947),
-        tsi.Client(57, 16, 3801),
-        tsi.Client(63, 3, 713),
-    ]
-    slots = {
-        40: tsi.spread_subslots(1, 3),
-        45: tsi.spread_subslots(2, 2),
-        50: tsi.spread_subslots(4, 1),
-        57: tsi.spread_subslots(16, 0),
-        63: tsi.consecutive_subslots(3, 5),
-    }
-    for client, subslots in slots.items():
-        for s in subslots:
-            assert calendar[s] is None
-            calendar[s] = client
-    return calendar, clients
+    return vectors.case_setup()
+
+# =============================================================================
+# Sub-slots
+# =============================================================================
+
+def test_period_at_32_clients():
+    assert tsi.CLIENTS == 32
+    assert tsi.SUBSLOT_WORDS == 476
+    assert tsi.server_words(tsi.CLIENTS) == tsi.MF_PAYLOAD < 1 << 14
+    for s in (0, 17, 31):
+        positions = tsi.client_positions([s])
+        assert len(positions) == 476
+        assert all(tsi.subslot(k) == s for k in positions)
+
+
+def test_spread_subslots():
+    for n in range(1, tsi.CLIENTS + 1):
+        for first in (0, 5):
+            subslots = tsi.spread_subslots(n, first)
+            assert len(set(subslots)) == n
+            gaps = [(b - a) % tsi.CLIENTS for a, b in zip(subslots, subslots[1:] + subslots[:1])]
+            if n > 1:
+                assert max(gaps) - min(gaps) <= 1
+                assert sum(gaps) == tsi.CLIENTS
+
+
+def test_case_clients_fit():
+    calendar, clients = loopback_case()
+    assert len(calendar) == tsi.CLIENTS
+    assert sum(owner is not None for owner in calendar) == sum(c.n for c in clients)
+    for c in clients:
+        assert 0 <= c.client < tsi.CLIENTS
+        assert c.p == c.n * 476 and c.cm < c.p
+    assert any(c.cm == c.p - 1 for c in clients)
+
+
+def test_records_beyond_clients_are_zero():
+    calendar, clients = loopback_case()
+    frames = tsi.map_multiframe(0x40, calendar, clients)
+    for j in range(tsi.MF_FRAMES * tsi.ROWS):
+        frame, row = divmod(j, tsi.ROWS)
+        record = (frames[frame][row * tsi.ROW_WORDS] >> 49) & ((1 << 35) - 1)
+        if j >= tsi.CLIENTS:
+            assert record == 0
+        if j in {c.client for c in clients}:
+            assert record != 0
 
 # =============================================================================
 # CRC
@@ -122,7 +150,7 @@ def test_overhead_fields():
 
 def test_exactly_cm_data_words():
     rng = random.Random(5)
-    for n in (1, 2, 3, 16, 40, 64):
+    for n in (1, 2, 3, 16, 31, 32):
         p = tsi.server_words(n)
         for cm in (0, 1, p // 2, p - 1, p, rng.randrange(p + 1)):
             pattern = tsi.gmp_pattern(p, cm)
@@ -131,7 +159,7 @@ def test_exactly_cm_data_words():
 
 
 def test_accumulator_stays_below_p():
-    for n in (35, 40, 64):
+    for n in (17, 31, 32):
         p = tsi.server_words(n)
         context = tsi.GmpContext(p, p - 120)
         for _ in range(p):
@@ -143,8 +171,9 @@ def test_cm_controller():
     assert tsi.cm_next(300, 10, 20, 476) == 300
     assert tsi.cm_next(300, 13, 20, 476) == 301
     assert tsi.cm_next(300, 9, 20, 476) == 299
-    assert tsi.cm_next(237, 6, 6, 238) == 237
-    assert tsi.cm_next(5, 0, 40, 238) == 0
+    p = tsi.server_words(1)
+    assert tsi.cm_next(p - 1, 6, 6, p) == p - 1
+    assert tsi.cm_next(5, 0, 40, p) == 0
 
 
 def test_lap_aware_fill():
@@ -206,7 +235,7 @@ def test_corrupted_cm_is_ignored():
     frames = []
     for mf in range(2):
         frames += tsi.map_multiframe(16 * mf, calendar, clients)
-    record = 50
+    record = 27
     frame, row = divmod(record, tsi.ROWS)
     frames[frame][row * tsi.ROW_WORDS] ^= 1 << 75
     demapper = tsi.Demapper(calendar, {c.client: c.n for c in clients})

@@ -10,7 +10,7 @@ from functools import lru_cache
 # Constants
 # =============================================================================
 
-CLIENTS         = 64
+CLIENTS         = 32
 WORD_BITS       = 128
 LANE_BITS       = 64
 LANES           = 4
@@ -145,8 +145,7 @@ def server_words(n, clients=CLIENTS):
 
 
 def spread_subslots(n, first=0, clients=CLIENTS):
-    step = clients // n
-    return sorted((first + i * step) % clients for i in range(n))
+    return sorted((first + i * clients // n) % clients for i in range(n))
 
 
 def consecutive_subslots(n, first=0, clients=CLIENTS):

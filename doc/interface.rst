@@ -9,7 +9,7 @@ Bergerac-TSI interface
 1 Port partition
 ================
 
-tsi_port has one parameter, CLIENTS (default 64), which the top leaves at
+tsi_port has one parameter, CLIENTS (default 32), which the top leaves at
 its default. Every core_clk port is registered inside the partition, and
 the top registers it again on its own side. Lane ports are timed against
 their lane clock at the pin.
@@ -44,7 +44,7 @@ are listed in the table below, all on core_clk.
 Port         Dir  Width  Description
 ===========  ===  =====  =============================================
 bw_valid     out  1      one data word in this cycle
-bw_client    out  6      ingress client
+bw_client    out  6      ingress client, 0 to 31
 bw_addr      out  9      bank address, region base + offset
 bw_wptr      out  10     client's write pointer after this write
 bw_data      out  128    data word
@@ -64,7 +64,7 @@ Port         Dir  Width  Description
 rq_valid     out  1      read request
 rq_data      out  1      1 reads a word, 0 queries the pointer only
 rq_bank      out  3      source bank, the number of the ingress port
-rq_client    out  6      source client
+rq_client    out  6      source client, 0 to 31
 rq_addr      out  9      bank address
 rr_valid     in   1      return of the request made 4 cycles earlier
 rr_error     in   1      the request lost a bank conflict
@@ -91,7 +91,8 @@ eg_page         in   1      page of the MF that starts at this eg_frame,
 eg_next_page    in   1      NP bit of this frame, sampled with eg_frame
 eg_tx_fill      out  7      fill of tx buffer 0 seen from the core side,
                             0 to 64
-eg_tx_run       out  1      tx side out of reset and reading
+eg_tx_run       out  1      AND of the run flags of the four tx buffers,
+                            each set once its fill reaches TX_START_FILL
 cfg_req         in   1      one-cycle config access
 cfg_we          in   1      1 for a write
 cfg_addr        in   12     byte address, bits [1:0] zero
@@ -193,7 +194,8 @@ is not part of this interface.
 
 The port registers are 32 bits wide and are reached through the config bus
 at the offsets in the table below. s is a sub-slot, c a client and page the
-calendar page. Entries of s or c at CLIENTS or above are unmapped.
+calendar page, and s and c run from 0 to 31. The offsets of entries 32 to
+63 are kept free, and such entries read 0 and ignore writes.
 
 =============================  ============  ========  ===================================
 Offset                         Name          Access    Fields and reset value
@@ -203,7 +205,7 @@ Offset                         Name          Access    Fields and reset value
                                                        egress_enable, both 1 after reset
 0x008                          STATUS        RO        [3:0] lane in frame, [4] deskew
                                                        locked, [5] MF aligned, [6]
-                                                       ingress page, [7] tx running
+                                                       ingress page, [7] eg_tx_run
 0x00C                          IRQ_STATUS    W1C       [0] loss of frame, [1] Cm CRC
                                                        error, [2] region fill out of
                                                        range, [3] tx buffer error
@@ -231,12 +233,20 @@ Offset                         Name          Access    Fields and reset value
 =============================  ============  ========  ===================================
 
 RC counters hold 16 bits in [15:0], saturate and clear when read. The port
-irq is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit. The calendar valid
-bits are 0 after reset. The other calendar, region and client fields have
-no defined reset value and must be written before a page that uses them is
-put in use. Writing 0 to
-ingress_enable marks the port's clients down, and writing 0 to
-egress_enable stops its read requests and zeroes its payload words.
+irq is asserted while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
+Every calendar, region and client field is 0 after reset, so every
+calendar entry starts invalid, and the fields must be written before a page
+that uses them is put in use. Writing 0 to ingress_enable marks the port's
+clients down, and writing 0 to egress_enable stops its read requests and
+zeroes its payload words.
+
+The client fields of ICAL and ECAL are 6 bits wide, and values of 32 and
+above are handled as follows. An ICAL entry that names such a client is
+taken as invalid. An ECAL entry whose egress client is 32 or above issues
+no request, and its words are sent as zero. The source client of an ECAL
+entry is not checked, and the bank's pointer table of 32 entries is indexed
+by its low five bits, so an entry must not name a source client of 32 or
+above.
 
 5 Top registers
 ===============
@@ -258,7 +268,7 @@ Offset  Name         Access  Fields and reset value
 0x18    IRQ_STATUS   RO      [7:0] irq of each port
 0x1C    IRQ_ENABLE   RW      [7:0], 0 after reset
 0x20    TRIM_STATUS  RO      [2:0] port in use for the trim, [8] trim held,
-                             [16:12] trim, signed
+                             [16:12] trim, two's complement, -8 to +8
 ======  ===========  ======  ===================================================
 
 The top irq is asserted while any bit of IRQ_STATUS and IRQ_ENABLE is set
@@ -292,8 +302,10 @@ address or resource, or states that the order is free.
        because it reads only below a write pointer that it has received.
    * - Context read while an update of the same client is in flight
        (recurrence at 1 to 4 cycles)
-     - The update uses the newest state through forwarding. The result is
-       exactly that of updating the accesses one after another.
+     - The update uses the newest state, forwarded from the earlier result
+       at a distance of 1 to 3 cycles and read from the context macro after
+       its write at 4. The result is exactly that of updating the accesses
+       one after another.
    * - Bank writes of two ports
      - No conflict, because each port writes its own bank.
    * - Config write to a calendar, region or client entry during traffic

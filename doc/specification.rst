@@ -12,7 +12,7 @@ Bergerac-TSI specification
 Bergerac-TSI is the fine-grain ODUflex switch of an 800G OTN line card. It
 connects eight OTU4 ports, each carried without FEC on four 27.95 Gb/s lanes
 in each direction, and runs on a 1.00 GHz core clock in ASAP7. Each port
-terminates its lanes, descrambles the frame, demaps up to 64 GMP clients and
+terminates its lanes, descrambles the frame, demaps up to 32 GMP clients and
 writes their words into its own bank. Any egress port reads any bank through
 a 128-bit 8x8 crossbar, maps its own clients with GMP and sends the frame on
 its four lanes. The ODUflex payload, which carries GFP-F, is opaque to the
@@ -35,9 +35,9 @@ The sizing parameter and the main widths are listed in the next table.
 ===============  ==========  ===============================================
 Name             Value       Note
 ===============  ==========  ===============================================
-CLIENTS          64          sub-slots per multiframe (S), allowed 32, 34,
-                             56 and 64, because S must divide 15,232
-client id        6 bits      values of CLIENTS and above are unused
+CLIENTS          32          sub-slots per multiframe (S) and clients per
+                             port, set by the size rule of section 13
+client id        6 bits      0 to 31 in use, 32 to 63 unused
 word             128 bits    one 16-byte block
 lane word        64 bits     one lane clock
 BANK_WORDS       384         bank address of 9 bits
@@ -68,7 +68,7 @@ frame counter, the frame in the MF is MFAS[3:0], and an MF starts at
 MFAS[3:0] = 0. The payload words of an MF are numbered k = 0 to 15,231, and
 word k lies in sub-slot k mod CLIENTS. The sub-slot counter is cleared at
 each MF start and steps once per payload word. Every sub-slot occurs
-15,232 / CLIENTS times per MF (238 at CLIENTS = 64).
+15,232 / CLIENTS = 476 times per MF.
 
 2.2 Overhead word
 -----------------
@@ -124,8 +124,8 @@ and skewed, and the deskew restores the order.
 --------------------
 
 A client owns n sub-slots, spread evenly over the calendar by software. Its
-server size is P = n x 15,232 / CLIENTS words per period (n x 238 at 64),
-of which Cm carry data. The context stores D = P - Cm beside Cm. The
+server size is P = n x 15,232 / CLIENTS = n x 476 words per period, of
+which Cm carry data. The context stores D = P - Cm beside Cm. The
 client's words of an MF are taken in order with acc = 0 at the first word:
 
 * if acc >= D, the word is data and acc becomes acc - D
@@ -141,10 +141,11 @@ series with the compare.
 
 Record j = 4 frame_in_MF + row (0 to 63) belongs to client j and carries the
 Cm that client j uses in the next MF, with the CRC-8 of Cm and a ΣCnD with
-its CRC-5. Records of j >= CLIENTS are all zero, CRCs included. The switch
-keeps no sub-word phase, so the egress sends in ΣCnD the fill of the
-client's source region at the record slot, saturated at 255, and the
-ingress only checks its CRC-5.
+its CRC-5. Records 32 to 63, which fill frames 8 to 15 of the MF, are all
+zero, CRCs included, and the ingress ignores them. The switch keeps no
+sub-word phase, so the egress sends in ΣCnD the fill of the client's source
+region at the record slot, saturated at 255, and the ingress only checks
+its CRC-5.
 
 Both CRCs start from zero, have no final XOR and run over their field from
 the most significant bit. For each input bit d, fb = crc[msb] ^ d and crc
@@ -197,9 +198,16 @@ bit 2) and the read pointer moves to half a region behind last_wp.
 ===========================
 
 Each port has an ingress and an egress calendar of two pages with one entry
-per sub-slot. An ingress entry names the client whose word occupies the
-sub-slot. An egress entry names the egress client, its source bank and its
-source client, so a change of source moves with the page.
+per sub-slot, 32 entries a page. An ingress entry names the client whose
+word occupies the sub-slot. An egress entry names the egress client, its
+source bank and its source client, so a change of source moves with the
+page.
+
+Client IDs 0 to 31 are in use. An ingress entry that names a client of 32
+or above is taken as invalid. An egress entry whose egress client is 32 or
+above issues no request, and its words are sent as zero. The source client
+is not checked, so an entry must not name a source client of 32 or above
+(section 6.2).
 
 The egress pages switch on the common egress timing of the top. Software
 writes PAGE with arm set. At the next egress MF start the armed page is
@@ -288,27 +296,40 @@ bit toggles at each wrap.
 
 The demapper and the mapper update a client in one cycle, because a client
 may own consecutive sub-slots. The context macro output is registered before
-the loop stage, which holds the forwarding mux, the compare with D and both
-results, acc - D and acc + Cm, with the compare selecting one.
+the loop stage, which holds the compare with D and both results, acc - D
+and acc + Cm, with the compare selecting one.
 
-The result of an update is written back at the end of the cycle after the
-loop stage. A client that recurs at a distance of 1, 2 or 3 cycles, with or
-without idle cycles between, therefore reads a context that is either not
-yet written or written on the edge of its own read, which the macro leaves
-undefined. The results of the last three cycles are held as forwarding
-sources tagged with their client and a valid bit. The newest matching
-source wins, and from a distance of 4 cycles on the macro returns the
-newest state. The mux select is decoded one stage early from the calendar's
-client IDs, so the loop carries one mux level.
+The result of an update is written into the macro at the end of the cycle
+after the loop stage. A client that recurs at a distance of 1, 2 or 3
+cycles, with or without idle cycles between, therefore reads a context that
+is either not yet written or written on the edge of its own read, which the
+macro leaves undefined. These distances are served by forwarding from the
+results of the last three cycles, each tagged with its client and a valid
+bit, and the newest matching result wins. At a distance of 4 cycles the
+read comes after the write, and the macro returns the newest state. Every
+forwarding select is decoded one stage early from the client IDs.
+
+The two units place the select differently. In the demapper the results two
+and three cycles old are merged into the staged context one stage early.
+The loop stage then builds the step both on the staged context and on the
+result of the previous cycle, and the select between them comes last, which
+keeps its fanout out of the loop. In the mapper a one-hot select picks one
+of four sources ahead of the compare (the results one, two and three cycles
+old and the staged context).
 
 The first access of a client in an MF takes acc = 0 and loads Cm and
 D = P - Cm from Cm_next. The demapper marks the clients already loaded in
-the MF with per-client flops cleared at each MF start, and its context bit
-42 tells whether the client is active (Cm received and at most P). The
-mapper keeps the MF parity of the last update in its context bit 42 and
-reads every client's context at its JC record slot, so the parity is
-refreshed in every MF. A context whose valid flop is clear reads as zero
-and is taken as a first access. The valid flops are cleared by reset.
+the MF with a per-client seen flag, which is cleared at each MF start. It
+has no epoch bit, because an MF parity would miss the reload of a client
+that left the calendar for an even number of MFs. Its context bit 42 tells
+instead whether the client is active (Cm received and at most P). The mapper
+keeps the MF parity of its last update as an epoch in context bit 42, and an
+access whose parity differs from the epoch is the first of its MF. The
+mapper also reads every client's context at its JC record slot, which
+refreshes the epoch in every MF, so a client left out of the calendar for
+whole MFs never meets a stale epoch. A context whose valid flop is clear
+reads as zero and is taken as a first access. The valid flops are cleared
+by reset.
 
 5.4 Context words
 -----------------
@@ -371,10 +392,12 @@ data_crossbar       core_clk        8 x 8:1 of 141 bits to the columns
 A bank contains three pairs of fakeregfile_128x64. Pair k holds addresses
 128k to 128k + 127, its left macro bits [127:64] and its right macro bits
 [63:0]. Both clocks of every bank macro are core_clk. Beside the macros a
-pointer table in flops holds {wptr[9:0], down} for each of 64 clients,
+pointer table in flops holds {wptr[9:0], down} for each of the 32 clients,
 reset to {0, 1}. A bank write stores the word, sets wptr[client] to bw_wptr
 and clears down[client]. While bw_down is asserted every down flag of the
-bank is set and writes are ignored.
+bank is set and writes are ignored. The table is indexed by the low five
+bits of the client ID, so a request for a source client of 32 or above
+returns the entry of that ID less 32.
 
 Each client owns a region of its ingress port's bank, with base and size
 set by software. The ingress and egress frame phases are unrelated, so a
@@ -391,37 +414,38 @@ The regions of a bank must obey these rules:
 * the size of a client with n sub-slots is at least R(n)
 * the sum of R(n) over a port's active clients is at most 384
 
-A 128-word bank would hold only about 19 active clients with all 64
-sub-slots in use, while a port must carry 64 clients of one sub-slot each.
-The bank is therefore three times the macro depth, 384 words, at a cost of
-32 macros more than one pair per bank.
+A bank of one macro pair (128 words) would hold only 14 clients of one
+sub-slot each, while a port must carry 32. The bank is therefore three
+times the macro depth, 384 words, at a cost of 32 macros more than one pair
+per bank.
 
 The region sizes below come from the region-size run of the reference model
-(python3 model/region_size.py --check). It sweeps 32 relative frame phases,
-+20 and -20 ppm, a far-end rate half a word above and below the nominal Cm,
-and spread and consecutive allocations at both ends, with the egress Cm
-controller of section 3.3 at its set point of half the region. R(n) is the
-smallest region that neither overflows nor lets the mapper see an empty
-region at a data position, with spread allocations at both ends.
+at CLIENTS = 32 (python3 model/region_size.py --check). It sweeps 32
+relative frame phases, +20 and -20 ppm, a far-end rate half a word above
+and below the nominal Cm, and spread and consecutive allocations at both
+ends, with the egress Cm controller of section 3.3 at its set point of half
+the region. R(n) is the smallest region that neither overflows nor lets the
+mapper see an empty region at a data position, with spread allocations at
+both ends. The last column is the smaller of 32 / n and 384 / R(n), rounded
+down.
 
 =====  =====  ==============  ===================  ==========================
 n      P      R(n), words     R(n), any placement  Clients that one bank holds
 =====  =====  ==============  ===================  ==========================
-1      238    9               9                    42 (64 sub-slots allow 64)
-2      476    9               13                   32
-4      952    11              21                   16
-8      1904   13              37                   8
-16     3808   17              45                   4
-32     7616   27              69                   2
-64     15232  47              47                   1
+1      476    9               9                    32
+2      952    11              13                   16
+4      1904   13              21                   8
+8      3808   17              37                   4
+16     7616   27              47                   2
+32     15232  49              49                   1
 =====  =====  ==============  ===================  ==========================
 
-Note that a bank of 384 words does not hold 64 active clients of one
-sub-slot each. R(1) is 9 words, so 64 such clients need 576 words, and the
-limit at 384 words is 42. With an ideal far end (exact nominal rate) the
-same run gives R(1) = 7, still 448 words. This is an open item of the design
-review (finding S1). Every other allocation that fits in 64 sub-slots fits in
-a bank.
+32 clients of one sub-slot need 288 words, which fit in a bank. Among the
+mixes of these client sizes that fill the calendar, the same run finds none
+that needs more words, with spread or any placement. At CLIENTS = 64 the
+same run gives R(1) = 9 words, so 64 clients of one sub-slot would need 576
+words and would not fit. The bank depth of 384 words thus holds every
+allocation only together with the choice of 32 clients in section 13.
 
 6.3 Crossbar
 ------------
@@ -765,41 +789,50 @@ route' and 'tsi_top placed timing at SS' before the outline is frozen.
 13 Size
 =======
 
-The size is planned at CLIENTS = 64, before layout buffers. The per-client
-state is the main part of a partition and is counted in flops in the table
-below.
+13.1 Choice of CLIENTS
+----------------------
+
+CLIENTS sets the sub-slot count, the calendar depths and the per-client
+state of a partition. It must divide 15,232 and is at most 64, because each
+client has one word in a 64-word context macro. Of the values 32, 34, 56
+and 64 it takes the one at which the synthesized partition comes nearest
+24,000 cells. The counts are given in the table below, from the run 'first
+synthesis of tsi_port, flow synth.tcl'.
+
+=======  ==============
+CLIENTS  tsi_port cells
+=======  ==============
+64       58,354
+34       41,618
+32       40,540
+=======  ==============
+
+The value 56 was not run. It lies between 34 and 64, and the count rises
+with CLIENTS, so it cannot come nearer than 32. CLIENTS is therefore 32.
+The partition stays above the 24,000 cells of the requirements and within
+their limit of 48,000. It is also above the 23,000 cells behind the outline
+of section 11.1, which is recomputed from the synthesized area at RTL
+freeze.
+
+13.2 Per-client state
+---------------------
+
+The per-client state is the part of a partition that scales with CLIENTS.
+At CLIENTS = 32 it is counted in flops in the table below.
 
 ============================================  ======  ======  ======
 State                                         Bits    Copies  Flops
 ============================================  ======  ======  ======
-ingress calendar {valid, client}              7       128     896
-egress calendar {valid, client, bank,         16      128     2,048
+ingress calendar {valid, client}              7       64      448
+egress calendar {valid, client, bank,         16      64      1,024
 source client}
-ingress client {base, size, n, Cm_next,       41      64      2,624
-valid, context valid}
-egress client {base, size, n, Cnom, Cm_next,  65      64      4,160
+ingress client {base, size, n, Cm_next,       42      32      1,344
+valid, seen, context valid}
+egress client {base, size, n, Cnom, Cm_next,  65      32      2,080
 last_wp, down, context valid}
-total                                                         9,728
+total                                                         4,896
 ============================================  ======  ======  ======
 
-At the 1.5 cells per bit assumed for the calendars, with write enables and
-read muxes, this state is about 14,600 cells. The planned cells of both
-levels are shown in the next table.
-
-===========  =========================================================  =======
-Level        Main contributors                                          Cells
-===========  =========================================================  =======
-tsi_port     per-client state 14,600, deskew and framing 5,300, lanes   30,000
-             and buffers 5,000, egress framing 2,500, sigma-delta
-             datapaths 1,500, registers and counters 1,000
-tsi_top      pointer tables 10,400, data crossbar 6,600, bank write     21,800
-             1,500, AXI and registers 1,500, request crossbar 1,300,
-             egress timing 500
-design       8 partitions and the top                                   262,000
-===========  =========================================================  =======
-
-These estimates lie above the 24,000 and 17,000 cells of the requirements
-and within the limits of 48,000 and 34,000. At 30,000 cells and the same
-0.187 um2 per cell the partition needs about 7,950 um2, or 153 x 100 um at
-52%, and the die grows to about 650 um in width. The outline of section
-11.1 is recomputed with the synthesized area at RTL freeze.
+The table counts entries 0 to 31 only. Entries 32 to 63 exist as register
+addresses, and their calendar, region and client fields are tied to
+constants in the RTL.

@@ -31,6 +31,43 @@ name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["rx*_data*"]
+modes     = ["func"]
+input_ns  = [1.03, 1.03]
+against   = "pin"
+
+[[timing.port]]
+name      = ["rx*_slip", "tx*_data*"]
+modes     = ["func"]
+output_ns = [0.92, 0.92]
+against   = "pin"
+
+[[timing.port]]
+name      = ["bw_*", "rq_*", "rr_*", "eg_*", "cfg_*", "irq", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.05, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["*clk"]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -35,6 +35,29 @@ name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "tsi_port"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.05, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

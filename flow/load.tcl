@@ -1,0 +1,52 @@
+# ============================================================================
+# load.tcl: technology, cell views and saved stage database
+# ============================================================================
+
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/settings/$level.tcl
+
+set_thread_count $::env(THREADS)
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+if {[llength [info commands ord::get_db]] && [[ord::get_db] getTech] eq "NULL"} {
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt $synth_vt_list {
+    read_lef $lef_dir/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+  }
+  read_lef $lef_dir/fakeregfile_64x64.lef
+  read_lef $lef_dir/fakeregfile_128x64.lef
+  foreach partition $partitions {
+    read_lef $::env(BUILD_ROOT)/$partition/$partition.lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing views at the slow corner
+# ----------------------------------------------------------------------------
+
+source $platform_dir/liberty_suppressions.tcl
+
+foreach vt $synth_vt_list {
+  foreach group {AO INVBUF OA SIMPLE} {
+    foreach file [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${synth_corner}_nldm_*.lib.gz]] {
+      read_liberty $file
+    }
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${synth_corner}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+foreach partition $partitions {
+  read_liberty $::env(BUILD_ROOT)/$partition/${partition}_${synth_corner}.lib
+}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set vt_tag         [string map {VT ""} [lindex $synth_vt_list 0]]

@@ -1,0 +1,57 @@
+# ============================================================================
+# pdn.tcl: power grid of rails, straps and macro connections
+# ============================================================================
+
+read_db $::env(BUILD_DIR)/floorplan.odb
+source flow/load.tcl
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layers
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $pdn_m5_pitch_um -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pdn_m6_pitch_um -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+if {$pdn_m7_pitch_um > 0} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $pdn_m7_pitch_um -offset 1.000
+  # pdngen's default M6-M7 via arrays break the V6 spacing rule of the deck
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+}
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# The register files carry M4 rails only; the core M5 straps cross them
+define_pdn_grid -name sram -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
+  -voltage_domains CORE -halo $macro_halo_um
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# Partitions expose M6 straps, which the top's M7 straps land on
+if {[llength $partitions]} {
+  define_pdn_grid -name partition -macro -cells $partitions -voltage_domains CORE -halo {0 0}
+  # pdngen's default M6-M7 via arrays break the V6 spacing rule of the deck
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/pdn.odb

@@ -1,0 +1,91 @@
+# ============================================================================
+# tsi_port.tcl: flow settings of the port partition
+# ============================================================================
+
+set design_top              tsi_port
+set design_kind             partition
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set clock_period_ps         1000
+set synth_corner            SS
+set synth_vt_list           {LVT RVT SLVT}
+set synth_slvt_max_pct      32
+set synth_blackboxes        {}
+set partitions              {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilisation        0.52
+set core_aspect             1.30
+set core_margin_um          1.08
+set placed_utilisation_max  0.70
+
+# Macro origins on a 2.16 um pitch keep their M4 pins on the M4 tracks
+set macro_x_grid_um         0.108
+set macro_y_grid_um         2.160
+set macro_orientation       R0
+set macro_halo_um           {2.0 2.0}
+set row_min_width_um        6.0
+
+# Lane buffers: a row below the outer (north) edge, west to east
+set lane_macro_order        {rx0 tx0 rx1 tx1 rx2 tx2 rx3 tx3}
+set lane_macro_top_inset_um 10.0
+set lane_east_gap_um        1.0
+
+# Contexts above the inner (south) edge
+set context_bottom_inset_um 8.0
+set context_west_pattern    *ingress*
+
+# Pins: lanes on the outer edge, core ports on the inner edge
+set pin_layer_vertical      M5
+set pin_layer_horizontal    M4
+set pins_north {
+  rx0_clk rx0_rst_n rx0_data* rx0_slip tx0_data*
+  rx1_clk rx1_rst_n rx1_data* rx1_slip tx1_data*
+  tx_clk tx_rst_n
+  rx2_clk rx2_rst_n rx2_data* rx2_slip tx2_data*
+  rx3_clk rx3_rst_n rx3_data* rx3_slip tx3_data*
+}
+set pins_south_west {
+  scan_in* scan_clk scan_en test_mode
+  bw_valid bw_client* bw_addr* bw_wptr* bw_data* bw_down
+  cfg_req cfg_we cfg_addr* cfg_wdata*
+}
+set pins_south_middle       {core_clk}
+set pins_south_east {
+  core_rst_n cfg_ack cfg_rdata* irq
+  eg_slot eg_frame eg_mfas* eg_page eg_next_page eg_tx_fill* eg_tx_run
+  rq_valid rq_data rq_bank* rq_client* rq_addr*
+  rr_valid rr_error rr_down rr_wptr* rr_data*
+  scan_out*
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_pin_layers          M6
+set pdn_m7_pitch_um         0
+set pdn_m5_pitch_um         5.4
+set pdn_m6_pitch_um         5.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density           0.62
+set tap_distance_um         25
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_min_layer         M2
+set route_max_layer         M6
+set route_clock_min_layer   M4
+set route_adjustment        0.25

@@ -1,0 +1,83 @@
+# ============================================================================
+# tsi_top.tcl: flow settings of the top
+# ============================================================================
+
+set design_top              tsi_top
+set design_kind             top
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set clock_period_ps         1000
+set synth_corner            SS
+set synth_vt_list           {LVT RVT SLVT}
+set synth_slvt_max_pct      32
+set synth_blackboxes        {tsi_port}
+set partitions              {tsi_port}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_margin_um          1.08
+set macro_x_grid_um         0.432
+set macro_y_grid_um         2.160
+set macro_halo_um           {1.0 1.0}
+set row_min_width_um        6.0
+
+# Partitions: two rows around the middle band
+set partition_instance_format u_port%d
+set partition_edge_um       5.0
+set partition_channel_um    10.0
+set band_height_um          80.0
+
+# Banks: six register files each, north and south rows of the band alternating
+set bank_macro              fakeregfile_128x64
+set bank_instance_regexp    {bank\D{0,3}(\d)}
+set bank_order              {0 4 1 5 2 6 3 7}
+set bank_start_x_um         8.0
+set bank_row_inset_um       2.0
+set bank_pair_channel_um    5.0
+set bank_gap_um             3.0
+
+# Process monitor keep-out at the middle of the east edge
+set keepout_size_um         40.0
+set keepout_layers          {M1 M2 M3 M4 M5 M6 M7}
+
+# Pins: lanes straight out from the partitions, the rest on the west edge
+set pin_layer_vertical      M5
+set pin_layer_horizontal    M4
+set pins_west {
+  scan_in* scan_clk scan_en test_mode
+  ctl_clk ctl_rst_n
+  s_axi_aw* s_axi_w* s_axi_b*
+  core_clk core_rst_n
+  s_axi_ar* s_axi_r* irq
+  scan_out*
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_pin_layers          M7
+set pdn_m5_pitch_um         5.4
+set pdn_m6_pitch_um         5.4
+set pdn_m7_pitch_um         10.8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density           0.60
+set tap_distance_um         25
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_min_layer         M2
+set route_max_layer         M7
+set route_clock_min_layer   M4
+set route_adjustment        0.25

@@ -54,6 +54,22 @@ optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Supply connections
+# ----------------------------------------------------------------------------
+
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  error "[llength $floating] supply pins unconnected: [lrange $floating 0 4]"
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

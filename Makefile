@@ -27,6 +27,19 @@ vectors:
 	python3 model/vectors.py
 
 # ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-sim scan-sim-case
+
+scan-sim:
+	scripts/scan_shift_sim.sh $(LEVEL)
+
+# A bypassed flop must fail the shift
+scan-sim-case:
+	! CASE=tests/cases/scan_chain_skipped.tcl scripts/scan_shift_sim.sh $(LEVEL)
+
+# ----------------------------------------------------------------------------
 # Function checks of both levels
 # ----------------------------------------------------------------------------
 

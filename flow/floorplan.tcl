@@ -7,6 +7,9 @@ source flow/load.tcl
 read_verilog $build_dir/synth.v
 link_design $design_top
 
+# Scan flops before sizing, so the outline counts their area
+source flow/scan_replace.tcl
+
 set block [ord::get_db_block]
 set row_um  0.270
 set site_um 0.054
@@ -176,6 +179,9 @@ if {$design_kind eq "partition"} {
   puts [format "FLOORPLAN cell_area %.1f macro_area %.1f core %.3f x %.3f um utilisation %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  set report [open $build_dir/floorplan_area.rpt w]
+  puts $report [format "cell_area_um2 %.1f" $cell_area]
+  close $report
 
   initialize_floorplan -site asap7sc7p5t -row_parity EVEN \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -50,13 +50,13 @@ $(BUILD_DIR)/synth.v: flow/synth.tcl $(SETTINGS) $(RTL_FILES)
 	mkdir -p $(BUILD_DIR)
 	$(YOSYS) -c flow/synth.tcl -q -l $(BUILD_DIR)/synth.log
 
-$(BUILD_DIR)/floorplan.odb: flow/floorplan.tcl flow/load.tcl $(SETTINGS) $(BUILD_DIR)/synth.v $(PARTITION_VIEWS)
+$(BUILD_DIR)/floorplan.odb: flow/floorplan.tcl flow/scan_replace.tcl flow/load.tcl $(SETTINGS) $(BUILD_DIR)/synth.v $(PARTITION_VIEWS)
 	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log -exit flow/floorplan.tcl
 
 $(BUILD_DIR)/pdn.odb: flow/pdn.tcl $(SETTINGS) $(BUILD_DIR)/floorplan.odb
 	$(OPENROAD) -log $(BUILD_DIR)/pdn.log -exit flow/pdn.tcl
 
-$(BUILD_DIR)/place.odb: flow/place.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/pdn.odb
+$(BUILD_DIR)/place.odb: flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/pdn.odb
 	$(OPENROAD) -log $(BUILD_DIR)/place.log -exit flow/place.tcl
 
 $(BUILD_DIR)/$(LEVEL).lef: flow/abstract.tcl $(BUILD_DIR)/place.odb

@@ -31,6 +31,9 @@ global_connect
 
 global_placement -density $place_density -timing_driven
 
+# Chains by location, before repair buffers the scan nets
+source flow/scan_stitch.tcl
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -144,14 +144,14 @@ verdict routing_layers [expr {$route_max_layer eq $expected_top && [llength $hig
 
 if {$design_kind eq "partition"} {
 
-  # Utilisation: the synthesized area sets the outline, the placed area only grows
-  set report [open $build_dir/synth_cells.rpt]
+  # Utilisation: the area at the floorplan (scan flops in) sets the outline
+  set report [open $build_dir/floorplan_area.rpt]
   set synth_text [read $report]
   close $report
   regexp -line {^cell_area_um2\s+([\d.]+)} $synth_text -> synth_cell_area
   set synth_utilisation [expr {($synth_cell_area + $macro_area) / $core_area}]
   verdict utilisation_outline [expr {abs($synth_utilisation - $core_utilisation) <= 0.01}] \
-    [format "synthesized %.1f%% of the core against %.1f%%" [expr {100 * $synth_utilisation}] [expr {100 * $core_utilisation}]]
+    [format "floorplan cells %.1f%% of the core against %.1f%%" [expr {100 * $synth_utilisation}] [expr {100 * $core_utilisation}]]
   set placed_utilisation [expr {($cell_area + $macro_area) / $core_area}]
   verdict utilisation_placed [expr {$placed_utilisation <= $placed_utilisation_max}] \
     [format "placed %.1f%% (cells, taps and macros) against at most %.1f%%" \
@@ -351,6 +351,45 @@ foreach inst [$block getInsts] {
     lappend scan_flops $inst
   }
 }
+# The next chain element from a net: a scan input, a block's scan input, or a
+# scan output port, found through at most eight buffers, inverters or lockups
+# so that functional loads on a flop's output are never followed.
+proc next_in_chain {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth <= 8} {incr depth} {
+    set passed {}
+    foreach current $frontier {
+      foreach port [$current getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+          return [list port [$port getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin_name -> index]} {
+          return [list block [$inst findITerm "scan_out\[$index\]"]]
+        }
+        if {[regexp {^(BUF|INV|HB|DLL)} [[$inst getMaster] getName]] && $pin_name in {A D}} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend passed [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $passed
+  }
+  return [list none {}]
+}
+
 if {[llength $scan_flops] == 0} {
   puts "NOTE scan_chains: no scan flops in this database, chains not traced"
 } else {
@@ -362,49 +401,34 @@ if {[llength $scan_flops] == 0} {
     }
     set net [$bterm getNet]
     set length 0
+    set blocks 0
     set end ""
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
+      lassign [next_in_chain $net] kind element
+      set net "NULL"
+      switch $kind {
+        port {
+          set end $element
         }
-        set pin_name [[$iterm getMTerm] getName]
-        set cell_name [[[$iterm getInst] getMaster] getName]
-        # Buffers, inverters and lockup latches pass the chain on
-        if {[regexp {^(BUF|INV|HB|DLL)} $cell_name] && $pin_name in {A D}} {
-          foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              set next [$output getNet]
-            }
-          }
-          continue
+        block {
+          incr blocks
+          set net [$element getNet]
         }
-        if {$pin_name eq "SI"} {
-          set flop [$iterm getInst]
-          dict set reached [$flop getName] 1
+        flop {
+          dict set reached [$element getName] 1
           incr length
           foreach output {QN Q} {
-            set pin [$flop findITerm $output]
+            set pin [$element findITerm $output]
             if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-              set next [$pin getNet]
+              set net [$pin getNet]
               break
             }
           }
         }
       }
-      foreach port [$net getBTerms] {
-        if {[string match scan_out* [$port getName]]} {
-          set end [$port getName]
-        }
-      }
-      if {$next eq "NULL"} {
-        break
-      }
-      set net $next
     }
     if {$end ne "scan_out\[$chain\]"} {
-      lappend broken "chain $chain ends at '$end' after $length flops"
+      lappend broken "chain $chain ends at '$end' after $length flops and $blocks blocks"
     }
   }
   set missed [expr {[llength $scan_flops] - [dict size $reached]}]

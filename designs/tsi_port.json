@@ -111,11 +111,11 @@
       "rtl/top/top_regs.sv",
       "rtl/top/tsi_top.sv",
       "tb/tsi_tb_pkg.sv",
-      "tb/tsi_tb.sv",
-      "tb/tsi_tb_axi.sv",
       "tb/tsi_tb_clocks.sv",
+      "tb/tsi_tb_source.sv",
       "tb/tsi_tb_sink.sv",
-      "tb/tsi_tb_source.sv"
+      "tb/tsi_tb_axi.sv",
+      "tb/tsi_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -471,11 +471,11 @@
     "top": "tsi_tb",
     "files": [
       "tb/tsi_tb_pkg.sv",
-      "tb/tsi_tb.sv",
-      "tb/tsi_tb_axi.sv",
       "tb/tsi_tb_clocks.sv",
+      "tb/tsi_tb_source.sv",
       "tb/tsi_tb_sink.sv",
-      "tb/tsi_tb_source.sv"
+      "tb/tsi_tb_axi.sv",
+      "tb/tsi_tb.sv"
     ],
     "inc": [],
     "data": [

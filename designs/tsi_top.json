@@ -500,7 +500,8 @@
   "model": "model/tsi_model.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "tsi_port"
   ],
   "platform": "asap7",
   "flow": {

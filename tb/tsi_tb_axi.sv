@@ -43,7 +43,9 @@ module tsi_tb_axi
   end
 
   // Inputs change just after a rising edge and outputs are sampled at the
-  // falling edge, so no decision races the port's own registers.
+  // falling edge, so no decision races the port's own registers. A command
+  // posted between edges also waits for the next rising edge, or the slave
+  // could take it before the first falling-edge sample and see it twice.
 
   task automatic next_edge();
     @(posedge clk);
@@ -84,6 +86,7 @@ module tsi_tb_axi
     int   cycles;
     forever begin
       wait (write_posted != write_completed);
+      next_edge();
       awaddr        = write_address;
       awvalid       = 1'b1;
       wdata         = write_value;
@@ -139,6 +142,7 @@ module tsi_tb_axi
     int   cycles;
     forever begin
       wait (read_posted != read_completed);
+      next_edge();
       araddr        = read_address;
       arvalid       = 1'b1;
       rready        = 1'b1;

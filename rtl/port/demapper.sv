@@ -15,6 +15,7 @@ module demapper
   input  logic [WORD_BITS-1:0]   slot_word,
   input  logic                   mf_start,
   input  logic                   mf_aligned,
+  input  logic                   running,
   input  logic                   jc_write,
   input  logic [CLIENT_BITS-1:0] jc_client,
   input  logic [13:0]            jc_cm,
@@ -127,16 +128,22 @@ module demapper
   // --------------------------------------------------------------------------
 
   logic                   x_valid;
+  logic                   x_commit;
   logic [CLIENT_BITS-1:0] x_client;
   context_t               x_context;
   logic [63:0]            read_data;
   logic [63-CONTEXT_BITS:0] unused_read_bits;
 
+  // A result is written back only while the bank writer takes its word.
+  // Words caught in the pipeline when the ingress stops are dropped there,
+  // and a pointer step kept for them would leave stale words in the region.
+  assign x_commit = x_valid & running;
+
   // Written straight from the loop result; a read on the same edge as the
   // write returns an undefined word, so that case is always forwarded.
   tsi_ram_64x64 u_context (
     .wclk  (clk),
-    .wen   (x_valid),
+    .wen   (x_commit),
     .waddr (x_client),
     .wdata ({(64 - CONTEXT_BITS)'(0), x_context}),
     .rclk  (clk),
@@ -157,7 +164,7 @@ module demapper
   always_ff @(posedge clk) begin
     if (!rst_n || mf_start) begin
       seen <= '0;
-    end else if (x_valid) begin
+    end else if (x_commit) begin
       seen[x_client] <= 1'b1;
     end
   end
@@ -165,7 +172,7 @@ module demapper
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       context_valid <= '0;
-    end else if (x_valid) begin
+    end else if (x_commit) begin
       context_valid[x_client] <= 1'b1;
     end
   end

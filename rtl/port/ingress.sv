@@ -149,6 +149,7 @@ module ingress
     .slot_word   (slot_word),
     .mf_start    (mf_start),
     .mf_aligned  (mf_aligned),
+    .running     (running),
     .jc_write    (jc_write),
     .jc_client   (jc_client),
     .jc_cm       (jc_cm),

@@ -1,0 +1,103 @@
+.. ============================================================================
+.. runs.rst: table of runs and short records
+.. ============================================================================
+
+=================
+Bergerac-TSI runs
+=================
+
+1 Run table
+===========
+
+The table below lists every run that decided something, in order. Timing is
+at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, with
+ideal clocks and placement-estimated parasitics, because no clock tree or
+routing exists yet. Empty cells were not measured by that run.
+
+=============================  ============  ========  ========  ====  ==========  ===  =======================
+Run                            Stage         WNS (ps)  TNS (ps)  Hold  Overflow    DRC  Area
+=============================  ============  ========  ========  ====  ==========  ===  =======================
+tsi_port sizing, CLIENTS = 64  synthesis                                                58,354 cells
+tsi_port sizing, CLIENTS = 34  synthesis                                                41,618 cells
+tsi_port sizing, CLIENTS = 32  synthesis                                                40,540 cells, 6,158 um2
+tsi_port placement, no scan    placement     +68.4     0                                8,568 um2, 52%
+tsi_port placement, scan       placement     +16.9     0                                9,720 um2, 54%
+tsi_top synthesis              synthesis                                                28,639 cells
+tsi_top placement              placement     -0.3      -0.3                             see record
+tsi_top global route           global route  -246.4    -6,654.7        see record
+=============================  ============  ========  ========  ====  ==========  ===  =======================
+
+2 Records
+=========
+
+2.1 Sizing of tsi_port
+----------------------
+
+The plan sets CLIENTS at the first synthesis to bring tsi_port nearest
+24,000 cells. The flow's synthesis (flow/synth.tcl, SS corner, LVT, RVT and
+SLVT) gave the counts in the table above. Most of the cells are the
+per-client state held in flops (calendar pages, regions, sub-slot counts,
+Cm values, write pointers) and their 32:1 or 64:1 read multiplexers. The
+smallest value in range, 32, is the nearest and was chosen. At 32 the
+partition is still 69% above the planned count, and the outline grows from
+the plan's 130 x 100 um to 155.1 x 119.9 um.
+
+2.2 Bank region size at 32 clients
+----------------------------------
+
+The reference model's region-size run (python3 model/region_size.py
+--check, 121 s) gives R(1) = 9 words at 32 sub-slots, so 32 one-sub-slot
+clients need 288 of a bank's 384 words. At 64 sub-slots the same run gives
+576 words, which would not fit. A first version of the model placed the
+egress slots one cycle early against the pacing loop. The cross-check
+against a plain cycle loop (88 cases) found it, and three values of the
+64-client table moved by one word.
+
+2.3 tsi_port placement with scan
+--------------------------------
+
+Scan flops replace every plain flop before the outline is sized, so the
+outline counts their area (11,497 scan flops, 12 reset-synchronizer flops
+kept). Four chains of 2,874 to 2,875 flops were stitched after global
+placement with ten lockup latches. The tool's own lines::
+
+    SCAN replaced 11497 flops, kept 12 with asynchronous reset
+    FLOORPLAN cell_area 6995.9 macro_area 2340.8 core 152.928 x 117.720 um utilisation 51.9%
+    SCAN 11497 flops in 4 chains (2874 2875 2874 2874), 10 lockup latches
+    PLACE wns_ps 16.9 tns_ps 0.0
+
+Scan costs 52 ps of the setup margin at placement (+68.4 ps without it).
+The floorplan check passed 12 of 12 items, and failed on the bypassed-flop
+case as intended. The scan shift simulation passed all four chains and
+failed chain 0 on the bypassed-flop case.
+
+2.4 First bench runs on the RTL
+-------------------------------
+
+The first complete bench on the integrated RTL passed 8 of 10 runs. The
+resets run delivered a stale word after a 50 ns rx lane reset::
+
+    77230000000 ERROR port 1 client 16: stale or repeated word 188 after 227
+
+After a loss of frame the bank writer drops the words still in the
+demapper's pipeline, but the demapper wrote their pointer steps back to its
+context, so the write pointer skipped slots that the egress later read. The
+demapper now commits a result under the same condition as the bank write.
+The errors run read CNT_CM_CRC as 0 after one corrupted record. The counter
+had counted, but the bench's AXI master raised arvalid between clock edges,
+so the slave took the read before the master's first sample and the master
+sent it again; the first read had cleared the counter. The master now waits
+for an edge. After both fixes, signoff's bench check on tsi_top passed
+55 of 55 items:
+
+====================  ======  =====
+Item                  Before  After
+====================  ======  =====
+runs passed           8       10
+lost words            0       0
+line words / kcycle   873.5   873.5
+====================  ======  =====
+
+The runs took 325 s together. The aim is 40 s. A profile of the bench
+showed most of the time in Verilator's clock triggers for the 3,378 gated
+clocks of the configuration tables, so this stays an open item.

@@ -11,8 +11,10 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_adjustment
 
-# Overflow is reported rather than fatal, since this run judges the band
-global_route -congestion_iterations 30 -verbose -allow_congestion \
+# Overflow is reported rather than fatal, since this run judges the band.
+# Rip-up stops after ten rounds (about 20 minutes on the top); the overflow
+# left then is what the band is judged by.
+global_route -congestion_iterations 10 -verbose -allow_congestion \
   -congestion_report_file $build_dir/groute_congestion.rpt
 
 estimate_parasitics -global_routing

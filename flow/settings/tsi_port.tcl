@@ -82,6 +82,21 @@ set place_density           0.62
 set tap_distance_um         25
 
 # ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# Insertion delay that the timing view assumes for each clock until the
+# partition has its own tree
+set view_clock_latency_ps {
+  core_clk  250
+  rx0_clk   350
+  rx1_clk   350
+  rx2_clk   350
+  rx3_clk   350
+  tx_clk    350
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

@@ -38,7 +38,8 @@ set bank_instance_regexp    {bank\D{0,3}(\d)}
 set bank_order              {0 4 1 5 2 6 3 7}
 set bank_start_x_um         8.0
 set bank_row_inset_um       2.0
-set bank_pair_channel_um    5.0
+# Pair channels hold two pin columns; 8.64 um leaves 6.64 um of rows inside the halos
+set bank_pair_channel_um    8.6
 set bank_gap_um             3.0
 
 # Process monitor keep-out at the middle of the east edge

@@ -30,6 +30,11 @@ sdc  = ["constraints/tsi_port.shift.sdc"]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The bench runs the partition where it stands, inside the top
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

@@ -140,7 +140,8 @@
   "spec": "doc/specification.rst",
   "model": "model/tsi_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

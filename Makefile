@@ -40,16 +40,38 @@ scan-sim-case:
 	! CASE=tests/cases/scan_chain_skipped.tcl scripts/scan_shift_sim.sh $(LEVEL)
 
 # ----------------------------------------------------------------------------
+# Four-state reset and SLVT share
+# ----------------------------------------------------------------------------
+
+.PHONY: four-state four-state-case slvt-share slvt-share-case
+
+SLVT_DB ?= $(BUILD_DIR)/place.odb
+
+four-state:
+	scripts/four_state_reset.sh
+
+# An output register without reset must fail
+four-state-case:
+	! CASE=tests/cases/four_state_bad.patch scripts/four_state_reset.sh
+
+slvt-share: $(SLVT_DB)
+	DB=$(SLVT_DB) $(OPENROAD) -exit scripts/slvt_share.tcl
+
+# Cells swapped to SLVT in memory must fail
+slvt-share-case: $(SLVT_DB)
+	! DB=$(SLVT_DB) CASE=tests/cases/slvt_heavy.tcl $(OPENROAD) -exit scripts/slvt_share.tcl
+
+# ----------------------------------------------------------------------------
 # Function checks of both levels
 # ----------------------------------------------------------------------------
 
 .PHONY: function-port function-top
 
 function-port:
-	$(SIGNOFF) run signoff/tsi_port.toml -j $(JOBS) --only lock,design,bench --out $(BUILD_ROOT)/signoff/function_tsi_port
+	$(SIGNOFF) run signoff/tsi_port.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff/function_tsi_port
 
 function-top:
-	$(SIGNOFF) run signoff/tsi_top.toml -j $(JOBS) --only lock,design,bench --out $(BUILD_ROOT)/signoff/function_tsi_top
+	$(SIGNOFF) run signoff/tsi_top.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff/function_tsi_top
 
 # ----------------------------------------------------------------------------
 # Early constraint checks

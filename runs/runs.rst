@@ -22,6 +22,7 @@ tsi_port sizing, CLIENTS = 34  synthesis                                        
 tsi_port sizing, CLIENTS = 32  synthesis                                               40,540 cells, 6,158 um2
 tsi_port placement, no scan    placement     +68.4     0                               8,568 um2, 52%
 tsi_port placement, scan       placement     +16.9     0                               9,720 um2, 54%
+tsi_port placement, CI run     placement     +9.4      0                               9,485 um2, 53%
 tsi_top synthesis              synthesis                                               28,639 cells
 tsi_top 1, no scan             placement     -0.3      -0.3                            77% of the die
 tsi_top 1, no scan             global route  -246.4    -6,654.7         13,437
@@ -29,7 +30,8 @@ tsi_top 2, scan                placement     -1.3      -1.3
 tsi_top 2, scan                global route  -302.1    -14,656.4        25,482
 =============================  ============  ========  =========  ====  ========  ===  =======================
 
-The top runs are recorded in top_placement.rst (core_clk figures; the
+The CI run is the flow of commit 7ad5dd8 in a clean clone, after the
+demapper fix of record 2.4. The top runs are recorded in top_placement.rst (core_clk figures; the
 overflow is the global router's total, most of it in the middle band).
 
 2 Records

@@ -19,11 +19,13 @@ Each figure names the run that made it (see `runs/runs.rst`).
 |---|---|---|---|
 | Throughput, lowest port and direction | >= 870 words per 1000 cycles | 873.5 | bench workload (signoff bench, tsi_top) |
 | Words lost in the sustained run (100 ns skew, +-20 ppm) | 0 | 0 | bench workload |
-| tsi_port size | about 24,000 cells (limit 48,000 x 1.5) | 40,540 at CLIENTS = 32 | tsi_port synthesis |
-| tsi_top own size | about 17,000 cells (limit 34,000 x 1.5) | 28,639 | tsi_top synthesis |
-| SLVT share | <= 32% of cells | 7.2% (tsi_port), 8.2% (tsi_top) | synthesis of each level |
-| Partition utilization | 52% | 51.9% at the floorplan (scan flops in), 54.0% placed | tsi_port placement |
-| core_clk WNS at placement, SS, 5% OCV, ideal clocks | >= -50 ps | +16.9 ps (tsi_port), -1.3 ps (tsi_top) | tsi_port placement, tsi_top placement |
+| Mutants caught (tsi_port draw) | 26 of 30, 14 of 20 in control | 24 of 30 (missed), control passed | signoff mutants on tsi_port |
+| tsi_port size | about 24,000 cells (limit 48,000 x 1.5) | 40,510 at CLIENTS = 32 | CI run of 7ad5dd8, synthesis |
+| tsi_top own size | about 17,000 cells (limit 34,000 x 1.5) | 28,639 | CI run of 7ad5dd8, synthesis |
+| SLVT share | <= 32% of cells | 7.4% (tsi_port), 8.2% (tsi_top) at synthesis; 2.6% of tsi_port's placed cells | CI run of 7ad5dd8, synthesis; `make slvt-share` |
+| No control output unknown after reset (four-state) | none | 0 of 401 samples in 100 ns after a 50 ns reset | `make four-state` (Icarus, tsi_top) |
+| Partition utilization | 52% | 51.9% at the floorplan (scan flops in), 53% placed | CI run of 7ad5dd8, placement |
+| core_clk WNS at placement, SS, 5% OCV, ideal clocks | >= -50 ps | +9.4 ps (tsi_port), -1.3 ps (tsi_top) | CI run of 7ad5dd8 (tsi_port), tsi_top 2 placement |
 | Middle band routing (design review R10) | no overflow | 20,932 overflow in the band (25,482 in all): missed | tsi_top global route |
 | core_clk insertion delay and skew | <= 600 ps, <= 100 ps | not measured (no clock tree yet) | |
 | rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | not measured | |
@@ -52,12 +54,13 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: model tests, `signoff --only lock,design,bench` on both levels, tsi_port through placement with the floorplan and scan check, `signoff --early` on both levels |
+| `make ci` | the test command of continuous integration: model tests, `signoff --only lock,design,bench,mutants` on both levels, tsi_port through placement with the floorplan and scan check, `signoff --early` on both levels |
 | `make synth floorplan pdn place LEVEL=tsi_port` | the flow, one saved database a stage, in `build/LEVEL/` |
 | `make abstract LEVEL=tsi_port` | the partition's LEF and timing view for the top |
 | `make groute LEVEL=tsi_top` | the top through global route |
 | `make check-floorplan LEVEL=...` | placed database against floorplan and scan targets |
 | `make scan-sim LEVEL=...` | scan shift through every chain of the placed netlist |
+| `make four-state`, `make slvt-share` | four-state reset simulation of tsi_top in Icarus, SLVT share of a placed database |
 | `make model-test`, `make region-size` | reference model self-test and the region-size derivation |
 
 `make signoff` (every level to GDS and a full `signoff run`) does not exist yet.
@@ -68,7 +71,8 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
 
 - The bench runs take about 340 s together against the aim of 40 s. Verilator spends most of the time on the
   3,378 gated clocks of the configuration tables (one clock gate per table entry).
-- Mutants and coverage have not run.
+- The bench catches 24 of 30 mutants of tsi_port's draw against a bar of 26 (the control draw passes).
+  Coverage has not run.
 - The middle band overflows at global route (design review R10). The placer gathers the data crossbar in
   the middle of the die, so every bank's word runs to the middle and back out. Regions for each egress
   column beside its partition's pins are the next fix to try.

@@ -985,6 +985,10 @@ module tsi_tb;
     snapshot();
     wait_multiframes(0.4);
     check_alive('1, "after core reset");
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      port_expect(p, REG_IRQ_STATUS, 32'h8, 32'h0);
+    end
   endtask
 
   // ==========================================================================
@@ -1404,6 +1408,7 @@ module tsi_tb;
     check_port_health(1, 1'b1);
     check_port_health(5, 1'b1);
     check_port_health(7, 1'b1);
+    check_icm(8'b0101_0100, 2, "recurrence");
 
     // The first word through must be the first of the model's second multiframe
     /*verilator unroll_disable*/
@@ -1413,6 +1418,30 @@ module tsi_tb;
                        stream_first[7][16 + i], model_checked[MODEL_ID[i]]));
       end
     end
+  endtask
+
+  // Every ICM reads the Cm that the far end announces for the client. The
+  // far end sends Cm 0 with a good CRC for clients it does not carry, so
+  // those read valid and zero. Reading the table several times spreads the
+  // reads over the multiframe's records.
+  task automatic check_icm(input logic [PORTS-1:0] ports, input int passes, input string when);
+    logic [31:0] expected;
+    /*verilator unroll_disable*/
+    for (int pass = 0; pass < passes; pass++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        if (!ports[p]) begin
+          continue;
+        end
+        /*verilator unroll_disable*/
+        for (int c = 0; c < SUBSLOTS; c++) begin
+          expected = 32'h4000 | ((source_n[p][c] > 0) ? 32'(source_cm[p][c]) : 32'h0);
+          port_expect(p, client_reg(REG_ICM, c), 32'h7FFF, expected);
+        end
+      end
+      #2300.0;
+    end
+    note($sformatf("%s: ICM of ports %b read %0d times", when, ports, passes));
   endtask
 
   // ==========================================================================
@@ -1488,7 +1517,7 @@ module tsi_tb;
     wait_multiframes(0.4);
     check_alive(8'b1100_0100, "after CRC errors and lane loss");
     bank_loose[0] = 1'b0;
-    wait_multiframes(0.2);
+    check_icm(8'b0010_1001, 2, "errors");
   endtask
 
   // ==========================================================================
@@ -1531,7 +1560,10 @@ module tsi_tb;
     end
     port_expect(0, REG_STATUS, 32'h80, 32'h00);
     #200.0;
-    tx_rst_n[0] = 1'b1;
+    fork
+      tx_rst_n[0] = 1'b1;
+      check_tx_start(0);
+    join
     wait_multiframes(0.5);
     u_axi.expect_read(TOP_TRIM_STATUS, 32'h107, 32'h000);
     check_alive(8'b1111_1110, "other ports during the trim port's reset");
@@ -1545,6 +1577,123 @@ module tsi_tb;
     for (int p = 0; p < PORTS; p++) begin
       port_expect(p, REG_IRQ_STATUS, 32'h8, 32'h0);
       port_expect(p, REG_STATUS, 32'h80, 32'h80);
+    end
+
+    // Egress slots 10% faster than the lanes overflow every tx buffer
+    set_loose(1'b1);
+    u_axi.write(TOP_TRIM, 32'h0020_0000);
+    u_axi.write(TOP_PACE_NUM, 32'd12000);
+    #3000.0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      port_expect(p, REG_IRQ_STATUS, 32'h8, 32'h8);
+    end
+    u_axi.write(TOP_PACE_NUM, 32'(PACE_NUM_RESET));
+  endtask
+
+  // A buffer starts reading at a fill of 32 words, and a lane receives at
+  // most two words in four core cycles, so no lane word may leave within
+  // 64 core cycles of the release.
+  task automatic check_tx_start(input int port);
+    realtime released;
+    released = $realtime;
+    while ($realtime < released + 64.0 * period_ns) begin
+      @(posedge tx_clk[port]);
+      if (tx_data[port] != '0) begin
+        fail($sformatf("port %0d sends %h %0.1f ns after its tx reset", port, tx_data[port], $realtime - released));
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Table sweep
+  // ==========================================================================
+
+  localparam int TABLE_ENTRIES = 4 * SUBSLOTS + 4 * SUBSLOTS;
+
+  // Entry e: ICAL pages 0 and 1, ECAL pages 0 and 1, then IREGION, ICLIENT,
+  // EREGION and ECLIENT
+  function automatic logic [11:0] table_offset(input int e);
+    int kind;
+    int index;
+    kind  = e / SUBSLOTS;
+    index = e % SUBSLOTS;
+    case (kind)
+      0:       return ical_reg(0, index);
+      1:       return ical_reg(1, index);
+      2:       return ecal_reg(0, index);
+      3:       return ecal_reg(1, index);
+      4:       return client_reg(REG_IREGION, index);
+      5:       return client_reg(REG_ICLIENT, index);
+      6:       return client_reg(REG_EREGION, index);
+      default: return client_reg(REG_ECLIENT, index);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] table_mask(input int e);
+    case (e / SUBSLOTS)
+      0, 1:    return 32'h0000_007F;
+      2, 3:    return 32'h0000_FFFF;
+      4, 6:    return 32'h01FF_01FF;
+      5:       return 32'h0000_007F;
+      default: return 32'h3FFF_007F;
+    endcase
+  endfunction
+
+  // Odd multipliers keep every field distinct within its table
+  function automatic logic [31:0] table_pattern(input int e, input int salt);
+    int index;
+    index = e % SUBSLOTS;
+    case (e / SUBSLOTS)
+      0, 1:    return 32'((e * 3 + salt * 5 + 1) % 128);
+      2, 3:    return 32'((e * 16'h0421 + salt * 16'h1357 + 16'h8001) % 65536);
+      4, 6:    return (32'((index * 53 + salt * 7 + e) % 512) << 16) | 32'((index * 37 + salt * 11 + e) % 512);
+      5:       return 32'((index * 5 + salt * 9 + 3) % 128);
+      default: return (32'((index * 977 + salt * 131 + 1) % 16384) << 16) | 32'((index * 7 + salt + 2) % 128);
+    endcase
+  endfunction
+
+  function automatic string table_name(input int e);
+    string names [8] = '{"ICAL 0", "ICAL 1", "ECAL 0", "ECAL 1", "IREGION", "ICLIENT", "EREGION", "ECLIENT"};
+    return $sformatf("%s entry %0d", names[e / SUBSLOTS], e % SUBSLOTS);
+  endfunction
+
+  task automatic check_table_entry(input int port, input int e, input logic [31:0] value, input string when);
+    logic [31:0] data;
+    port_read(port, table_offset(e), data);
+    if ((data & table_mask(e)) != (value & table_mask(e))) begin
+      fail($sformatf("%s: port %0d %s reads %h, expected %h", when, port, table_name(e), data & table_mask(e),
+                     value & table_mask(e)));
+    end
+  endtask
+
+  // Every entry gets its own value, and one entry written again must not
+  // disturb its own table
+  task automatic sweep_tables(input int port, input int rewrite);
+    logic [31:0] value;
+    /*verilator unroll_disable*/
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      port_write(port, table_offset(e), table_pattern(e, port));
+    end
+    /*verilator unroll_disable*/
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      check_table_entry(port, e, table_pattern(e, port), "table sweep");
+    end
+    value = table_pattern(rewrite, port + 1);
+    port_write(port, table_offset(rewrite), value);
+    /*verilator unroll_disable*/
+    for (int e = (rewrite / SUBSLOTS) * SUBSLOTS; e < (rewrite / SUBSLOTS + 1) * SUBSLOTS; e++) begin
+      check_table_entry(port, e, (e == rewrite) ? value : table_pattern(e, port), "single rewrite");
+    end
+  endtask
+
+  // Counters and interrupt status start clear
+  task automatic check_reset_state(input int port);
+    port_expect(port, REG_IRQ_STATUS, 32'hF, 32'h0);
+    /*verilator unroll_disable*/
+    for (logic [11:0] offset = REG_CNT_CM_CRC; offset <= REG_CNT_OVERFLOW; offset += 12'h4) begin
+      port_expect(port, offset, 32'hFFFF, 32'h0);
     end
   endtask
 
@@ -1592,6 +1741,11 @@ module tsi_tb;
     end
     port_expect(5, ical_reg(1, 17), 32'h7F, 32'h0);
     port_expect(5, ecal_reg(0, 20), 32'hFFFF, 32'h0);
+    check_reset_state(0);
+    check_reset_state(7);
+
+    // Every table entry of port 0
+    sweep_tables(0, SUBSLOTS + 9);
 
     // Read and write of every table kind
     port_write(6, ical_reg(1, SUBSLOTS - 1), 32'h0000_006A);
@@ -1668,6 +1822,12 @@ module tsi_tb;
     end
     port_expect(6, REG_IRQ_ENABLE, 32'hF, 32'h0);
     port_expect(6, client_reg(REG_ECLIENT, 30), 32'h3FFF_007F, 32'h0);
+    /*verilator unroll_disable*/
+    for (int e = 4; e < TABLE_ENTRIES; e += 9) begin
+      check_table_entry(0, e, 32'h0, "after core reset");
+    end
+    check_table_entry(0, SUBSLOTS + 4, 32'h0, "after core reset");
+    check_table_entry(0, 6 * SUBSLOTS + 14, 32'h0, "after core reset");
 
     // Control reset in the middle of a read
     ctl_align();

@@ -108,3 +108,29 @@ line words / kcycle   873.5   873.5
 The runs took 325 s together. The aim is 40 s. A profile of the bench
 showed most of the time in Verilator's clock triggers for the 3,378 gated
 clocks of the configuration tables, so this stays an open item.
+
+2.5 Mutants
+-----------
+
+The first mutant run on tsi_port (signoff --only mutants, 25 min at eight
+cores) caught 24 of 30 mutants of the draw over all modules, against a bar
+of 26, and 14 of 20 in control logic. Among the survivors were a table
+entry's write gate, an ICAL entry rewritten a cycle late, the client match
+of one Cm register and the reset of the tx buffer error event. The bench
+gained a sweep of every table entry of port 0 with unique values, a read-back
+of the received Cm of all 32 clients against the far end's value, a tx start
+check after a tx reset and an over-fast pace that must raise the tx buffer
+error. Hand-made copies of those four mutants then failed, and the next run
+caught 26 of 30 and 16 of 20:
+
+=======================  ======  =====
+Draw                     Before  After
+=======================  ======  =====
+all modules (bar 26/30)  24      26
+control (bar 14/20)      14      16
+=======================  ======  =====
+
+The survivors left are reset-only paths of event pulses and of the deskew
+clear, a bit of one Gray pointer synchronizer (it shows only near a full
+buffer, beyond the specified skew), the test-mode input of a clock mux, and
+the multiframe match of the ingress framer, which no run yet corrupts.

@@ -19,7 +19,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 |---|---|---|---|
 | Throughput, lowest port and direction | >= 870 words per 1000 cycles | 873.5 | bench workload (signoff bench, tsi_top) |
 | Words lost in the sustained run (100 ns skew, +-20 ppm) | 0 | 0 | bench workload |
-| Mutants caught (tsi_port draw) | 26 of 30, 14 of 20 in control | 24 of 30 (missed), control passed | signoff mutants on tsi_port |
+| Mutants caught (tsi_port draw) | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants on tsi_port, after the bench's register sweeps |
 | tsi_port size | about 24,000 cells (limit 48,000 x 1.5) | 40,510 at CLIENTS = 32 | CI run of 7ad5dd8, synthesis |
 | tsi_top own size | about 17,000 cells (limit 34,000 x 1.5) | 28,639 | CI run of 7ad5dd8, synthesis |
 | SLVT share | <= 32% of cells | 7.4% (tsi_port), 8.2% (tsi_top) at synthesis; 2.6% of tsi_port's placed cells | CI run of 7ad5dd8, synthesis; `make slvt-share` |
@@ -69,10 +69,10 @@ counts as signed off.
 
 Every miss is listed in `signoff/pending` with its figure. The main ones are:
 
-- The bench runs take about 340 s together against the aim of 40 s. Verilator spends most of the time on the
+- The bench runs take about 400 s together against the aim of 40 s. Verilator spends most of the time on the
   3,378 gated clocks of the configuration tables (one clock gate per table entry).
-- The bench catches 24 of 30 mutants of tsi_port's draw against a bar of 26 (the control draw passes).
-  Coverage has not run.
+- Eight mutants of tsi_port's draw survive; four of them change flops only while a reset is asserted or
+  only in test mode. Coverage has not run.
 - The middle band overflows at global route (design review R10). The placer gathers the data crossbar in
   the middle of the die, so every bank's word runs to the middle and back out. Regions for each egress
   column beside its partition's pins are the next fix to try.

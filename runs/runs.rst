@@ -134,3 +134,9 @@ The survivors left are reset-only paths of event pulses and of the deskew
 clear, a bit of one Gray pointer synchronizer (it shows only near a full
 buffer, beyond the specified skew), the test-mode input of a clock mux, and
 the multiframe match of the ingress framer, which no run yet corrupts.
+
+The same bench on tsi_top (55 min at seven cores) caught 19 of 30 of the
+top's draw, which takes mutants from every copy of the partition, and
+passed the control draw. Most of its survivors sit in table logic of ports
+other than port 0, which the register sweep does not reach, so the top's
+mutant check stays open.

@@ -20,6 +20,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Throughput, lowest port and direction | >= 870 words per 1000 cycles | 873.5 | bench workload (signoff bench, tsi_top) |
 | Words lost in the sustained run (100 ns skew, +-20 ppm) | 0 | 0 | bench workload |
 | Mutants caught (tsi_port draw) | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants on tsi_port, after the bench's register sweeps |
+| Mutants caught (tsi_top draw) | 26 of 30, 14 of 20 in control | 19 of 30 (missed), control passed | signoff mutants on tsi_top |
 | tsi_port size | about 24,000 cells (limit 48,000 x 1.5) | 40,510 at CLIENTS = 32 | CI run of 7ad5dd8, synthesis |
 | tsi_top own size | about 17,000 cells (limit 34,000 x 1.5) | 28,639 | CI run of 7ad5dd8, synthesis |
 | SLVT share | <= 32% of cells | 7.4% (tsi_port), 8.2% (tsi_top) at synthesis; 2.6% of tsi_port's placed cells | CI run of 7ad5dd8, synthesis; `make slvt-share` |

@@ -5,6 +5,7 @@
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+-include $(sort $(wildcard mk/*.mk))
 
 SIGNOFF ?= signoff
 JOBS    ?= 8
@@ -85,6 +86,33 @@ early-port: $(BUILD_ROOT)/tsi_port/place.odb
 early-top:
 	$(MAKE) synth LEVEL=tsi_top
 	$(SIGNOFF) run signoff/tsi_top.toml -j $(JOBS) --early $(BUILD_ROOT)/tsi_top/synth.v --out $(BUILD_ROOT)/signoff/early_tsi_top
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-port signoff-top own-checks
+
+# Whole runs write to build/signoff/NAME, where the top's levels check finds
+# the partition's verdict
+signoff-port:
+	$(MAKE) final LEVEL=tsi_port
+	$(SIGNOFF) run signoff/tsi_port.toml -j $(JOBS)
+
+signoff-top:
+	$(MAKE) gds LEVEL=tsi_top
+	$(SIGNOFF) run signoff/tsi_top.toml -j $(JOBS)
+
+# A failing own check passes only while signoff/pending lists it
+own-checks:
+	scripts/own_checks.sh $(OWN_CHECKS)
+
+signoff:
+	status=0 ; \
+	$(MAKE) signoff-port || status=1 ; \
+	$(MAKE) signoff-top || status=1 ; \
+	$(MAKE) own-checks || status=1 ; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -10,6 +10,7 @@ THREADS    ?= 4
 export LEVEL BUILD_DIR BUILD_ROOT THREADS
 
 YOSYS    ?= yosys
+PYTHON   ?= python3
 OPENROAD ?= openroad -no_init -threads $(THREADS)
 SHELL    := /bin/bash
 
@@ -29,28 +30,38 @@ export RTL_FILES
 SETTINGS := flow/settings/$(LEVEL).tcl
 SDC      := constraints/$(LEVEL).func.sdc
 
-# The top places the partition by its abstract, written from the placed partition
-PARTITION_VIEWS_tsi_top := $(BUILD_ROOT)/tsi_port/tsi_port.lef $(BUILD_ROOT)/tsi_port/tsi_port_SS.lib
-PARTITION_VIEWS         := $(PARTITION_VIEWS_$(LEVEL))
+# The top reads the partition's LEF from its floorplan on, and its timing
+# views at both corners from the clock tree on
+PARTITION_LEF_tsi_top   := $(BUILD_ROOT)/tsi_port/tsi_port.lef
+PARTITION_LIBS_tsi_top  := $(BUILD_ROOT)/tsi_port/tsi_port_SS.lib $(BUILD_ROOT)/tsi_port/tsi_port_FF.lib
+PARTITION_LEF           := $(PARTITION_LEF_$(LEVEL))
+PARTITION_LIBS          := $(PARTITION_LIBS_$(LEVEL))
+PARTITION_GDS_tsi_top   := $(BUILD_ROOT)/tsi_port/final.gds
+PARTITION_GDS           := $(PARTITION_GDS_$(LEVEL))
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place abstract groute check-floorplan check-floorplan-case
+.PHONY: synth floorplan pdn place abstract groute cts route finish gds views final check-floorplan check-floorplan-case
 
 synth:     $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn:       $(BUILD_DIR)/pdn.odb
 place:     $(BUILD_DIR)/place.odb
-abstract:  $(BUILD_DIR)/$(LEVEL).lef
 groute:    $(BUILD_DIR)/groute.odb
+cts:       $(BUILD_DIR)/cts.odb
+route:     $(BUILD_DIR)/route.odb
+finish:    $(BUILD_DIR)/final.odb
+gds:       $(BUILD_DIR)/final.gds
+views:     $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_TT.lib $(BUILD_DIR)/$(LEVEL)_FF.lib
+final:     gds views
 
 $(BUILD_DIR)/synth.v: flow/synth.tcl $(SETTINGS) $(RTL_FILES)
 	mkdir -p $(BUILD_DIR)
 	$(YOSYS) -c flow/synth.tcl -q -l $(BUILD_DIR)/synth.log
 
-$(BUILD_DIR)/floorplan.odb: flow/floorplan.tcl flow/scan_replace.tcl flow/load.tcl $(SETTINGS) $(BUILD_DIR)/synth.v $(PARTITION_VIEWS)
+$(BUILD_DIR)/floorplan.odb: flow/floorplan.tcl flow/scan_replace.tcl flow/load.tcl $(SETTINGS) $(BUILD_DIR)/synth.v $(PARTITION_LEF)
 	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log -exit flow/floorplan.tcl
 
 $(BUILD_DIR)/pdn.odb: flow/pdn.tcl $(SETTINGS) $(BUILD_DIR)/floorplan.odb
@@ -59,15 +70,38 @@ $(BUILD_DIR)/pdn.odb: flow/pdn.tcl $(SETTINGS) $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/place.odb: flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/pdn.odb
 	$(OPENROAD) -log $(BUILD_DIR)/place.log -exit flow/place.tcl
 
-$(BUILD_DIR)/$(LEVEL).lef: flow/abstract.tcl $(BUILD_DIR)/place.odb
-	$(OPENROAD) -log $(BUILD_DIR)/abstract.log -exit flow/abstract.tcl
-
 $(BUILD_DIR)/groute.odb: flow/groute.tcl $(SETTINGS) $(BUILD_DIR)/place.odb
 	$(OPENROAD) -log $(BUILD_DIR)/groute.log -exit flow/groute.tcl
 
+# Early partition view from the placed database, with budgeted clock latency
+abstract: $(BUILD_DIR)/place.odb
+	$(OPENROAD) -log $(BUILD_DIR)/abstract.log -exit flow/abstract.tcl
+
+$(BUILD_DIR)/cts.odb: flow/cts.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/place.odb $(PARTITION_LIBS)
+	$(OPENROAD) -log $(BUILD_DIR)/cts.log -exit flow/cts.tcl
+
+$(BUILD_DIR)/grt.odb: flow/route.tcl $(SETTINGS) $(BUILD_DIR)/cts.odb
+	$(OPENROAD) -log $(BUILD_DIR)/route.log -exit flow/route.tcl
+
+$(BUILD_DIR)/route.odb: flow/detail.tcl $(BUILD_DIR)/grt.odb
+	$(OPENROAD) -log $(BUILD_DIR)/detail.log -exit flow/detail.tcl
+
+$(BUILD_DIR)/final.odb: flow/finish.tcl $(BUILD_DIR)/route.odb
+	$(OPENROAD) -log $(BUILD_DIR)/finish.log -exit flow/finish.tcl
+
+$(BUILD_DIR)/final.gds: scripts/gds_merge.py $(BUILD_DIR)/final.odb $(PARTITION_GDS)
+	$(PYTHON) scripts/gds_merge.py $(LEVEL) $(BUILD_DIR) $(PARTITION_GDS)
+
+# Final views, each corner in a session of its own
+$(BUILD_DIR)/$(LEVEL).lef: flow/views.tcl $(BUILD_DIR)/final.odb
+	CORNER=LEF $(OPENROAD) -log $(BUILD_DIR)/views_lef.log -exit flow/views.tcl
+
+$(BUILD_DIR)/$(LEVEL)_%.lib: flow/views.tcl $(BUILD_DIR)/final.odb
+	CORNER=$* $(OPENROAD) -log $(BUILD_DIR)/views_$*.log -exit flow/views.tcl
+
 ifneq ($(LEVEL),tsi_port)
-$(PARTITION_VIEWS):
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) abstract LEVEL=tsi_port
+$(PARTITION_LEF) $(PARTITION_LIBS) $(PARTITION_GDS):
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) final LEVEL=tsi_port
 endif
 
 # ----------------------------------------------------------------------------

@@ -29,23 +29,38 @@ if {[llength [info commands ord::get_db]] && [[ord::get_db] getTech] eq "NULL"} 
 }
 
 # ----------------------------------------------------------------------------
-# Timing views at the slow corner
+# Timing views
 # ----------------------------------------------------------------------------
+
+# Stages before the clock tree time the slow corner alone; later stages set
+# ::flow_corners to {SS FF} so that repair sees hold at the fast corner
+if {![info exists ::flow_corners]} {
+  set ::flow_corners [list $synth_corner]
+}
+if {[llength $::flow_corners] > 1} {
+  define_corners {*}$::flow_corners
+}
 
 source $platform_dir/liberty_suppressions.tcl
 
-foreach vt $synth_vt_list {
-  foreach group {AO INVBUF OA SIMPLE} {
-    foreach file [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${synth_corner}_nldm_*.lib.gz]] {
-      read_liberty $file
-    }
+foreach flow_corner $::flow_corners {
+  set corner_option {}
+  if {[llength $::flow_corners] > 1} {
+    set corner_option [list -corner $flow_corner]
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${synth_corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
-foreach partition $partitions {
-  read_liberty $::env(BUILD_ROOT)/$partition/${partition}_${synth_corner}.lib
+  foreach vt $synth_vt_list {
+    # The platform's releases; a later fast SIMPLE view stands beside them
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${flow_corner}_nldm_$release.lib.gz
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${flow_corner}_nldm_220123.lib
+  }
+  # The register files have one (typical) view for every corner
+  read_liberty {*}$corner_option $lib_dir/fakeregfile_64x64.lib
+  read_liberty {*}$corner_option $lib_dir/fakeregfile_128x64.lib
+  foreach partition $partitions {
+    read_liberty {*}$corner_option $::env(BUILD_ROOT)/$partition/${partition}_$flow_corner.lib
+  }
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}

@@ -1,0 +1,258 @@
+.. ============================================================================
+.. own_checks.rst: checks of the targets that sign-off does not measure
+.. ============================================================================
+
+==================================
+Bergerac-TSI own checks
+==================================
+
+1 Scope
+=======
+
+The sign-off command judges each level of Bergerac-TSI alone: tsi_port with
+its own netlist, and tsi_top with the partition as a Liberty view. Several
+targets of the specification span both levels or are not measured there:
+flat timing, the Gray pointer buses, clock insertion and skew through the
+hierarchy, the IR drop of both levels together, the partition utilization
+and the top channels. The scripts below measure them. Each prints one PASS
+or FAIL line per item, ends with a count, and exits non-zero on any
+failure. A missing input, a tool error or a report that cannot be read also
+fails the check.
+
+The checks, their scripts and make targets are listed in the table below.
+
+==================  ==========================  ================  ==============================
+Check               Script                      Make target       Runs on
+==================  ==========================  ================  ==============================
+Flat timing         scripts/flat_timing.tcl     flat-timing       func and shift, SS and FF
+Gray pointer buses  scripts/gray_bus.tcl        gray-bus          func, SS and FF
+Clock trees         scripts/clock_tree.tcl      clock-tree        func, SS and FF
+IR drop             scripts/ir_drop.tcl         ir-drop           partition, then top, at TT
+Utilization and     scripts/check_channels.tcl  check-channels    placed or final databases
+channels
+==================  ==========================  ================  ==============================
+
+make own-checks runs the five checks listed in OWN_CHECKS. Every target has a twin named with -case,
+which runs the check on a deliberately bad input and passes only if the
+check fails on the expected item (section 8).
+
+2 Flat design
+=============
+
+The three timing checks load the same flat design, through
+scripts/flat_load.tcl, in an OpenSTA session with one corner. Both levels
+are taken from whole sign-off runs, as in the table below.
+
+==========================================  ==================================
+File                                        Variable (make, environment)
+==========================================  ==================================
+top netlist, OUT/layout/final.v             FLAT_TOP_OUT, TOP_OUT
+top parasitics, OUT/parasitics/CORNER.spef  FLAT_TOP_OUT, TOP_OUT
+partition netlist and parasitics            FLAT_PORT_OUT, PORT_OUT
+mode constraints                            constraints/tsi_top.MODE.sdc
+corner and mode                             CORNER (SS, FF, TT), MODE
+reports and logs                            CHECKS_DIR, WORK
+==========================================  ==================================
+
+The run outputs default to build/signoff/tsi_top and build/signoff/tsi_port.
+tsi_top is linked with tsi_port as a Verilog module, never as its Liberty
+view, so every register of the eight partitions is timed where it stands.
+The session fails unless all eight instances u_port0 to u_port7 are linked.
+The kit's LVT, RVT and SLVT Liberty of the corner and the typical views of
+both register files are read. The kit's clock gates carry a condition on
+their CLK to GCLK arc that stops the clock once SE or ENA is held at 1, so
+the sequential Liberty is read from a run-time copy without that condition.
+
+The top's SDC is read with the Tcl variable flat set to 1, which adds the
+partitions' crossing bounds and the lane buffers' derates. Clocks are then
+propagated. The top's SPEF is read once and the partition's SPEF once for
+each instance with read_spef -path, after the SDC, because a load set after
+the parasitics would be timed wrongly.
+
+3 Flat timing
+=============
+
+scripts/flat_timing.tcl reports setup and hold in one mode and corner. The
+make target runs func and shift at SS and FF. Its items are given in the
+table below.
+
+=============================  ===============================================
+Item                           Passes when
+=============================  ===============================================
+parasitics                     every driven net carries parasitics
+registers                      the top and every partition have clocked
+                               registers
+setup_MODE_CORNER              worst setup slack is at least 0 (WNS and TNS
+                               printed)
+hold_MODE_CORNER               worst hold slack is at least 0 (WNS and TNS
+                               printed)
+=============================  ===============================================
+
+The 20 worst paths of each group are written to
+CHECKS_DIR/flat_timing_MODE_CORNER.rpt.
+
+4 Gray pointer buses
+====================
+
+Each partition holds 16 Gray pointer buses of 7 bits: the write and read
+pointers of the four rx lane buffers (lane_rx_buffer) and of the four tx
+lane buffers (lane_tx_buffer), each crossing into a tsi_sync instance
+(u_sync_wr_gray or u_sync_rd_gray). The eight partitions hold 128 of them.
+
+scripts/gray_bus.tcl takes as first stages the flops of those synchronizers
+whose data path starts on another clock. Synthesis names both stages after
+the synchronizer's chain and may name the launch register after its input,
+so names alone do not separate them. The bus is the synchronizer instance.
+The bounds are given in the table below.
+
+===========================  ==================================================
+Item                         Passes when
+===========================  ==================================================
+buses                        at least 128 buses are found, each 7 bits wide
+delay_func_CORNER            every bit arrives at most 800 ps after the launch
+                             register's clock edge, clock latency excluded as
+                             in the SDC's set_max_delay -ignore_clock_latency
+spread_func_CORNER           within every bus, the latest arrival less the
+                             earliest is at most 150 ps
+===========================  ==================================================
+
+For the spread, a bit's arrival is its launch register's clock arrival plus
+its data delay, both late. The capture flops' own clock arrivals are not
+subtracted. Each bus is listed in CHECKS_DIR/gray_bus_func_CORNER.rpt with
+its clocks, width, longest delay and spread.
+
+5 Clock trees
+=============
+
+scripts/clock_tree.tcl reads the latest rising-edge arrival at the clock
+pin of every edge-triggered register, with clocks propagated. The register
+files' clock pins are not registers here. The limits are given in the
+table below.
+
+=======================  ================================  ====================
+Clock                    Insertion delay                   Skew
+=======================  ================================  ====================
+core_clk                 at most 600 ps from the top pin   at most 100 ps over
+                                                           the top and all
+                                                           eight partitions
+pP_rxL_clk, pP_tx_clk    at most 350 ps from the           at most 80 ps over
+(40 clocks)              partition pin                     the clock's
+                                                           registers
+=======================  ================================  ====================
+
+A hierarchical pin has no arrival of its own, so the arrival at a pin is
+taken at the earliest cell input that the pin's net feeds on the inner
+side. The wire from the partition boundary to that cell is then counted
+outside the partition. A database without clock trees fails every item.
+The arrivals by clock and level are written to
+CHECKS_DIR/clock_tree_func_CORNER.rpt.
+
+6 IR drop
+=========
+
+6.1 Shares
+----------
+
+The specification allows 2.5% of the supply of static drop per rail. The
+partition's own drop adds to the drop of the top at the partition's supply
+pins, so the limit is shared out between the levels (Bergerac-TSI
+specification, section 11.4), as the table below gives it.
+
+=============  ========  =====================================================
+Level          Share     Fed at
+=============  ========  =====================================================
+tsi_port       1.0%      its M6 supply pins, where the top's straps land
+tsi_top        1.5%      bump sites, with each partition drawing its power
+                         through its pins
+sum            2.5%      top drop at a partition's pins plus the partition's
+                         worst drop, for each of the eight instances
+=============  ========  =====================================================
+
+The sign-off configurations hold the same shares as ir_drop_pct. The sum
+is not judged by sign-off, and it is the reason for this check.
+
+6.2 Method
+----------
+
+scripts/ir_drop.tcl runs analyze_power_grid on one level for VDD and VSS
+and reads the voltage at every instance supply pin. The partition runs
+first and writes its power and worst drop to CHECKS_DIR/ir_drop_tsi_port.txt.
+The top run reads that file, gives each of u_port0 to u_port7 the
+partition's power, and adds the partition's worst drop to the top's worst
+drop at each instance's pins.
+
+The top is fed at bump sites on a 40 um pitch over the die, centred, with
+VDD and VSS on alternate sites. A site is a 16 um square, and it feeds a
+rail only where the rail's top-layer strap runs under it, so sites over the
+keep-out fall away. The supply is the corner's, as the kit's voltage_map
+gives it (0.70 V at TT). Each 64x64 register file counts 1.5 mW and each
+128x64 register file 2.0 mW, as the specification assumes. Cell power is
+propagated from an input activity of 0.2 (ACTIVITY) with estimated
+parasitics, or with SPEF when one is given, so it is an estimate and not
+the workload's power.
+
+The top run also writes the same sites as points on the top straps to
+CHECKS_DIR/ir_drop_sources.toml, in the form of the sources table of the
+sign-off configuration's [power] section. With that table, sign-off's own
+drop check of the top is fed at the bumps instead of over all its straps.
+
+7 Partition utilization and channels
+====================================
+
+scripts/check_channels.tcl reads one database (DB) and checks the level
+that it holds. The make target checks the partition's and the top's placed
+databases (CHANNELS_PORT_DB, CHANNELS_TOP_DB).
+
+For tsi_port, the utilization is the area of the netlist's own cells and of
+the macros over the core area. Cells that the flow adds (taps, end caps,
+fill, port and repair buffers, clock tree buffers) are left out, so that the
+figure can be compared with the 52% from which the outline was derived
+(Bergerac-TSI specification, section 11.1). It must lie within 2 points of
+52%, because sizing changes the cells' area after the floorplan. The figure
+with the added cells is printed beside it.
+
+For tsi_top, the eight tsi_port instances are sorted into the north and
+south rows. Every gap between neighbours in a row, from the end partitions
+of a row to the west and east die edges, and from each partition to its
+outer die edge must be at most 12 um, and none may be negative. The middle
+band between the rows is not a channel.
+
+scripts/check_floorplan.tcl checks the outline's utilization at the
+floorplan and the channels between partitions, and stays as it is. The
+checks here add the die edges and can be run on a final database.
+
+8 Bad inputs
+============
+
+Each case below is a Tcl file that alters the design in memory (CASE) after
+the inputs are read. The -case target passes only when the named item
+fails.
+
+================================  ===========================================  ===========================
+Case                              Damage                                       Expected failure
+================================  ===========================================  ===========================
+flat_timing_slow.tcl              a core_clk register in u_port2 gets 2 ns     setup_func_SS
+                                  of clock to output
+gray_bus_slow_bit.tcl             one Gray bit in u_port5 gets 300 ps on the   spread_func_SS
+                                  wire into its first stage
+clock_tree_late_sink.tcl          one core_clk register in u_port6 is clocked  core_clk_skew_SS
+                                  150 ps late
+ir_drop_hot_macros.tcl            every register file of the partition draws   tsi_port_VDD
+                                  40 mW
+channels_wide.tcl                 u_port0 is moved 15 um east                  channel_width
+================================  ===========================================  ===========================
+
+9 Limits
+========
+
+The checks leave the following out:
+
+- Flat timing reads the parasitics that sign-off extracted for each level
+  alone, so coupling across the partition boundary is not seen.
+- The Gray bus spread does not subtract the capture flops' clock arrivals.
+- The clock pin arrival of a partition is taken at the first cell inside,
+  not at the boundary.
+- IR drop rests on an estimated activity, not on the workload, and the
+  register files' power is the assumed figure.
+- The top's supply mesh above M7 and its bump pattern are those of the plan,
+  and the bump size is assumed.

@@ -1,0 +1,13 @@
+# ============================================================================
+# detail.tcl: detailed route on the global route's guides
+# ============================================================================
+
+read_db $::env(BUILD_DIR)/grt.odb
+source flow/load.tcl
+
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
+
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+
+write_db $build_dir/route.odb

@@ -1,0 +1,50 @@
+# ============================================================================
+# finish.tcl: fill, extraction, final database and netlist
+# ============================================================================
+
+set ::flow_corners {SS FF}
+read_db $::env(BUILD_DIR)/route.odb
+source flow/load.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set fill_masters {}
+foreach vt $synth_vt_list {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_[string map {VT ""} $vt]
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Extraction and timing at both corners
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
+foreach corner $::flow_corners {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 > $build_dir/final_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 5 > $build_dir/final_hold_$corner.rpt
+}
+puts [format "FINAL setup wns_ps %.1f tns_ps %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts [format "FINAL hold wns_ps %.1f tns_ps %.1f" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.rpt
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v

@@ -1,0 +1,53 @@
+# ============================================================================
+# route.tcl: global route, repair and antennas
+# ============================================================================
+
+set ::flow_corners {SS FF}
+read_db $::env(BUILD_DIR)/cts.odb
+source flow/load.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
+set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_adjustment
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $build_dir/route_congestion.rpt
+
+estimate_parasitics -global_routing
+puts [format "GROUTE setup wns_ps %.1f tns_ps %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts [format "GROUTE hold wns_ps %.1f tns_ps %.1f" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+puts [format "REPAIRED setup wns_ps %.1f tns_ps %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts [format "REPAIRED hold wns_ps %.1f tns_ps %.1f" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_antennas
+
+write_db $build_dir/grt.odb

@@ -1,0 +1,143 @@
+# ============================================================================
+# checks.mk: own checks of flat timing, clocks, IR drop and channels
+# ============================================================================
+
+STA ?= sta -no_init -threads $(THREADS)
+
+# Whole sign-off runs of both levels (layout/final.v, parasitics/CORNER.spef)
+FLAT_TOP_OUT  ?= $(BUILD_ROOT)/signoff/tsi_top
+FLAT_PORT_OUT ?= $(BUILD_ROOT)/signoff/tsi_port
+FLAT_MODES    ?= func shift
+FLAT_CORNERS  ?= SS FF
+CHECKS_DIR    ?= $(BUILD_ROOT)/checks
+
+IR_PORT_DB    ?= $(BUILD_ROOT)/tsi_port/final.odb
+IR_TOP_DB     ?= $(BUILD_ROOT)/tsi_top/final.odb
+IR_PORT_LIB   ?= $(BUILD_ROOT)/tsi_port/tsi_port_SS.lib
+IR_CORNER     ?= TT
+
+CHANNELS_PORT_DB ?= $(BUILD_ROOT)/tsi_port/place.odb
+CHANNELS_TOP_DB  ?= $(BUILD_ROOT)/tsi_top/place.odb
+
+FLAT_ENV = TOP_OUT=$(FLAT_TOP_OUT) PORT_OUT=$(FLAT_PORT_OUT) WORK=$(CHECKS_DIR)
+
+.PHONY: flat-timing flat-timing-case gray-bus gray-bus-case clock-tree clock-tree-case
+.PHONY: ir-drop ir-drop-case check-channels check-channels-case
+
+# Checks that make own-checks runs, as pending-list key=target
+OWN_CHECKS ?= flat_timing=flat-timing gray_bus_bounds=gray-bus clock_tree_targets=clock-tree \
+              ir_drop_levels=ir-drop partition_channels=check-channels
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# Every mode and corner runs, then the target fails if any one failed
+flat-timing:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(FLAT_ENV) MODE=$$mode CORNER=$$corner $(STA) -exit scripts/flat_timing.tcl \
+	      > $(CHECKS_DIR)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/flat_timing_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# A partition register made 2 ns slow must fail setup
+flat-timing-case:
+	mkdir -p $(CHECKS_DIR)
+	! $(FLAT_ENV) MODE=func CORNER=SS CASE=tests/cases/flat_timing_slow.tcl $(STA) -exit scripts/flat_timing.tcl \
+	  > $(CHECKS_DIR)/flat_timing_case.log 2>&1
+	grep -E '^(PASS|FAIL|CASE) ' $(CHECKS_DIR)/flat_timing_case.log
+	grep -q '^FAIL setup_func_SS' $(CHECKS_DIR)/flat_timing_case.log
+
+# ----------------------------------------------------------------------------
+# Gray pointer buses
+# ----------------------------------------------------------------------------
+
+gray-bus:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  $(FLAT_ENV) MODE=func CORNER=$$corner $(STA) -exit scripts/gray_bus.tcl \
+	    > $(CHECKS_DIR)/gray_bus_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/gray_bus_$$corner.log; \
+	done; \
+	exit $$status
+
+# One bit 300 ps late must break the spread
+gray-bus-case:
+	mkdir -p $(CHECKS_DIR)
+	! $(FLAT_ENV) MODE=func CORNER=SS CASE=tests/cases/gray_bus_slow_bit.tcl $(STA) -exit scripts/gray_bus.tcl \
+	  > $(CHECKS_DIR)/gray_bus_case.log 2>&1
+	grep -E '^(PASS|FAIL|CASE) ' $(CHECKS_DIR)/gray_bus_case.log
+	grep -q '^FAIL spread_func_SS' $(CHECKS_DIR)/gray_bus_case.log
+
+# ----------------------------------------------------------------------------
+# Clock trees through the hierarchy
+# ----------------------------------------------------------------------------
+
+clock-tree:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  $(FLAT_ENV) MODE=func CORNER=$$corner $(STA) -exit scripts/clock_tree.tcl \
+	    > $(CHECKS_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/clock_tree_$$corner.log; \
+	done; \
+	exit $$status
+
+# One register clocked 150 ps late must break the core_clk skew
+clock-tree-case:
+	mkdir -p $(CHECKS_DIR)
+	! $(FLAT_ENV) MODE=func CORNER=SS CASE=tests/cases/clock_tree_late_sink.tcl $(STA) -exit scripts/clock_tree.tcl \
+	  > $(CHECKS_DIR)/clock_tree_case.log 2>&1
+	grep -E '^(PASS|FAIL|CASE) ' $(CHECKS_DIR)/clock_tree_case.log
+	grep -q '^FAIL core_clk_skew_SS' $(CHECKS_DIR)/clock_tree_case.log
+
+# ----------------------------------------------------------------------------
+# Static IR drop of both levels
+# ----------------------------------------------------------------------------
+
+# The partition runs first, since the top adds its drop to the partition's
+ir-drop:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	DB=$(IR_PORT_DB) CORNER=$(IR_CORNER) WORK=$(CHECKS_DIR) $(OPENROAD) -exit scripts/ir_drop.tcl \
+	  > $(CHECKS_DIR)/ir_drop_tsi_port.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|NOTE) ' $(CHECKS_DIR)/ir_drop_tsi_port.log; \
+	DB=$(IR_TOP_DB) PORT_LIB=$(IR_PORT_LIB) CORNER=$(IR_CORNER) WORK=$(CHECKS_DIR) $(OPENROAD) -exit scripts/ir_drop.tcl \
+	  > $(CHECKS_DIR)/ir_drop_tsi_top.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|NOTE) ' $(CHECKS_DIR)/ir_drop_tsi_top.log; \
+	exit $$status
+
+# Register files at 40 mW each must break the partition's share
+ir-drop-case:
+	mkdir -p $(CHECKS_DIR)/ir_drop_case
+	! DB=$(IR_PORT_DB) CORNER=$(IR_CORNER) WORK=$(CHECKS_DIR)/ir_drop_case CASE=tests/cases/ir_drop_hot_macros.tcl \
+	  $(OPENROAD) -exit scripts/ir_drop.tcl > $(CHECKS_DIR)/ir_drop_case.log 2>&1
+	grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/ir_drop_case.log
+	grep -q '^FAIL tsi_port_VDD' $(CHECKS_DIR)/ir_drop_case.log
+
+# ----------------------------------------------------------------------------
+# Partition utilization and top channels
+# ----------------------------------------------------------------------------
+
+check-channels:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for db in $(CHANNELS_PORT_DB) $(CHANNELS_TOP_DB); do \
+	  DB=$$db $(OPENROAD) -exit scripts/check_channels.tcl > $(CHECKS_DIR)/check_channels.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/check_channels.log; \
+	done; \
+	exit $$status
+
+# A partition moved 15 um east must break the channels
+check-channels-case:
+	mkdir -p $(CHECKS_DIR)
+	! DB=$(CHANNELS_TOP_DB) CASE=tests/cases/channels_wide.tcl $(OPENROAD) -exit scripts/check_channels.tcl \
+	  > $(CHECKS_DIR)/check_channels_case.log 2>&1
+	grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/check_channels_case.log
+	grep -q '^FAIL channel_width' $(CHECKS_DIR)/check_channels_case.log

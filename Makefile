@@ -69,10 +69,10 @@ slvt-share-case: $(SLVT_DB)
 .PHONY: function-port function-top
 
 function-port:
-	$(SIGNOFF) run signoff/tsi_port.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff/function_tsi_port
+	$(SIGNOFF) run signoff/tsi_port.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff/function_tsi_port
 
 function-top:
-	$(SIGNOFF) run signoff/tsi_top.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff/function_tsi_top
+	$(SIGNOFF) run signoff/tsi_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff/function_tsi_top
 
 # ----------------------------------------------------------------------------
 # Early constraint checks
@@ -120,7 +120,9 @@ signoff:
 
 .PHONY: ci
 
-ci: model-test function-port function-top
+# The two levels' function runs go side by side, seven jobs each
+ci: model-test
+	$(MAKE) -j2 function-port function-top JOBS=7
 	$(MAKE) place check-floorplan LEVEL=tsi_port
 	$(MAKE) early-port
 	$(MAKE) early-top

@@ -86,3 +86,14 @@ reason = "scan flops and chains are added by the flow after synthesis"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock trees"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# The state register takes only the five codes of align_state_t, each written
+# from an enum literal, and resets to HUNT
+[[coverage.exclude]]
+module = "lane_align"
+text   = ["default: begin"]
+reason = "the default arm only recovers from an illegal state code, which no input can produce"

@@ -332,6 +332,11 @@ module tsi_tb;
   logic [PORTS-1:0] far_ends = '0;
   logic        silent       [PORTS][SUBSLOTS];   // streams that must deliver nothing
 
+  // Ports whose idle ingress or egress tables the run sweeps
+  logic [PORTS-1:0] sweep_ingress = '0;
+  logic [PORTS-1:0] sweep_egress  = '0;
+  logic             sweep_done    = 1'b1;
+
   longint      words_before [PORTS][SUBSLOTS];
   longint      zeros_before [PORTS][SUBSLOTS];
   longint      cycles_before;
@@ -679,6 +684,7 @@ module tsi_tb;
   // multiframe start on both sides.
   task automatic bring_up(input logic [1:0] pages);
     program_all(pages);
+    start_sweep();
     set_loose(1'b0);
     sink_restart = '{default: 1'b1};
     /*verilator unroll_disable*/
@@ -880,14 +886,24 @@ module tsi_tb;
     start_up('1);
     bring_up(2'b01);
 
-    // Throughput window
+    // Throughput window. Three bad FAS in a row on every lane stay below
+    // the loss limit of four, and one frame with a wrong MFAS keeps the
+    // multiframe, so no port may lose frame or a word.
     snapshot();
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       lane_words_before[p] = source_lane_words[p];
       blocks_before[p]     = sink_blocks[p];
+      source_fas_fault[p]  = 16'h0007;
+      source_mfas_fault[p] = 16'h0020;
     end
     wait_multiframes(1.0);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (source_fas_fault[p] != '0 || source_mfas_fault[p] != '0) begin
+        fail($sformatf("port %0d: the far end never sent its faults", p));
+      end
+    end
     cycles = core_cycles - cycles_before;
     lowest = 1.0e9;
     /*verilator unroll_disable*/
@@ -973,8 +989,26 @@ module tsi_tb;
     wait_multiframes(0.4);
     check_alive('1, "after lane, transmit and control resets");
 
-    // Core side: every table is lost and written again
+    // Every lane moves its word boundary, so every port loses frame. The
+    // loss stays in IRQ_STATUS until its own bit is written with a one.
     set_loose(1'b1);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int l = 0; l < LANES; l++) begin
+        source_bit_jump[p][l] = 1 + int'($urandom_range(62));
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_irq(p, 32'h1);
+      port_write(p, REG_IRQ_STATUS, 32'hE);
+      port_expect(p, REG_IRQ_STATUS, 32'h1, 32'h1);
+      port_write(p, REG_IRQ_STATUS, 32'h1);
+      port_expect(p, REG_IRQ_STATUS, 32'h1, 32'h0);
+    end
+
+    // Core side: every table is lost and written again
     stop_sources();
     #(real'($urandom_range(1000)) / 10.0);
     core_rst_n = 1'b0;
@@ -1161,6 +1195,8 @@ module tsi_tb;
     void'(place_egress(0, 1, 19, 1, 7, -1, 1));
     void'(place_egress(0, 1, 16, 1, 2, -1, 5));
 
+    sweep_ingress = 8'b1110_1000;
+    sweep_egress  = 8'b0001_0010;
     start_up(8'b0001_0010);
     bring_up(2'b11);
 
@@ -1231,6 +1267,8 @@ module tsi_tb;
     set_egress_slot(6, 1, 10, 19, 2, 4);
     silent[6][18] = 1'b1;
 
+    sweep_ingress = 8'b0001_0001;
+    sweep_egress  = 8'b1010_0000;
     start_up(8'b1000_0110);
     bring_up(2'b11);
 
@@ -1311,6 +1349,7 @@ module tsi_tb;
       add_egress_client(7, half + k, 6, k);
       void'(place_egress(7, 0, half + k, 6, k, -1, 0));
     end
+    sweep_egress = 8'b0100_0000;
     start_up(8'b0101_0000);
     bring_up(2'b01);
     snapshot();
@@ -1400,6 +1439,7 @@ module tsi_tb;
       model_cm[MODEL_ID[i]]    = MODEL_CM[i];
     end
 
+    sweep_egress = 8'b0000_0101;
     start_up(8'b0101_0100);
     bring_up(2'b01);
     snapshot();
@@ -1473,6 +1513,16 @@ module tsi_tb;
     void'(place_egress(2, 0, 18, 3, 12, -1, 0));
     void'(place_egress(7, 0, 21, 0, 20, -1, 1));
     void'(place_egress(6, 0, 24, 5, 1, -1, 0));
+
+    // A client at Cm = P fills every word of its sub-slots. The egress
+    // sends at most P - 1, so its region gains a word each multiframe.
+    add_ingress_client(5, 2, 2, server_words(2), 40);
+    void'(place_ingress(5, 0, 2, -1, 0));
+    add_egress_client(6, 25, 5, 2);
+    void'(place_egress(6, 0, 25, 5, 2, -1, 0));
+
+    sweep_ingress = 8'b0000_0110;
+    sweep_egress  = 8'b0000_1000;
     start_up(8'b0010_1001);
     bring_up(2'b01);
     port_read(3, REG_CNT_CM_CRC, data);
@@ -1493,6 +1543,11 @@ module tsi_tb;
     #6000.0;
     source_bit_jump[0][2] = 1 + int'($urandom_range(62));
     source_mute[0][2]     = 1'b0;
+
+    // Every second frame carries a bad FAS, so the relocking lane takes one
+    // good FAS and then fails its confirmation. The lanes still in frame
+    // never see two misses in a row.
+    source_fas_fault[0] = 16'h0155;
     if (stream_zeros[7][21] == zeros_before[7][21]) begin
       fail("no replacement words while port 0 was out of frame");
     end
@@ -1579,9 +1634,18 @@ module tsi_tb;
       port_expect(p, REG_STATUS, 32'h80, 32'h80);
     end
 
-    // Egress slots 10% faster than the lanes overflow every tx buffer
+    // Egress slots 20% slower than the lanes drain every tx buffer. A
+    // drained buffer sends zeros and waits, and drops no write.
     set_loose(1'b1);
     u_axi.write(TOP_TRIM, 32'h0020_0000);
+    u_axi.write(TOP_PACE_NUM, 32'd9800);
+    #5000.0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      port_expect(p, REG_IRQ_STATUS, 32'h8, 32'h0);
+    end
+
+    // Egress slots 10% faster than the lanes overflow every tx buffer
     u_axi.write(TOP_PACE_NUM, 32'd12000);
     #3000.0;
     /*verilator unroll_disable*/
@@ -1688,6 +1752,94 @@ module tsi_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Background sweep of idle tables
+  // ==========================================================================
+
+  // A run names the ports whose ingress or egress tables it leaves idle.
+  // Those are filled and read back beside its traffic, and at the end of the
+  // run a core reset must clear them. A swept egress is disabled first, so
+  // its filled calendars issue no bank requests, and its far end sees only
+  // zero payload.
+
+  function automatic logic in_sweep(input int port, input int e);
+    case (e / SUBSLOTS)
+      2, 3, 6, 7: return sweep_egress[port];
+      default:    return sweep_ingress[port];
+    endcase
+  endfunction
+
+  task automatic start_sweep();
+    if (sweep_ingress == '0 && sweep_egress == '0) begin
+      return;
+    end
+    sweep_done = 1'b0;
+    fork
+      run_sweep();
+    join_none
+  endtask
+
+  // Each access is followed by a control cycle, so that an access of the run
+  // itself waits for one sweep access at most
+  task automatic run_sweep();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (sweep_egress[p]) begin
+        port_write(p, REG_CTRL, 32'h1);
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int e = 0; e < TABLE_ENTRIES; e++) begin
+        if (in_sweep(p, e)) begin
+          port_write(p, table_offset(e), table_pattern(e, p));
+          @(posedge ctl_clk);
+        end
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int e = 0; e < TABLE_ENTRIES; e++) begin
+        if (in_sweep(p, e)) begin
+          check_table_entry(p, e, table_pattern(e, p), "idle table sweep");
+          @(posedge ctl_clk);
+        end
+      end
+    end
+    note($sformatf("idle tables swept: ingress of ports %b, egress of ports %b", sweep_ingress, sweep_egress));
+    sweep_done = 1'b1;
+  endtask
+
+  task automatic finish_sweep();
+    if (sweep_ingress == '0 && sweep_egress == '0) begin
+      return;
+    end
+    wait (sweep_done);
+    set_loose(1'b1);
+    #(real'($urandom_range(1000)) / 10.0);
+    core_rst_n = 1'b0;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    /*verilator unroll_disable*/
+    repeat (4) begin
+      ctl_align();
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (sweep_egress[p]) begin
+        port_expect(p, REG_CTRL, 32'h3, 32'h3);
+      end
+      /*verilator unroll_disable*/
+      for (int e = 0; e < TABLE_ENTRIES; e++) begin
+        if (in_sweep(p, e)) begin
+          check_table_entry(p, e, 32'h0, "swept table after core reset");
+        end
+      end
+    end
+  endtask
+
   // Counters and interrupt status start clear
   task automatic check_reset_state(input int port);
     port_expect(port, REG_IRQ_STATUS, 32'hF, 32'h0);
@@ -1764,7 +1916,20 @@ module tsi_tb;
     port_expect(6, client_reg(REG_ECLIENT, 30), 32'h3FFF_007F, 32'h2AAA_002A);
     port_expect(6, REG_IRQ_ENABLE, 32'hF, 32'h5);
     u_axi.expect_read(TOP_PACE_NUM, 32'hFFFF, 32'h2AAA);
+    u_axi.write(TOP_PACE_DEN, 32'h0000_5555);
+    u_axi.expect_read(TOP_PACE_DEN, 32'hFFFF, 32'h5555);
     u_axi.write(TOP_PACE_NUM, 32'(PACE_NUM_RESET));
+    u_axi.write(TOP_PACE_DEN, 32'(PACE_DEN_RESET));
+
+    // Responses that the master holds off stay offered and unchanged
+    u_axi.response_delay = 3;
+    port_write(6, REG_IRQ_ENABLE, 32'h6);
+    port_expect(6, REG_IRQ_ENABLE, 32'hF, 32'h6);
+    u_axi.write(TOP_IRQ_ENABLE, 32'h5A);
+    u_axi.expect_read(TOP_IRQ_ENABLE, 32'hFF, 32'h5A);
+    u_axi.response_delay = 0;
+    port_write(6, REG_IRQ_ENABLE, 32'h5);
+    u_axi.write(TOP_IRQ_ENABLE, 32'h0);
     port_expect(6, 12'h0FC, 32'hFFFF_FFFF, 32'h0);
     port_expect(6, 12'h300, 32'hFFFF_FFFF, 32'h0);
 
@@ -1791,10 +1956,8 @@ module tsi_tb;
 
     // A write and a read offered together: the write goes first
     ctl_align();
-    fork
-      u_axi.write_strobe(port_reg(6, client_reg(REG_ECLIENT, 30)), 32'h1555_0015, 4'hF, write_response);
-      u_axi.read_response(port_reg(6, client_reg(REG_ECLIENT, 30)), read_data, read_response);
-    join
+    u_axi.write_and_read(port_reg(6, client_reg(REG_ECLIENT, 30)), 32'h1555_0015, write_response, read_data,
+                         read_response);
     if (write_response != RESP_OKAY || read_response != RESP_OKAY || (read_data & SCRATCH_MASK) != 32'h1555_0015) begin
       fail($sformatf("write and read together: %0d %0d %h", write_response, read_response, read_data));
     end
@@ -1847,10 +2010,22 @@ module tsi_tb;
     access_after_reset(2, 32'h0055_0005, 32'h0, "ctl reset in a read");
     port_expect(2, REG_ID, 32'hFFFF_FFFF, PORT_ID_VALUE);
 
+    // Ingress disabled: the deskew lets go of a locked port, which counts as
+    // one loss of frame, and locks again once enabled
+    wait_port_status(0, 32'h1F);
+    port_read(0, REG_CNT_LOF, data);
+    port_write(0, REG_CTRL, 32'h2);
+    port_expect(0, REG_CTRL, 32'h3, 32'h2);
+    port_expect(0, REG_STATUS, 32'h1F, 32'h0F);
+    port_write(0, REG_CTRL, 32'h3);
+    wait_port_status(0, 32'h1F);
+    port_expect(0, REG_CNT_LOF, 32'hFFFF, 32'h1);
+    port_write(0, REG_IRQ_STATUS, 32'hF);
+
     // Loss of frame raises the interrupt through both enables
     port_write(0, REG_IRQ_ENABLE, 32'h1);
     u_axi.write(TOP_IRQ_ENABLE, 32'h1);
-    wait_port_locked(0);
+    port_expect(0, REG_IRQ_STATUS, 32'h1, 32'h0);
     source_mute[0][1] = 1'b1;
     #6000.0;
     source_mute[0][1] = 1'b0;
@@ -1873,18 +2048,73 @@ module tsi_tb;
       fail("loss of frame not counted");
     end
     port_expect(0, REG_CNT_LOF, 32'hFFFF, 32'h0);
+
+    check_test_mode();
   endtask
 
-  task automatic wait_port_locked(input int port);
+  // With test_mode high every clock root takes scan_clk, which stays low
+  // here, so the transmit lanes must hold their last words. The mode is
+  // entered and left while the core and control clocks are low, so that no
+  // extra edge reaches them.
+  task automatic check_test_mode();
+    logic [PORTS-1:0][3:0][63:0] held;
+    logic [PORTS-1:0]            moved;
+    @(negedge ctl_clk);
+    @(negedge core_clk);
+    #0.1;
+    test_mode = 1'b1;
+    #5.0;
+    held = tx_data;
+    #100.0;
+    if (tx_data != held) begin
+      fail("transmit lanes moved in test mode with scan_clk low");
+    end
+    @(negedge ctl_clk);
+    @(negedge core_clk);
+    #0.1;
+    test_mode = 1'b0;
+
+    // Every port transmits again at once
+    moved = '0;
+    /*verilator unroll_disable*/
+    repeat (8) begin
+      @(negedge tx_clk[0]);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        moved[p] = moved[p] | (tx_data[p] != held[p]);
+      end
+    end
+    if (moved != '1) begin
+      fail($sformatf("transmit lanes of ports %b stayed still after test mode", ~moved));
+    end
+    u_axi.expect_read(TOP_ID, 32'hFFFF_FFFF, TOP_ID_VALUE);
+  endtask
+
+  task automatic wait_port_irq(input int port, input logic [31:0] mask);
     logic [31:0] data;
     data = '0;
     /*verilator unroll_disable*/
-    for (int i = 0; i < 100 && data[5:0] != 6'h3F; i++) begin
+    for (int i = 0; i < 100 && (data & mask) == '0; i++) begin
+      port_read(port, REG_IRQ_STATUS, data);
+      if ((data & mask) == '0) begin
+        #200.0;
+      end
+    end
+    if ((data & mask) == '0) begin
+      fail($sformatf("port %0d never raised IRQ_STATUS %h (reads %h)", port, mask, data));
+    end
+  endtask
+
+  task automatic wait_port_status(input int port, input logic [31:0] mask);
+    logic [31:0] data;
+    data = '0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 100 && (data & mask) != mask; i++) begin
       #500.0;
       port_read(port, REG_STATUS, data);
     end
-    if (data[5:0] != 6'h3F) begin
-      fail($sformatf("port %0d never reached multiframe alignment (status %h)", port, data));
+    if ((data & mask) != mask) begin
+      fail($sformatf("port %0d never reached status %h (reads %h)", port, mask, data));
     end
   endtask
 
@@ -2010,6 +2240,8 @@ module tsi_tb;
       source_cm_fault[p]   = '0;
       source_cnd_fault[p]  = '0;
       source_np_flip[p]    = 0;
+      source_fas_fault[p]  = '0;
+      source_mfas_fault[p] = '0;
       source_lane_words[p] = 0;
       source_mf_count[p]   = 0;
       source_cp_now[p]     = 0;
@@ -2054,6 +2286,7 @@ module tsi_tb;
       "axi":             run_axi();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
+    finish_sweep();
     note($sformatf("run ends after %0d core cycles", core_cycles));
     finish_run();
   end

@@ -73,17 +73,25 @@ module tsi_tb_axi
   int          read_posted     = 0;
   int          read_completed  = 0;
 
+  // Cycles that bready and rready stay low after the response is offered
+  int          response_delay  = 0;
+
+  // A background sweep shares the master with the run, one access at a time
+  logic        busy            = 1'b0;
+
   // ==========================================================================
   // Write channel
   // ==========================================================================
 
   initial begin
-    logic address_done;
-    logic data_done;
-    logic address_taken;
-    logic data_taken;
-    logic response_seen;
-    int   cycles;
+    logic       address_done;
+    logic       data_done;
+    logic       address_taken;
+    logic       data_taken;
+    logic       response_seen;
+    logic [1:0] held_response;
+    int         held;
+    int         cycles;
     forever begin
       wait (write_posted != write_completed);
       next_edge();
@@ -92,12 +100,13 @@ module tsi_tb_axi
       wdata         = write_value;
       wstrb         = write_strobe_bits;
       wvalid        = 1'b1;
-      bready        = 1'b1;
+      bready        = (response_delay == 0);
       address_done  = 1'b0;
       data_done     = 1'b0;
       response_seen = 1'b0;
       write_result  = RESP_ABORTED;
       cycles        = 0;
+      held          = 0;
       while (!response_seen) begin
         @(negedge clk);
         if (!rst_n) begin
@@ -105,11 +114,23 @@ module tsi_tb_axi
         end
         address_taken = awvalid && awready;
         data_taken    = wvalid && wready;
-        response_seen = bvalid && address_done && data_done;
+        response_seen = bvalid && bready && address_done && data_done;
         if (response_seen) begin
           write_result = int'(bresp);
         end
+
+        // A held response must stay offered and unchanged
+        if (held > 0 && (!bvalid || bresp != held_response)) begin
+          fail($sformatf("AXI write response to %h changed while bready was low", write_address));
+        end
+        if (bvalid && !bready) begin
+          held_response = bresp;
+          held++;
+        end
         next_edge();
+        if (held >= response_delay) begin
+          bready = 1'b1;
+        end
         if (address_taken) begin
           awvalid      = 1'b0;
           address_done = 1'b1;
@@ -136,33 +157,46 @@ module tsi_tb_axi
   // ==========================================================================
 
   initial begin
-    logic address_taken;
-    logic address_done;
-    logic response_seen;
-    int   cycles;
+    logic        address_taken;
+    logic        address_done;
+    logic        response_seen;
+    logic [33:0] held_response;
+    int          held;
+    int          cycles;
     forever begin
       wait (read_posted != read_completed);
       next_edge();
       araddr        = read_address;
       arvalid       = 1'b1;
-      rready        = 1'b1;
+      rready        = (response_delay == 0);
       address_done  = 1'b0;
       response_seen = 1'b0;
       read_result   = RESP_ABORTED;
       read_value    = '0;
       cycles        = 0;
+      held          = 0;
       while (!response_seen) begin
         @(negedge clk);
         if (!rst_n) begin
           break;
         end
         address_taken = arvalid && arready;
-        response_seen = rvalid && address_done;
+        response_seen = rvalid && rready && address_done;
         if (response_seen) begin
           read_result = int'(rresp);
           read_value  = rdata;
         end
+        if (held > 0 && (!rvalid || {rresp, rdata} != held_response)) begin
+          fail($sformatf("AXI read response of %h changed while rready was low", read_address));
+        end
+        if (rvalid && !rready) begin
+          held_response = {rresp, rdata};
+          held++;
+        end
         next_edge();
+        if (held >= response_delay) begin
+          rready = 1'b1;
+        end
         if (address_taken) begin
           arvalid      = 1'b0;
           address_done = 1'b1;
@@ -183,14 +217,23 @@ module tsi_tb_axi
   // Caller tasks
   // ==========================================================================
 
+  task automatic acquire();
+    while (busy) begin
+      wait (!busy);
+    end
+    busy = 1'b1;
+  endtask
+
   task automatic write_strobe(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                               output int response);
+    acquire();
     write_address     = address;
     write_value       = data;
     write_strobe_bits = strobe;
     write_posted++;
     wait (write_completed == write_posted);
     response = write_result;
+    busy     = 1'b0;
   endtask
 
   task automatic write(input logic [15:0] address, input logic [31:0] data);
@@ -202,11 +245,30 @@ module tsi_tb_axi
   endtask
 
   task automatic read_response(input logic [15:0] address, output logic [31:0] data, output int response);
+    acquire();
     read_address = address;
     read_posted++;
     wait (read_completed == read_posted);
     data     = read_value;
     response = read_result;
+    busy     = 1'b0;
+  endtask
+
+  // Both commands are posted in the same cycle
+  task automatic write_and_read(input logic [15:0] address, input logic [31:0] data, output int write_response,
+                                output logic [31:0] read_data, output int read_response);
+    acquire();
+    write_address     = address;
+    write_value       = data;
+    write_strobe_bits = 4'hF;
+    read_address      = address;
+    write_posted++;
+    read_posted++;
+    wait (write_completed == write_posted && read_completed == read_posted);
+    write_response = write_result;
+    read_data      = read_value;
+    read_response  = read_result;
+    busy           = 1'b0;
   endtask
 
   task automatic read(input logic [15:0] address, output logic [31:0] data);

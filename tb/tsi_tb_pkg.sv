@@ -103,6 +103,8 @@ package tsi_tb_pkg;
   logic [63:0] source_cm_fault [PORTS];                // one-shot: corrupt Cm of these records
   logic [63:0] source_cnd_fault[PORTS];                // one-shot: corrupt sigma CnD of these records
   int          source_np_flip  [PORTS];                // one-shot: NP inverted in this many frames of the next multiframe
+  logic [15:0] source_fas_fault[PORTS];                // one bit a frame from bit 0: FAS corrupted on every lane
+  logic [15:0] source_mfas_fault[PORTS];               // one bit a frame from bit 0: MFAS inverted in every row
   logic        source_run      [PORTS];
   int          source_first_mfas [PORTS];
   int          source_skew_bits  [PORTS][LANES];       // logical lane delay in serial bits

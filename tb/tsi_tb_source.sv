@@ -28,6 +28,8 @@ module tsi_tb_source
   logic [63:0]  cm_fault_now;
   logic [63:0]  cnd_fault_now;
   int           np_flips_now;
+  logic         fas_fault_now;
+  logic         mfas_fault_now;
   logic         started = 1'b0;
 
   logic [63:0]  lane_queue [LANES][$];
@@ -113,6 +115,10 @@ module tsi_tb_source
     if (frame_in_mf == 0) begin
       start_multiframe();
     end
+    fas_fault_now           = source_fas_fault[port][0];
+    mfas_fault_now          = source_mfas_fault[port][0];
+    source_fas_fault[port]  = source_fas_fault[port] >> 1;
+    source_mfas_fault[port] = source_mfas_fault[port] >> 1;
 
     /*verilator unroll_disable*/
     for (int b = 0; b < FRAME_BLOCKS; b++) begin
@@ -136,6 +142,12 @@ module tsi_tb_source
         end
         if (cnd_fault_now[record]) begin
           word[58] = ~word[58];
+        end
+        if (fas_fault_now) begin
+          word[100] = ~word[100];
+        end
+        if (mfas_fault_now) begin
+          word[95:88] = ~word[95:88];
         end
 
       // FEC area

@@ -729,6 +729,26 @@ straps onto the partition pins and an M8 and M9 mesh fed at bump sites on a
 limit of 2.5% per rail is split as 1.0% for the partition and 1.5% for the
 top.
 
+11.5 Outline at RTL freeze
+--------------------------
+
+The RTL is frozen at commit 6e5afc1. Later RTL changes need a reason from a
+report, a review or a failing test. The outlines below follow from the
+netlist of that commit by the rules of sections 11.1 and 11.2.
+
+The partition's synthesized cells with scan flops take 6,995 um2 and its
+ten macros 2,341 um2. At 52% utilization this gives a core of 152.928 x
+117.720 um (51.9%) inside a die of 155.088 x 119.880 um. The core height is
+436 rows of 0.27 um.
+
+The top places the eight partitions in two rows with 10 um channels between
+columns and 5 um to the die edge, which meets the 12 um channel limit. The
+band between the rows is 120 um high rather than the planned 80 um. The
+first global routes of the top overflowed there by 25,482, almost all of it
+on the horizontal layers M4 and M6 (design review R10), and a taller band
+adds horizontal tracks where the overflow lay. The die is then 660.528 x
+369.900 um.
+
 12 Timing budgets
 =================
 

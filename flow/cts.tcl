@@ -49,6 +49,9 @@ puts "CTS sram_clock_pins [llength $sram_clock_pins]"
 # Partition clock pins and the top's trunk
 # ----------------------------------------------------------------------------
 
+# The tree builder alone delayed the top's registers to about 1 ns to meet
+# the partitions' insertion delay, and left ctl_clk 770 ps ahead of them. The
+# top's trunk drives the partitions itself and hands its taps to the builder.
 set cts_options {}
 if {[llength $partitions]} {
   source flow/clock_trunk.tcl
@@ -116,26 +119,32 @@ proc tree_leaves {root} {
   return $leaves
 }
 
-foreach entry $sram_clock_pins {
-  lassign $entry iterm root_name
-  set root [$block findNet $root_name]
-  set target $root
-  set best ""
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  foreach leaf [tree_leaves $root] {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
+# The trunk hangs one SRAM pin on each register leaf, since two or three
+# macros on one leaf came 150 ps late
+if {[llength $partitions]} {
+  trunk_hang_macros [lmap entry $sram_clock_pins {lindex $entry 0}]
+} else {
+  foreach entry $sram_clock_pins {
+    lassign $entry iterm root_name
+    set root [$block findNet $root_name]
+    set target $root
+    set best ""
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach leaf [tree_leaves $root] {
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set target $leaf
+      }
     }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set target $leaf
-    }
+    $iterm connect $target
+    puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$target getName]"
   }
-  $iterm connect $target
-  puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$target getName]"
 }
 
 # ----------------------------------------------------------------------------
@@ -147,13 +156,17 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-source flow/clock_balance.tcl
+# The trunk's taps drive the top's gates directly, and the balance step only
+# widened the top's spread (128 to 149 ps)
+if {![llength $partitions]} {
+  source flow/clock_balance.tcl
+}
 
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

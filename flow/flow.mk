@@ -77,7 +77,7 @@ $(BUILD_DIR)/groute.odb: flow/groute.tcl $(SETTINGS) $(BUILD_DIR)/place.odb
 abstract: $(BUILD_DIR)/place.odb
 	$(OPENROAD) -log $(BUILD_DIR)/abstract.log -exit flow/abstract.tcl
 
-$(BUILD_DIR)/cts.odb: flow/cts.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/place.odb $(PARTITION_LIBS)
+$(BUILD_DIR)/cts.odb: flow/cts.tcl flow/clock_balance.tcl flow/clock_trunk.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/place.odb $(PARTITION_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log -exit flow/cts.tcl
 
 $(BUILD_DIR)/grt.odb: flow/route.tcl $(SETTINGS) $(BUILD_DIR)/cts.odb

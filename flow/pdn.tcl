@@ -33,6 +33,16 @@ if {$pdn_m7_pitch_um > 0} {
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 }
 
+# The top's bumps land on an M8 and M9 mesh; a grid that ends on M7 dropped
+# 4% between bump sites
+if {[info exists pdn_m9_pitch_um] && $pdn_m9_pitch_um > 0} {
+  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch $pdn_m8_pitch_um -offset 2.000
+  add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch $pdn_m9_pitch_um -offset 2.000
+  add_pdn_connect -grid core -layers {M7 M8}
+  # pdngen's default M8-M9 via arrays break the wire rules of the GDS
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
 # ----------------------------------------------------------------------------
 # Macro grids
 # ----------------------------------------------------------------------------

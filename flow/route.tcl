@@ -21,7 +21,11 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # Global route
 # ----------------------------------------------------------------------------
 
-global_route -congestion_iterations 30 -verbose \
+set congestion_option {}
+if {$route_allow_congestion} {
+  set congestion_option -allow_congestion
+}
+global_route -congestion_iterations 30 -verbose {*}$congestion_option \
   -congestion_report_file $build_dir/route_congestion.rpt
 
 estimate_parasitics -global_routing

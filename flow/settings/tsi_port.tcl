@@ -100,8 +100,10 @@ set view_clock_latency_ps {
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# Hold inside a partition reads a few ps worse in flat timing than alone
-set hold_margin_ps          10
+# Hold inside a partition reads a few ps worse in flat timing than alone. At
+# 10 ps the margin took 7,766 hold buffers, 6,480 of them on scan inputs,
+# which crowded M2 (19,773 markers after the first detailed-route pass)
+set hold_margin_ps          4
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -111,3 +113,5 @@ set route_min_layer         M2
 set route_max_layer         M6
 set route_clock_min_layer   M4
 set route_adjustment        0.25
+set route_allow_congestion  0
+set route_detail_iterations 64

@@ -30,7 +30,9 @@ set row_min_width_um        6.0
 set partition_instance_format u_port%d
 set partition_edge_um       5.0
 set partition_channel_um    10.0
-set band_height_um          80.0
+# Over the planned 80 um: the crossbar overflowed M4 and M6 at 80, 90 and
+# 100 um in global routing (design review R10)
+set band_height_um          120.0
 
 # Banks: six register files each, north and south rows of the band alternating
 set bank_macro              fakeregfile_128x64
@@ -66,6 +68,8 @@ set pdn_pin_layers          M7
 set pdn_m5_pitch_um         5.4
 set pdn_m6_pitch_um         5.4
 set pdn_m7_pitch_um         10.8
+set pdn_m8_pitch_um         21.6
+set pdn_m9_pitch_um         21.6
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -75,6 +79,19 @@ set place_density           0.60
 set tap_distance_um         25
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set hold_margin_ps          10
+
+# core_clk and ctl_clk trunks along the band's spine
+set trunk_buffer_cell       BUFx12f_ASAP7_75t_L
+set trunk_repeater_um       110.0
+set trunk_top_padding       2
+set trunk_plain_padding     1
+set trunk_ctl_padding       13
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -82,3 +99,10 @@ set route_min_layer         M2
 set route_max_layer         M7
 set route_clock_min_layer   M4
 set route_adjustment        0.25
+
+# The band still overflows (design review R10); routing goes on so that
+# every other class of fault is seen
+set route_allow_congestion  1
+
+# Markers left after twelve rounds are reported rather than searched out
+set route_detail_iterations 12

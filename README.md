@@ -8,8 +8,10 @@ which every egress port maps clients from any bank back onto its own lanes.
 
 ![tsi_top after placement](runs/tsi_top_place.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: both levels are synthesized at full size
-and placed at SS; no clock tree, routing or GDS exists yet, so most sign-off checks have not run.
+The design is **not signed off**. It is in its first full pass: both levels have clock trees and go
+through routing to GDS with the project's flow, and `signoff run` judges them as they stand, so that every
+class of fault is known. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -19,20 +21,21 @@ Each figure names the run that made it (see `runs/runs.rst`).
 |---|---|---|---|
 | Throughput, lowest port and direction | >= 870 words per 1000 cycles | 873.5 | bench workload (signoff bench, tsi_top) |
 | Words lost in the sustained run (100 ns skew, +-20 ppm) | 0 | 0 | bench workload |
-| Mutants caught (tsi_port draw) | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants on tsi_port, after the bench's register sweeps |
-| Mutants caught (tsi_top draw) | 26 of 30, 14 of 20 in control | 19 of 30 (missed), control passed | signoff mutants on tsi_top |
+| Mutants caught (tsi_port draw) | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants on tsi_port |
+| Line and branch coverage | >= 90% at both levels | 100% and 100% (tsi_port 1,020 lines, 379 branches; tsi_top 1,433 and 522) | signoff coverage, both levels |
+| Mutants caught (tsi_top draw) | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants on tsi_top, after the sweep of every port's tables |
 | tsi_port size | about 24,000 cells (limit 48,000 x 1.5) | 40,510 at CLIENTS = 32 | CI run of 7ad5dd8, synthesis |
 | tsi_top own size | about 17,000 cells (limit 34,000 x 1.5) | 28,639 | CI run of 7ad5dd8, synthesis |
 | SLVT share | <= 32% of cells | 7.4% (tsi_port), 8.2% (tsi_top) at synthesis; 2.6% of tsi_port's placed cells | CI run of 7ad5dd8, synthesis; `make slvt-share` |
 | No control output unknown after reset (four-state) | none | 0 of 401 samples in 100 ns after a 50 ns reset | `make four-state` (Icarus, tsi_top) |
 | Partition utilization | 52% | 51.9% at the floorplan (scan flops in), 53% placed | CI run of 7ad5dd8, placement |
 | core_clk WNS at placement, SS, 5% OCV, ideal clocks | >= -50 ps | +9.4 ps (tsi_port), -1.3 ps (tsi_top) | CI run of 7ad5dd8 (tsi_port), tsi_top 2 placement |
-| Middle band routing (design review R10) | no overflow | 20,932 overflow in the band (25,482 in all): missed | tsi_top global route |
-| core_clk insertion delay and skew | <= 600 ps, <= 100 ps | not measured (no clock tree yet) | |
-| rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | not measured | |
+| Middle band routing (design review R10) | no overflow | 0 with a band of 120 um (25,482 at 80 um) | tsi_top global route, runs/top_placement.rst section 8; top 3 of runs/first_pass.rst |
+| core_clk insertion delay and skew | <= 600 ps, <= 100 ps | tsi_port alone 384 to 447 ps at SS after the balance step; top not yet measured through the hierarchy | runs/first_pass.rst section 2 |
+| rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | 134 to 186 ps, at most 31 ps apart in one clock, at SS (tree before routing) | runs/first_pass.rst section 2 |
 | Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | not measured (constrained by set_max_delay only) | |
 | Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | not measured | |
-| Top channels | <= 12 um | 10 um between partitions | tsi_top floorplan |
+| Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |
 | Crossbar hop, bank register to egress column (R11) | met at SS | +281.3 ps worst slack | tsi_top placement |
 
 Figures that rest on the register files' typical-only timing view are estimates.
@@ -41,8 +44,8 @@ Figures that rest on the register files' typical-only timing view are estimates.
 
 | Level | Outline | Macros | Picture |
 |---|---|---|---|
-| tsi_port | 155.1 x 119.9 um die | 10 fakeregfile_64x64 | `runs/tsi_port_place.png` |
-| tsi_top | see `runs/top_placement.rst` | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png` |
+| tsi_port | 155.088 x 119.880 um die (core 152.928 x 117.720 um at 51.9%) | 10 fakeregfile_64x64 | `runs/tsi_port_place.png` |
+| tsi_top | 660.528 x 369.900 um die, band 120 um | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png` |
 
 ## Tools
 
@@ -55,33 +58,38 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: model tests, `signoff --only lock,design,bench,mutants` on both levels, tsi_port through placement with the floorplan and scan check, `signoff --early` on both levels |
-| `make synth floorplan pdn place LEVEL=tsi_port` | the flow, one saved database a stage, in `build/LEVEL/` |
-| `make abstract LEVEL=tsi_port` | the partition's LEF and timing view for the top |
-| `make groute LEVEL=tsi_top` | the top through global route |
+| `make ci` | the test command of continuous integration: model tests, `signoff --only lock,design,bench,coverage,mutants` on both levels side by side, tsi_port through placement with the floorplan and scan check, `signoff --early` on both levels |
+| `make synth floorplan pdn place cts route finish LEVEL=...` | the flow, one saved database a stage, in `build/LEVEL/` (route writes `grt.odb` and `route.odb`) |
+| `make gds views LEVEL=tsi_port` | hand-off views: `final.gds`, `final.def`, `final.v`, `final.spef`, `tsi_port.lef` and a Liberty view for each of SS, TT and FF, each written in its own session |
+| `make abstract LEVEL=tsi_port` | early partition view from placement, with budgeted clock latency |
+| `make groute LEVEL=tsi_top` | the top through global route, to judge the band |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks; fails on any miss not in `signoff/pending` |
+| `make own-checks` | flat timing, Gray pointer buses, clock trees through the hierarchy, IR drop with the levels' shares, channels (see `doc/own_checks.rst`) |
+| `make coverage-port`, `make coverage-top` | line and branch coverage alone |
 | `make check-floorplan LEVEL=...` | placed database against floorplan and scan targets |
 | `make scan-sim LEVEL=...` | scan shift through every chain of the placed netlist |
 | `make four-state`, `make slvt-share` | four-state reset simulation of tsi_top in Icarus, SLVT share of a placed database |
 | `make model-test`, `make region-size` | reference model self-test and the region-size derivation |
 
-`make signoff` (every level to GDS and a full `signoff run`) does not exist yet.
+Each own check has a `-case` target that runs it on a bad input and expects it to fail.
 
 ## Open items
 
 Every miss is listed in `signoff/pending` with its figure. The main ones are:
 
-- The bench runs take about 400 s together against the aim of 40 s. Verilator spends most of the time on the
-  3,378 gated clocks of the configuration tables (one clock gate per table entry).
-- Eight mutants of tsi_port's draw survive; four of them change flops only while a reset is asserted or
-  only in test mode. Coverage has not run.
-- The middle band overflows at global route (design review R10). The placer gathers the data crossbar in
-  the middle of the die, so every bank's word runs to the middle and back out. Regions for each egress
-  column beside its partition's pins are the next fix to try.
-- The request path from the request crossbar into the bank macros has 4.6 ps of slack at placement and
-  misses by 246 ps after global route.
-- Clock trees, routing, GDS, sign-off timing, IR drop, DRC and LVS are the next stage of work.
+- Detailed routing of tsi_port is slow and dense on M2: the first pass left about 19,800 markers after an
+  hour (runs/first_pass.rst section 3). The first full pass routes with a bounded number of passes, so
+  routing, DRC and LVS of this pass carry its markers.
+- The top's clock trunks place the partitions' core_clk pins at about 111 ps, but skew across the top's own
+  registers is about 130 ps against 100 ps, and some SRAM clock pins hang on distant leaves, which pulls
+  hold repair into bank write paths (setup -199 ps after the tree).
+- The bench runs take 466 s (tsi_top) and 473 s (tsi_port) together against the aim of 40 s. Verilator
+  spends most of the time on the 3,378 gated clocks of the configuration tables.
+- Four mutants of each draw survive, at both levels, with no margin to the bar; the survivors are listed
+  with their reasons in the sign-off reports.
 - tsi_port is 40,540 cells against a plan of about 24,000, even at the smallest client count in range;
   the per-client tables in flops and their read multiplexers make most of it.
+- The own IR check estimates power at an input activity of 0.2, not from the workload.
 
 ## Layout of the repository
 
@@ -93,8 +101,8 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
 | `tests/cases/` | test inputs that the project writes (model vectors, bad inputs of own checks) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and settings by stage |
-| `scripts/` | own checks (floorplan, scan shift, layout picture) |
+| `scripts/` | own checks (floorplan, scan shift, flat timing, Gray buses, clock trees, IR drop, channels), GDS merge, layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, own checks |
 | `runs/` | run table, run records and layout pictures |

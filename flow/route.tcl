@@ -36,12 +36,17 @@ puts [format "GROUTE hold wns_ps %.1f tns_ps %.1f" [sta::worst_slack -min] [sta:
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+# At the top, incremental global routing during repair stopped with
+# GRT-0228 (an edge usage of 65531 against 3300), so the top goes on with the
+# repair of the tree stage
+if {$route_repair} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+}
 
 estimate_parasitics -global_routing
 puts [format "REPAIRED setup wns_ps %.1f tns_ps %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max]]

@@ -114,6 +114,7 @@ set route_max_layer         M6
 set route_clock_min_layer   M4
 set route_adjustment        0.25
 set route_allow_congestion  0
+set route_repair            1
 # One pass takes about an hour and leaves about 19,000 markers, mostly on M2;
 # the second took over an hour more. The first full pass stops after one.
 set route_detail_iterations 1

@@ -91,7 +91,7 @@ early-top:
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-port signoff-top own-checks
+.PHONY: signoff signoff-port signoff-top own-checks slvt-share-final
 
 # Whole runs write to build/signoff/NAME, where the top's levels check finds
 # the partition's verdict
@@ -104,8 +104,14 @@ signoff-top:
 	$(SIGNOFF) run signoff/tsi_top.toml -j $(JOBS)
 
 # A failing own check passes only while signoff/pending lists it
+OWN_CHECKS += four_state=four-state slvt_share=slvt-share-final
+
 own-checks:
 	scripts/own_checks.sh $(OWN_CHECKS)
+
+slvt-share-final:
+	$(MAKE) slvt-share LEVEL=tsi_port SLVT_DB=$(BUILD_ROOT)/tsi_port/final.odb
+	$(MAKE) slvt-share LEVEL=tsi_top SLVT_DB=$(BUILD_ROOT)/tsi_top/final.odb
 
 signoff:
 	status=0 ; \

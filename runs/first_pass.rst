@@ -86,9 +86,9 @@ buffers (port 3), but the first detailed-route pass still ended with
 19,267 markers, so the crowding of M2 does not come from the hold buffers
 alone. The pin density of the placed rows (60% utilization after the tree)
 and the layer adjustment of 0.25 on M2 are the next suspects. Port 3 is
-routed with one pass (route_detail_iterations = 1) so that the rest of the
-flow and sign-off can run on it; its markers are part of this pass's
-result.
+routed with two passes (route_detail_iterations = 1, counted from 0) so
+that the rest of the flow and sign-off can run on it; its markers are part
+of this pass's result.
 
 4 Clock tree of tsi_top
 =======================

@@ -116,5 +116,6 @@ set route_adjustment        0.25
 set route_allow_congestion  0
 set route_repair            1
 # One pass takes about an hour and leaves about 19,000 markers, mostly on M2;
-# the second took over an hour more. The first full pass stops after one.
+# the second took over an hour more. The first full pass stops after the
+# second (the router counts its passes from 0).
 set route_detail_iterations 1

@@ -105,5 +105,6 @@ set route_adjustment        0.25
 set route_allow_congestion  1
 set route_repair            0
 
-# As in the partition, the first full pass stops after one detailed pass
+# As in the partition, the first full pass stops after the second detailed
+# pass
 set route_detail_iterations 1

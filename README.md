@@ -78,7 +78,7 @@ Each own check has a `-case` target that runs it on a bad input and expects it t
 Every miss is listed in `signoff/pending` with its figure. The main ones are:
 
 - Detailed routing of tsi_port is slow and dense on M2: the first pass left about 19,800 markers after an
-  hour (runs/first_pass.rst section 3). The first full pass routes with a bounded number of passes, so
+  hour (runs/first_pass.rst section 3). The first full pass stops after two detailed passes, so
   routing, DRC and LVS of this pass carry its markers.
 - The top's clock trunks place the partitions' core_clk pins at about 111 ps, but skew across the top's own
   registers is about 130 ps against 100 ps, and some SRAM clock pins hang on distant leaves, which pulls

@@ -126,9 +126,7 @@ signoff:
 
 .PHONY: ci
 
-# The two levels' function runs go side by side, seven jobs each
-ci: model-test
-	$(MAKE) -j2 function-port function-top JOBS=7
+ci: model-test function-port function-top
 	$(MAKE) place check-floorplan LEVEL=tsi_port
 	$(MAKE) early-port
 	$(MAKE) early-top

@@ -58,7 +58,7 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: model tests, `signoff --only lock,design,bench,coverage,mutants` on both levels side by side, tsi_port through placement with the floorplan and scan check, `signoff --early` on both levels |
+| `make ci` | the test command of continuous integration: model tests, `signoff --only lock,design,bench,coverage,mutants` on both levels, tsi_port through placement with the floorplan and scan check, `signoff --early` on both levels |
 | `make synth floorplan pdn place cts route finish LEVEL=...` | the flow, one saved database a stage, in `build/LEVEL/` (route writes `grt.odb` and `route.odb`) |
 | `make gds views LEVEL=tsi_port` | hand-off views: `final.gds`, `final.def`, `final.v`, `final.spef`, `tsi_port.lef` and a Liberty view for each of SS, TT and FF, each written in its own session |
 | `make abstract LEVEL=tsi_port` | early partition view from placement, with budgeted clock latency |

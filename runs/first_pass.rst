@@ -30,17 +30,18 @@ said otherwise.
      - stopped in the second detailed-route pass
    * - port 3
      - port 2 with a hold margin of 4 ps
-     - see section 3
+     - detailed route not finished (section 5)
    * - top 1
      - tsi_top, band of 120 um, stock tree with the partitions' insertion
        delay
      - stopped after the tree
    * - top 2
      - top 1 with the insertion delay left out
-     - stopped in global route
+     - stopped in repair at global route (GRT-0228)
    * - top 3
-     - top 1 with the core_clk and ctl_clk trunks
-     - see section 4
+     - top 1 with the core_clk and ctl_clk trunks, no repair at global
+       route
+     - detailed route not finished (section 5)
 
 2 Clock tree of tsi_port
 ========================
@@ -112,3 +113,30 @@ The worst setup path is a bank's write data into its macro. Its macro
 clock pin hangs on a leaf 159 ps of wire away, so hold repair put eleven
 delay cells (1.2 ns) in the data path, which then misses setup. The hang
 picks one leaf for each pin, and the nearest free leaf is not always near.
+
+5 Global and detailed route
+===========================
+
+Both levels routed globally without overflow. The figures are given in the
+table below (SS and FF together, global-route parasitics).
+
+==========  =========  =============  =============  ==========================
+Run         Overflow   Setup (ps)     Hold (ps)      Detailed route
+==========  =========  =============  =============  ==========================
+port 3      0          +1.3           +3.2           pass 0: 19,267 markers;
+                                                     pass 1: 14,143 at 30%
+top 3       0          -271.9         -78.0          pass 0: 19,648 markers at
+                                                     80%
+==========  =========  =============  =============  ==========================
+
+Port 3's figures are after repair at global route; top 3 had no repair
+there, because incremental global routing during the repair of top 2
+stopped with GRT-0228 (an edge usage of 65531 against a limit of 3300).
+
+Neither detailed route had finished when this record was written: port 3's
+first pass took about 55 minutes and its second ran at about 100 minutes,
+and top 3's first pass ran past an hour. So no level has a routed
+database, GDS or whole sign-off run yet, and the README's figures that need
+them are still open. The pin density of M2 is the
+cause to work on before the next pass, together with the SRAM clock pins
+at the top.

@@ -8,9 +8,10 @@ which every egress port maps clients from any bank back onto its own lanes.
 
 ![tsi_top after placement](runs/tsi_top_place.png)
 
-The design is **not signed off**. It is in its first full pass: both levels have clock trees and go
-through routing to GDS with the project's flow, and `signoff run` judges them as they stand, so that every
-class of fault is known. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); later RTL
+The design is **not signed off**. It is in its first full pass: both levels have clock trees and route
+globally without overflow, but detailed routing is dense on M2 and has not finished on either level, so
+no GDS or whole `signoff run` exists yet (`runs/first_pass.rst`). The flow to GDS, the hand-off views and
+`make signoff` are written and have not yet run end to end. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); later RTL
 changes need a reason from a report, a review or a failing test.
 
 ## Targets and results

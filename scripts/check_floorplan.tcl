@@ -352,11 +352,13 @@ foreach inst [$block getInsts] {
   }
 }
 # The next chain element from a net: a scan input, a block's scan input, or a
-# scan output port, found through at most eight buffers, inverters or lockups
-# so that functional loads on a flop's output are never followed.
+# scan output port, found through at most sixteen buffers, inverters or lockups
+# so that functional loads on a flop's output are never followed. The top's
+# last flop of a chain reaches its scan_out port through nine or ten repair
+# buffers.
 proc next_in_chain {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth <= 8} {incr depth} {
+  for {set depth 0} {$depth <= 16} {incr depth} {
     set passed {}
     foreach current $frontier {
       foreach port [$current getBTerms] {

@@ -339,10 +339,12 @@ if {$design_kind eq "partition"} {
     odb::dbObstruction_create $block $layer [dbu $keepout_x0] [dbu $keepout_y0] [dbu $keepout_x1] [dbu $keepout_y1]
   }
 
-  # Rows stop at the keep-out, or its blockage would hold their end caps
+  # Rows stop at the keep-out, or its blockage would hold their end caps. The
+  # rows that abut it stop there too: their rail on its edge is cut by the
+  # keep-out's obstruction, which left their taps and end caps unpowered
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= [dbu $keepout_y0] || [$box yMin] >= [dbu $keepout_y1] || [$box xMax] <= [dbu $keepout_x0]} {
+    if {[$box yMax] < [dbu $keepout_y0] || [$box yMin] > [dbu $keepout_y1] || [$box xMax] <= [dbu $keepout_x0]} {
       continue
     }
     set site   [$row getSite]

@@ -140,3 +140,25 @@ database, GDS or whole sign-off run yet, and the README's figures that need
 them are still open. The pin density of M2 is the
 cause to work on before the next pass, together with the SRAM clock pins
 at the top.
+
+6 Static IR drop
+================
+
+The own IR check (scripts/ir_drop.tcl, TT, input activity 0.2, bump sites
+on a 40 um pitch) was run on the databases that exist. Its lines::
+
+    PASS tsi_port_VDD: worst 6.92 mV, 0.989% of 0.700 V, share 1.0%
+    PASS tsi_port_VSS: worst 6.28 mV, 0.898% of 0.700 V, share 1.0%
+    FAIL tsi_top_VDD: analysis stopped: PSM-0069
+    FAIL tsi_top_VSS: worst 36.25 mV, 5.178% of 0.700 V, share 1.5%
+
+The partition was read after its tree (port 3) and the top at placement
+(top 3). The first top run also stopped on VSS, because the platform gives
+M8 and M9 no resistance (PSM-0021); the check now sets the extraction
+rules' values. VDD stopped on three taps and an end cap in the row below
+the keep-out: the keep-out's obstruction cut that row's rail east of
+x = 620 um. Rows that abut the keep-out now stop at it as well; with that
+floorplan every supply shape and tap of the top is connected after tap
+insertion (check_power_grid), where the old one left the three cells
+unconnected. The top's VSS drop is over its share by a factor of 3.5 and
+was not analysed further.

@@ -61,6 +61,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# The platform gives M8 and M9 no resistance, which stops the grid analysis
+# (PSM-0021); these are the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
 # No workload activity is read here: inputs toggle at the given rate and the
 # timer propagates it, so the cell power is an estimate
 set_power_activity -input -activity $activity

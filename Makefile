@@ -88,6 +88,17 @@ early-top:
 	$(SIGNOFF) run signoff/tsi_top.toml -j $(JOBS) --early $(BUILD_ROOT)/tsi_top/synth.v --out $(BUILD_ROOT)/signoff/early_tsi_top
 
 # ----------------------------------------------------------------------------
+# Bump feed sites of the top, as sign-off power sources
+# ----------------------------------------------------------------------------
+
+.PHONY: bump-sources
+
+# signoff/tsi_top.power.toml is generated from the top's power grid and
+# committed; rerun after a change to the top's die or grid
+bump-sources: $(BUILD_ROOT)/tsi_top/pdn.odb
+	DB=$(BUILD_ROOT)/tsi_top/pdn.odb OUT=signoff/tsi_top.power.toml $(OPENROAD) -exit scripts/bump_sources.tcl
+
+# ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 

@@ -364,21 +364,31 @@ proc trunk_hang_macros {{pins ""}} {
   if {[llength $pins] > [llength $leaves]} {
     error "[llength $pins] SRAM clock pins for [llength $leaves] register leaves"
   }
-  set taken [dict create]
+  # Shortest pairs first over all pins and leaves, so that an early pin
+  # never takes the leaf beside a later one (top 3 hung a bank's write clock
+  # 159 ps of wire away, and hold repair then chained 1.3 ns of delay cells
+  # onto its data)
+  set pairs {}
   foreach iterm $pins {
     lassign [trunk_centre $iterm] x y
-    set best ""
-    set best_distance 1e9
     foreach leaf $leaves {
       lassign $leaf net leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance && ![dict exists $taken $net]} {
-        set best $net
-        set best_distance $distance
-      }
+      lappend pairs [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $iterm $net]
     }
-    dict set taken $best 1
-    $iterm connect $best
   }
+  set taken [dict create]
+  set hung [dict create]
+  set farthest 0.0
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance iterm net
+    if {[dict exists $hung $iterm] || [dict exists $taken $net]} {
+      continue
+    }
+    dict set taken $net 1
+    dict set hung $iterm 1
+    $iterm connect $net
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts [format "TRUNK SRAM clock pins at most %.1f um from their leaf driver" $farthest]
   puts [format "TRUNK %d SRAM clock pins hung on %d of %d leaves" [llength $pins] [dict size $taken] [llength $leaves]]
 }

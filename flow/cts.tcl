@@ -5,6 +5,7 @@
 set ::flow_corners {SS FF}
 read_db $::env(BUILD_DIR)/place.odb
 source flow/load.tcl
+flow_padding
 
 read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]

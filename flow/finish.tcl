@@ -25,6 +25,15 @@ global_connect
 check_placement
 
 # ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
+
+# ----------------------------------------------------------------------------
 # Extraction and timing at both corners
 # ----------------------------------------------------------------------------
 
@@ -41,10 +50,3 @@ puts [format "FINAL setup wns_ps %.1f tns_ps %.1f" [sta::worst_slack -max] [sta:
 puts [format "FINAL hold wns_ps %.1f tns_ps %.1f" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.rpt
 
-# ----------------------------------------------------------------------------
-# Outputs
-# ----------------------------------------------------------------------------
-
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v

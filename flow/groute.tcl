@@ -9,7 +9,7 @@ read_sdc constraints/$level.func.sdc
 source $platform_dir/setRC.tcl
 
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
-set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_adjustment
+flow_layer_adjustments
 
 # Overflow is reported rather than fatal, since this run judges the band.
 # Rip-up stops after ten rounds (about 20 minutes on the top); the overflow

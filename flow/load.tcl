@@ -65,3 +65,33 @@ foreach flow_corner $::flow_corners {
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set vt_tag         [string map {VT ""} [lindex $synth_vt_list 0]]
+
+# ----------------------------------------------------------------------------
+# Placement padding and global-route layer adjustments
+# ----------------------------------------------------------------------------
+
+# Padding in sites on each side of every cell, for the legaliser of each
+# stage; global placement takes the same padding as arguments (gpl_padding)
+proc flow_padding {} {
+  if {[info exists ::place_padding_sites] && $::place_padding_sites > 0} {
+    set_placement_padding -global -left $::place_padding_sites -right $::place_padding_sites
+  }
+}
+
+proc gpl_padding {} {
+  if {[info exists ::place_padding_sites] && $::place_padding_sites > 0} {
+    return [list -pad_left $::place_padding_sites -pad_right $::place_padding_sites]
+  }
+  return {}
+}
+
+# A flat adjustment over the routing layers, then one for each layer named
+# in route_layer_adjustments
+proc flow_layer_adjustments {} {
+  set_global_routing_layer_adjustment $::route_min_layer-$::route_max_layer $::route_adjustment
+  if {[info exists ::route_layer_adjustments]} {
+    foreach {layer value} $::route_layer_adjustments {
+      set_global_routing_layer_adjustment $layer $value
+    }
+  }
+}

@@ -29,7 +29,9 @@ global_connect
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven
+flow_layer_adjustments
+flow_padding
+global_placement -density $place_density -timing_driven {*}[gpl_padding]
 
 # Chains by location, before repair buffers the scan nets
 source flow/scan_stitch.tcl

@@ -5,6 +5,7 @@
 set ::flow_corners {SS FF}
 read_db $::env(BUILD_DIR)/cts.odb
 source flow/load.tcl
+flow_padding
 
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
@@ -13,7 +14,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
-set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_adjustment
+flow_layer_adjustments
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
@@ -36,16 +37,26 @@ puts [format "GROUTE hold wns_ps %.1f tns_ps %.1f" [sta::worst_slack -min] [sta:
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# At the top, incremental global routing during repair stopped with
-# GRT-0228 (an edge usage of 65531 against 3300), so the top goes on with the
-# repair of the tree stage
-if {$route_repair} {
+# route_repair 1 repairs inside an incremental global route. At the top,
+# incremental global routing stopped with GRT-0228 (an edge usage of 65531
+# against 3300), so route_repair 2 repairs on the first route's parasitics,
+# legalises, and routes again from scratch.
+if {$route_repair == 1} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+} elseif {$route_repair == 2} {
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100 -max_buffer_percent 40
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -congestion_iterations 30 -verbose {*}$congestion_option \
+    -congestion_report_file $build_dir/route_congestion_repair.rpt
 }
 
 estimate_parasitics -global_routing

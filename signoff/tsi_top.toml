@@ -2,8 +2,11 @@
 # tsi_top.toml: sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/tsi_top.limits.toml"
+include = ["signoff/tsi_top.limits.toml", "signoff/tsi_top.power.toml"]
 design  = "designs/tsi_top.json"
+
+# Tool time-outs at the top run three times the default
+patience = 3
 
 [files]
 synth = "build/tsi_top/synth.v"

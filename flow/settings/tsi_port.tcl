@@ -79,6 +79,10 @@ set pdn_m6_pitch_um         5.4
 # ----------------------------------------------------------------------------
 
 set place_density           0.62
+# One site of padding each side: after the tree, bins of 10 um stood at 85 to
+# 97% cell area while the mean was 58%, and the first detailed-route pass left
+# 19,267 markers, two thirds of them on M2 and M3
+set place_padding_sites     1
 set tap_distance_um         25
 
 # ----------------------------------------------------------------------------
@@ -113,6 +117,9 @@ set route_min_layer         M2
 set route_max_layer         M6
 set route_clock_min_layer   M4
 set route_adjustment        0.25
+# M2 and M3 carried 199 of 308 mm of wire and most markers while M5 and M6
+# carried 43: global routing reserves more of the lower two
+set route_layer_adjustments {M2 0.5 M3 0.4}
 set route_allow_congestion  0
 set route_repair            1
 # One pass takes about an hour and leaves about 19,000 markers, mostly on M2;

@@ -75,7 +75,11 @@ set pdn_m9_pitch_um         21.6
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density           0.60
+# The band's cells are 8% of the core at global placement and grow about
+# threefold with repair; at 0.60 they clumped mid-band (10 um bins at 70 to
+# 140% after the tree) while most of the band stayed empty
+set place_density           0.35
+set place_padding_sites     1
 set tap_distance_um         25
 
 # ----------------------------------------------------------------------------
@@ -99,11 +103,14 @@ set route_min_layer         M2
 set route_max_layer         M7
 set route_clock_min_layer   M4
 set route_adjustment        0.25
+set route_layer_adjustments {M2 0.5 M3 0.4}
 
 # Overflow is reported rather than fatal, so that the first pass reaches
 # sign-off and every other class of fault is seen
 set route_allow_congestion  1
-set route_repair            0
+# Repair in an incremental global route stopped with GRT-0228; the top
+# repairs on the first route's parasitics and routes again (flow/route.tcl)
+set route_repair            2
 
 # As in the partition, the first full pass stops after the second detailed
 # pass

@@ -122,7 +122,6 @@ set route_adjustment        0.25
 set route_layer_adjustments {M2 0.5 M3 0.4}
 set route_allow_congestion  0
 set route_repair            1
-# One pass takes about an hour and leaves about 19,000 markers, mostly on M2;
-# the second took over an hour more. The first full pass stops after the
-# second (the router counts its passes from 0).
-set route_detail_iterations 1
+# Detailed route runs the router's passes until no marker is left, or up to
+# 64 (it counts from 0)
+set route_detail_iterations 63

@@ -103,7 +103,9 @@ set route_min_layer         M2
 set route_max_layer         M7
 set route_clock_min_layer   M4
 set route_adjustment        0.25
-set route_layer_adjustments {M2 0.5 M3 0.4}
+# The partition's reserve on M2 and M3 (0.5, 0.4) left the top's global route
+# with overflow through 13 extra rounds in 30 minutes (top 4): the top keeps
+# the flat adjustment, its cells now spread at density 0.35
 
 # Overflow is reported rather than fatal, so that the first pass reaches
 # sign-off and every other class of fault is seen
@@ -112,6 +114,6 @@ set route_allow_congestion  1
 # repairs on the first route's parasitics and routes again (flow/route.tcl)
 set route_repair            2
 
-# As in the partition, the first full pass stops after the second detailed
-# pass
-set route_detail_iterations 1
+# Detailed route runs the router's passes until no marker is left, or up to
+# 64 (it counts from 0)
+set route_detail_iterations 63

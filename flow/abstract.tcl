@@ -2,8 +2,14 @@
 # abstract.tcl: partition LEF and slow-corner timing view
 # ============================================================================
 
+# CORNER names the one timing view of this session (default: the synthesis
+# corner); with several corners loaded every view takes the slow delays
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set ::flow_corners [list $::env(CORNER)]
+}
 read_db $::env(BUILD_DIR)/place.odb
 source flow/load.tcl
+set view_corner [lindex $::flow_corners 0]
 
 read_sdc constraints/$level.func.sdc
 source $platform_dir/setRC.tcl
@@ -22,8 +28,8 @@ foreach {clock latency} $view_clock_latency_ps {
 
 write_abstract_lef -bloat_occupied_layers $build_dir/$design_top.lef
 
-set view_file $build_dir/${design_top}_$synth_corner.lib
-write_timing_model -library_name ${design_top}_$synth_corner -cell_name $design_top $view_file
+set view_file $build_dir/${design_top}_$view_corner.lib
+write_timing_model -library_name ${design_top}_$view_corner -cell_name $design_top $view_file
 
 # The model still takes its clock tree paths from the unbuffered nets, and a
 # top with ideal clocks subtracts them from every check at the partition. They

@@ -77,6 +77,18 @@ $(BUILD_DIR)/groute.odb: flow/groute.tcl $(SETTINGS) $(BUILD_DIR)/place.odb
 abstract: $(BUILD_DIR)/place.odb
 	$(OPENROAD) -log $(BUILD_DIR)/abstract.log -exit flow/abstract.tcl
 
+# Early views at every corner, one session each, copied to EARLY_ROOT, where a
+# top can be built before the partition is routed (make LEVEL=tsi_top
+# BUILD_ROOT=$(EARLY_ROOT) ...); the top's sign-off reads the final views
+EARLY_ROOT ?= $(BUILD_ROOT)/early
+.PHONY: abstract-views
+abstract-views: $(BUILD_DIR)/place.odb
+	for corner in SS TT FF ; do \
+	  CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/abstract_$$corner.log -exit flow/abstract.tcl || exit 1 ; \
+	done
+	mkdir -p $(EARLY_ROOT)/$(LEVEL)
+	cp $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_TT.lib $(BUILD_DIR)/$(LEVEL)_FF.lib $(EARLY_ROOT)/$(LEVEL)/
+
 $(BUILD_DIR)/cts.odb: flow/cts.tcl flow/clock_balance.tcl flow/clock_trunk.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/place.odb $(PARTITION_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log -exit flow/cts.tcl
 

@@ -122,6 +122,8 @@ set route_adjustment        0.25
 set route_layer_adjustments {M2 0.5 M3 0.4}
 set route_allow_congestion  0
 set route_repair            1
-# Detailed route runs the router's passes until no marker is left, or up to
-# 64 (it counts from 0)
-set route_detail_iterations 63
+# On this machine's router the first pass of tsi_port reports 10% after
+# about a minute and nothing more for half an hour (runs/second_pass.rst):
+# the first full pass stops after the second pass (the router counts from 0)
+# and carries its markers
+set route_detail_iterations 1

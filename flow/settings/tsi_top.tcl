@@ -114,6 +114,7 @@ set route_allow_congestion  1
 # repairs on the first route's parasitics and routes again (flow/route.tcl)
 set route_repair            2
 
-# Detailed route runs the router's passes until no marker is left, or up to
-# 64 (it counts from 0)
-set route_detail_iterations 63
+# The top's first pass ran past an hour at 80% (top 3); the first full pass
+# stops after that one pass (the router counts from 0) and carries its
+# markers
+set route_detail_iterations 0

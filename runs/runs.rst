@@ -14,21 +14,27 @@ at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, with
 ideal clocks and placement-estimated parasitics, because no clock tree or
 routing exists yet. Empty cells were not measured by that run.
 
-=============================  ============  ========  =========  ====  ========  ===  =======================
-Run                            Stage         WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area
-=============================  ============  ========  =========  ====  ========  ===  =======================
-tsi_port sizing, CLIENTS = 64  synthesis                                               58,354 cells
-tsi_port sizing, CLIENTS = 34  synthesis                                               41,618 cells
-tsi_port sizing, CLIENTS = 32  synthesis                                               40,540 cells, 6,158 um2
-tsi_port placement, no scan    placement     +68.4     0                               8,568 um2, 52%
-tsi_port placement, scan       placement     +16.9     0                               9,720 um2, 54%
-tsi_port placement, CI run     placement     +9.4      0                               9,485 um2, 53%
-tsi_top synthesis              synthesis                                               28,639 cells
-tsi_top 1, no scan             placement     -0.3      -0.3                            77% of the die
-tsi_top 1, no scan             global route  -246.4    -6,654.7         13,437
+=============================  ============  ========  =========  =====  ========  ======  =======================
+Run                            Stage         WNS (ps)  TNS (ps)   Hold   Overflow  DRC     Area
+=============================  ============  ========  =========  =====  ========  ======  =======================
+tsi_port sizing, CLIENTS = 64  synthesis                                                   58,354 cells
+tsi_port sizing, CLIENTS = 34  synthesis                                                   41,618 cells
+tsi_port sizing, CLIENTS = 32  synthesis                                                   40,540 cells, 6,158 um2
+tsi_port placement, no scan    placement     +68.4     0                                   8,568 um2, 52%
+tsi_port placement, scan       placement     +16.9     0                                   9,720 um2, 54%
+tsi_port placement, CI run     placement     +9.4      0                                   9,485 um2, 53%
+tsi_top synthesis              synthesis                                                   28,639 cells
+tsi_top 1, no scan             placement     -0.3      -0.3                                77% of the die
+tsi_top 1, no scan             global route  -246.4    -6,654.7          13,437
 tsi_top 2, scan                placement     -1.3      -1.3
-tsi_top 2, scan                global route  -302.1    -14,656.4        25,482
-=============================  ============  ========  =========  ====  ========  ===  =======================
+tsi_top 2, scan                global route  -302.1    -14,656.4         25,482
+tsi_port 5 (5ed8fd8)           finish        +18.7     0          -5.7   0         2,007   10,724 um2, 60% (tree)
+tsi_top 5 (5ed8fd8)            finish        -418.0    -4,082.3   -33.2  0         23,109  170,140 um2 (tree)
+=============================  ============  ========  =========  =====  ========  ======  =======================
+
+Runs 5 are the second round of the first full pass (second_pass.rst): SS
+and FF together with propagated clocks and extracted parasitics, hold in
+the Hold column, DRC as the detailed router's markers.
 
 The CI run is the flow of commit 7ad5dd8 in a clean clone, after the
 demapper fix of record 2.4. The top runs are recorded in top_placement.rst (core_clk figures; the

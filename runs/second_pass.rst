@@ -1,0 +1,135 @@
+.. ============================================================================
+.. second_pass.rst: both levels from a clean build to GDS and sign-off
+.. ============================================================================
+
+===============================================
+First full pass, second round: GDS and sign-off
+===============================================
+
+1 Runs
+======
+
+Both levels were built from an empty build folder on 2026-12-25, from the
+commits named below. Each stage ran once, as its make target, unless the
+table says otherwise. Figures are the tools' own lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 26
+
+   * - Run
+     - Content
+     - Outcome
+   * - port 5
+     - tsi_port, commit 5ed8fd8: synthesis to GDS and views, eight threads;
+       padding of one site, M2 and M3 route reserve 0.5 and 0.4, two
+       detailed passes
+     - routed with 2,007 markers; GDS and views; whole sign-off run
+       (section 5)
+   * - top 5
+     - tsi_top, commit 5ed8fd8, against tsi_port's early views (LEF and a
+       Liberty view at each corner, from port 5's placement, one session
+       each: ``make abstract-views``); seven threads; density 0.35, flat
+       route reserve 0.25, repair with a second global route, one detailed
+       pass
+     - routed with 23,109 markers after one pass; GDS; whole sign-off
+       run (section 5)
+
+The top is built against the partition's early views so that both levels
+route at the same time; its sign-off run reads the partition's final views.
+``make signoff`` builds the top against the final views instead. The outline
+and pins of the two LEF views are the same, since the floorplan fixes them.
+
+Stage times of port 5 (eight threads): synthesis 48 s, floorplan and power
+grid 1 min, placement with scan stitching 5 min, clock tree 8 min, global
+route with repair 8 min, detailed route 88 minutes of router time for two passes (second run,
+section 2), finish, GDS and views 5 minutes. The top took 64 minutes for
+its one detailed pass on seven threads.
+
+2 Log files of the detailed router
+==================================
+
+On this machine the router's log file (``-log``) is written in blocks of
+4 KB: the detailed route's log of port 5 stood at "Completing 10%" for half
+an hour while its standard output, read later, had reached 80% of the first
+pass with 8,522 markers after 34 minutes. That run was stopped as stalled
+and started again, which cost about 35 minutes. Progress is read from the
+standard output copy (``build/logs``), not from the log file.
+
+3 Clock trees
+=============
+
+The figures are the clock-tree stage's own reports (SS, propagated clocks,
+placement parasitics), read after the tree and its hold repair.
+
+======================  ==========================  ==========================
+Clock                   tsi_port (port 5)           tsi_top (top 5)
+======================  ==========================  ==========================
+core_clk latency        195.5 to 496.2 ps           349.2 to 937.2 ps (the
+                                                    latest is an SRAM clock
+                                                    pin)
+core_clk setup skew     177.6 ps                    519.5 ps (a top register
+                                                    against a partition pin)
+rx0_clk latency         83.0 to 198.6 ps
+ctl_clk setup skew                                  83.8 ps
+hold buffers            4,643 (tree), 688 (route)   418 (tree), 142 (route)
+======================  ==========================  ==========================
+
+In tsi_port the balance step took five rounds and 991 buffers, but the
+registers still spread from 195 to 496 ps: where port 3 (without padding)
+held 384 to 447 ps, the padded placement moves the leaves apart and the
+step does not bring the early branches up to the latest. At the top the
+SRAM clock pins are now hung on leaves shortest pair first; 96 pins went
+on 96 of 195 leaves, but the last pairs reach leaves up to 266.2 um away
+(``TRUNK SRAM clock pins at most 266.2 um from their leaf driver``), and
+the top's own registers come late against the partitions' pins: the worst
+setup path after finish starts at a configuration register clocked at
+687 ps and ends at u_port7's core_clk pin at 287 ps.
+
+4 Routing
+=========
+
+Global route left no overflow at either level.
+
+===========  ============================  ============================
+Layer use    tsi_port (port 5)             tsi_top (top 5)
+===========  ============================  ============================
+M2           50.9%                         22.2%
+M3           49.4%                         16.5%
+M4           32.4%                         21.6%
+M5           16.9%                         12.1%
+M6           16.7%                         28.0%
+M7                                         3.1%
+===========  ============================  ============================
+
+=====================================  ==================  ==================
+Stage figure (SS and FF)               tsi_port            tsi_top
+=====================================  ==================  ==================
+setup / hold after the tree (ps)       +2.6 / -20.2        -25.7 / -26.2
+setup / hold at global route (ps)      -39.6 / -25.0       -154.2 / -70.6
+setup / hold after repair (ps)         +1.1 / +1.5         -469.9 / -20.8
+markers after pass 0                   15,408 (51 min)     23,109 (64 min)
+markers after pass 1                   2,007               (not run)
+setup / hold after finish (ps)         +18.7 / -5.7        -418.0 / -33.2
+=====================================  ==================  ==================
+
+The partition's markers fell from 15,408 to 2,007 in the second pass; of
+those left, 447 are end-of-line keep-out and 233 rechecks on M2, and
+367 metal spacing on M3. The top's single pass left most of its markers
+on M2 (6,447 end-of-line keep-out, 2,191 rechecks, 2,053 shorts). At the top
+the repair after global route made setup worse (-154.2 to -469.9 ps): the
+failing paths are the configuration bus into the partitions. On the
+worst one, the net from the top's last buffer to u_port7's cfg_addr[2] pin
+takes 935 ps after finish (the pin's capacitance in the partition's view is
+0.85 fF, so the delay is the wire's), and the top's launching register is
+clocked 400 ps later than the partition's clock pin.
+
+5 Sign-off
+==========
+
+SIGNOFF
+
+6 Own checks
+============
+
+OWN

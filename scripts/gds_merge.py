@@ -26,8 +26,15 @@ config = options.lefdef_config
 lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
 lef_files += sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
 lef_files += [os.path.join(lef_dir, "fakeregfile_64x64.lef"), os.path.join(lef_dir, "fakeregfile_128x64.lef")]
+# A relative LEF path counts from the DEF's folder; one not found there becomes
+# an empty dummy macro, and a mirrored (FS) partition then lands one height
+# below its place (seen in the top's sign-off run of top 5)
 for gds in partition_gds:
-    lef_files.append(os.path.join(os.path.dirname(gds), os.path.basename(os.path.dirname(gds)) + ".lef"))
+    folder = os.path.dirname(os.path.abspath(gds))
+    lef = os.path.join(folder, os.path.basename(folder) + ".lef")
+    if not os.path.isfile(lef):
+        sys.exit(f"ERROR partition LEF {lef} not found")
+    lef_files.append(lef)
 config.lef_files = lef_files
 config.read_lef_with_def = False
 options.lefdef_config = config

@@ -6,13 +6,15 @@ four 27.95 Gb/s lanes per direction, deskew and descramble the line, and demap u
 their own bank. The top (`tsi_top`) holds the eight banks of 384 words and a 128-bit 8x8 crossbar through
 which every egress port maps clients from any bank back onto its own lanes.
 
-![tsi_top after placement](runs/tsi_top_place.png)
+![tsi_top after routing (top 5)](runs/tsi_top_route.png)
 
-The design is **not signed off**. It is in its first full pass: both levels have clock trees and route
-globally without overflow, but detailed routing is dense on M2 and has not finished on either level, so
-no GDS or whole `signoff run` exists yet (`runs/first_pass.rst`). The flow to GDS, the hand-off views and
-`make signoff` are written and have not yet run end to end. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); later RTL
-changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. It is in its first full pass (run record "First full pass, second round: GDS and sign-off"): both levels were
+built from an empty build folder to a routed database and GDS (top 5 and port 5), and `signoff run` ran
+whole on each, in both modes (func and shift). tsi_port routed with 2,007 detailed-route markers after two
+passes and met setup (+18.7 ps) with hold at -5.7 ps after finish; tsi_top, one pass, left 23,109 markers
+and misses setup by 418 ps on the configuration bus into the partitions. Every miss of those runs stands in
+`signoff/pending` with its figure. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); later
+RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -63,6 +65,7 @@ counts as signed off.
 | `make synth floorplan pdn place cts route finish LEVEL=...` | the flow, one saved database a stage, in `build/LEVEL/` (route writes `grt.odb` and `route.odb`) |
 | `make gds views LEVEL=tsi_port` | hand-off views: `final.gds`, `final.def`, `final.v`, `final.spef`, `tsi_port.lef` and a Liberty view for each of SS, TT and FF, each written in its own session |
 | `make abstract LEVEL=tsi_port` | early partition view from placement, with budgeted clock latency |
+| `make abstract-views LEVEL=tsi_port` | early LEF and Liberty at SS, TT and FF (one session each) into `build/early`, to build the top while the partition routes |
 | `make groute LEVEL=tsi_top` | the top through global route, to judge the band |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks; fails on any miss not in `signoff/pending` |
 | `make own-checks` | flat timing, Gray pointer buses, clock trees through the hierarchy, IR drop with the levels' shares, channels (see `doc/own_checks.rst`) |
@@ -78,12 +81,19 @@ Each own check has a `-case` target that runs it on a bad input and expects it t
 
 Every miss is listed in `signoff/pending` with its figure. The main ones are:
 
-- Detailed routing of tsi_port is slow and dense on M2: the first pass left about 19,800 markers after an
-  hour (runs/first_pass.rst section 3). The first full pass stops after two detailed passes, so
-  routing, DRC and LVS of this pass carry its markers.
-- The top's clock trunks place the partitions' core_clk pins at about 111 ps, but skew across the top's own
-  registers is about 130 ps against 100 ps, and some SRAM clock pins hang on distant leaves, which pulls
-  hold repair into bank write paths (setup -199 ps after the tree).
+- Detailed routing: tsi_port keeps 2,007 markers after two passes (about 90 minutes of router time on
+  eight threads), tsi_top 23,109 after its one pass, mostly end-of-line keep-out and shorts on M2. The
+  first pass stops there, so routing, DRC and LVS carry these markers.
+- tsi_top misses setup by 418 ps (SS) on the configuration bus into the partitions: its launching
+  registers are clocked about 400 ps later than the partitions' clock pins, and the nets to the partition
+  pins are long. Hold in the shift mode is not repaired at either level.
+- core_clk: the tsi_port registers spread from 195 to 496 ps after the tree (the balance step no longer
+  closes the spread with the padded placement); at the top, SRAM clock pins hang on leaves up to 266 um away.
+- The top's VDD drop is 5.7% against its 1.5% share (own IR check, top 5).
+- 142 (tsi_port) and 819 (tsi_top) clock-domain crossings have no `[[crossing]]` entry yet, and a few
+  configuration bits are unread or constant with no `[[allow]]` entry.
+- The detailed router's log file is written in blocks of 4 KB on this machine; read progress from its
+  standard output.
 - The bench runs take 466 s (tsi_top) and 473 s (tsi_port) together against the aim of 40 s. Verilator
   spends most of the time on the 3,378 gated clocks of the configuration tables.
 - Four mutants of each draw survive, at both levels, with no margin to the bar; the survivors are listed

@@ -127,7 +127,86 @@ clocked 400 ps later than the partition's clock pin.
 5 Sign-off
 ==========
 
-SIGNOFF
+``signoff run signoff/tsi_port.toml -j 8`` and ``signoff run
+signoff/tsi_top.toml -j 7`` ran whole on port 5 and top 5, side by side,
+in both modes (func and shift). The table gives each check's line. A check
+marked FAIL whose only failing item was a pending row that nothing failed
+under now has its row removed from the pending list; such checks passed on
+their own items.
+
+The lines of the two runs (check, state, items passed):
+
+===========  ==========================  ==========================
+Check        tsi_port (port 5)           tsi_top (top 5)
+===========  ==========================  ==========================
+lock         PASS 2 of 2 items passed    PASS 2 of 2 items passed
+rebuilt      N/A                         N/A
+frozen       N/A                         N/A
+antenna      FAIL 0 of 1 items passed    FAIL 0 of 1 items passed
+placement    FAIL 4 of 5 items passed    FAIL 4 of 5 items passed
+size         PASS 2 of 2 items passed    PASS 2 of 2 items passed
+structure    OPEN 5 of 7 items passed    OPEN 6 of 7 items passed
+grid         FAIL 7 of 8 items passed    FAIL 7 of 8 items passed
+design       PASS 14 of 14 items passed  PASS 14 of 14 items passed
+crossings    OPEN 1 of 2 items passed    OPEN 1 of 2 items passed
+parasitics   FAIL 3 of 4 items passed    FAIL 3 of 4 items passed
+electrical   OPEN 7 of 13 items passed   OPEN 7 of 13 items passed
+corners      FAIL 11 of 12 items passed  FAIL 11 of 12 items passed
+slack        OPEN 35 of 42 items passed  OPEN 31 of 42 items passed
+lvs          OPEN 6 of 7 items passed    OPEN 1 of 3 items passed
+macros       FAIL 7 of 8 items passed    OPEN 10 of 11 items passed
+equiv        FAIL 6 of 7 items passed    FAIL 6 of 7 items passed
+exceptions   PASS 3 of 3 items passed    PASS 3 of 3 items passed
+clocks       OPEN 23 of 25 items passed  OPEN 9 of 13 items passed
+constrained  PASS 19 of 19 items passed  FAIL 13 of 19 items passed
+sdc          PASS 28 of 28 items passed  PASS 64 of 64 items passed
+coverage     PASS 4 of 4 items passed    PASS 4 of 4 items passed
+bench        PASS 19 of 19 items passed  PASS 55 of 55 items passed
+routing      OPEN 4 of 28 items passed   still running at landing
+drc          OPEN 3 of 8 items passed    still running at landing
+power        FAIL 8 of 9 items passed    FAIL 44 of 45 items passed
+ir           OPEN 0 of 2 items passed    OPEN 0 of 2 items passed
+gatesim      FAIL 20 of 21 items passed  FAIL 20 of 21 items passed
+rtl          FAIL 6 of 7 items passed    FAIL 6 of 7 items passed
+mutants      PASS 2 of 2 items passed    still running at landing
+levels       FAIL 0 of 1 items passed    still running at landing
+goals        N/A                         still running at landing
+faults       N/A                         still running at landing
+record       OPEN 0 of 1 items passed    still running at landing
+verdict      SIGNOFF FAIL                still running at landing
+===========  ==========================  ==========================
+
+Of the FAIL lines of tsi_port, every one fails only on a pending row under
+which nothing failed (antenna, placement, grid, parasitics, corners,
+macros, equiv, power, gatesim, rtl, levels): those rows were written before
+any whole run, and are now removed, so these checks passed on their own
+items. The same holds at the top for antenna, placement, grid, parasitics,
+corners, equiv, power, gatesim and rtl; the top's constrained check fails
+on its own items (below). tsi_port's record check wants a row in
+runs/signoff.csv from a run made with ``--record``; neither run was.
+
+Figures of the partition's run: 49,998 placed cells at 60.0% of the core,
+347,380 um of wire, 1,338 router markers as sign-off reads them, 57 DRC
+faults, setup slack +18.7 ps (func, SS), hold -2.0 ps (func, SS) and
+-84.5 ps (shift, SS), 76.2 mW in the workload, IR drop 1.63%, mutants
+caught 86.7% (85.0% of control), line and branch coverage 100%.
+
+The top's GDS check found the four mirrored partitions one partition height
+below their place: the GDS merge gave KLayout the partition's LEF by a
+relative path, which KLayout reads from the DEF's folder; not finding it,
+it made an empty dummy macro, and the FS orientation then had no height to
+shift by. The merge now passes the full path and stops when the LEF is
+missing (it was run once with a missing partition LEF and stopped with
+exit 1). A merge with the fix, outside the sign-off run's folder, puts all
+eight partitions inside the die; the top's whole run was not repeated on
+it.
+
+The top was built against the partition's early views. Its macros check
+finds 12 differences between the final LEF and the one the layout was made
+with (obstructions on the threshold-voltage and other layers of the final
+view), and its constrained check finds the final view's scan_clk and
+shift-mode clock pins unclocked by the top's SDC. ``make signoff`` builds
+the top against the final views.
 
 6 Own checks
 ============

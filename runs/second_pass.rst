@@ -211,4 +211,41 @@ the top against the final views.
 6 Own checks
 ============
 
-OWN
+The own checks ran on the finished databases and on the whole runs'
+netlists and parasitics (``make flat-timing gray-bus clock-tree ir-drop
+check-channels``, ``make four-state``, ``scripts/slvt_share.tcl`` on each
+final database). Their lines:
+
+===============================  ===========================================  ======
+Check                            Line                                         Result
+===============================  ===========================================  ======
+flat timing, func, SS            setup WNS -604.9 ps, hold WNS -2.0 ps        FAIL
+flat timing, func, FF            setup WNS -384.3 ps, hold WNS -30.2 ps       FAIL
+flat timing, shift, SS           setup +191.0 ps, hold WNS -290.3 ps          FAIL
+flat timing, shift, FF           setup +380.1 ps, hold WNS -289.4 ps          FAIL
+Gray buses, SS                   128 buses; worst 864.1 ps to the first       FAIL
+                                 stage (at most 800); spread 84.6 ps
+                                 (at most 150)
+core_clk through the hierarchy,  920.0 ps insertion over 85,490 registers     FAIL
+SS                               (at most 600), 336.1 ps skew (at most 100)
+lane and tx clocks, SS           40 clocks, worst 182.6 ps from the           PASS
+                                 partition pin, 34.8 ps skew
+IR drop, tsi_port                0.989% VDD, 0.897% VSS (share 1.0%)          PASS
+IR drop, tsi_top                 5.715% VDD, 5.683% VSS (share 1.5%); with    FAIL
+                                 the partition 6.70% and 6.58% (2.5%)
+utilization and channels         50.9% netlist, 53.4% with added cells;       PASS
+                                 18 channels of 4.32 to 9.94 um
+SLVT share                       2.11% (tsi_port), 0.96% (tsi_top)            PASS
+four-state reset                 0 unknown of 401 samples                     PASS
+===============================  ===========================================  ======
+
+The flat setup miss is the top's configuration bus (section 4); flat hold
+in the shift mode misses on the scan paths, which neither level's flow
+repairs in that mode. The Gray-bus delay is the endpoint's arrival in
+the flat run; whether that arrival holds the launching register's clock
+latency (195 to 496 ps in tsi_port) as well as the data path was not
+checked in this pass, so the 864.1 ps is not yet read as a data-path miss.
+The IR figures use an input activity of 0.2; the sign-off run's ir check,
+with the workload's power, gives tsi_port 1.63% and tsi_top 6.80%.
+
+FF_LINES

@@ -29,15 +29,15 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Mutants caught (tsi_top draw) | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants on tsi_top, after the sweep of every port's tables |
 | tsi_port size | about 24,000 cells (limit 48,000 x 1.5) | 40,510 at CLIENTS = 32 | CI run of 7ad5dd8, synthesis |
 | tsi_top own size | about 17,000 cells (limit 34,000 x 1.5) | 28,639 | CI run of 7ad5dd8, synthesis |
-| SLVT share | <= 32% of cells | 7.4% (tsi_port), 8.2% (tsi_top) at synthesis; 2.6% of tsi_port's placed cells | CI run of 7ad5dd8, synthesis; `make slvt-share` |
+| SLVT share | <= 32% of cells | 7.4% (tsi_port), 8.2% (tsi_top) at synthesis; 2.11% (tsi_port) and 0.96% (tsi_top) of the finished cells | CI run of 7ad5dd8, synthesis; `make slvt-share` on port 5 and top 5 |
 | No control output unknown after reset (four-state) | none | 0 of 401 samples in 100 ns after a 50 ns reset | `make four-state` (Icarus, tsi_top) |
-| Partition utilization | 52% | 51.9% at the floorplan (scan flops in), 53% placed | CI run of 7ad5dd8, placement |
+| Partition utilization | 52% | 51.9% at the floorplan (scan flops in), 53% placed, 60.0% finished | CI run of 7ad5dd8, placement; sign-off run of port 5 |
 | core_clk WNS at placement, SS, 5% OCV, ideal clocks | >= -50 ps | +9.4 ps (tsi_port), -1.3 ps (tsi_top) | CI run of 7ad5dd8 (tsi_port), tsi_top 2 placement |
 | Middle band routing (design review R10) | no overflow | 0 with a band of 120 um (25,482 at 80 um) | tsi_top global route, runs/top_placement.rst section 8; top 3 of runs/first_pass.rst |
-| core_clk insertion delay and skew | <= 600 ps, <= 100 ps | tsi_port alone 384 to 447 ps at SS after the balance step; top not yet measured through the hierarchy | runs/first_pass.rst section 2 |
-| rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | 134 to 186 ps, at most 31 ps apart in one clock, at SS (tree before routing) | runs/first_pass.rst section 2 |
-| Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | not measured (constrained by set_max_delay only) | |
-| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | not measured | |
+| core_clk insertion delay and skew | <= 600 ps, <= 100 ps | tsi_port alone 195 to 496 ps at SS after the tree (port 5); at the top the SRAM clock pins reach 937 ps (top 5) | clock-tree reports of port 5 and top 5; through the hierarchy 920.0 ps insertion and 336.1 ps skew at SS (`make clock-tree`) |
+| rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | 40 clocks, worst 182.6 ps from the partition pin, 34.8 ps skew, at SS | `make clock-tree` on port 5 and top 5 |
+| Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | 128 buses found; worst 864.1 ps to the first stage, spread 84.6 ps, at SS (flat, port 5 and top 5; whether the delay holds the launch clock's latency is not yet checked) | `make gray-bus` on port 5 and top 5 |
+| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.99% VDD, 0.90% VSS (own check, activity 0.2) and 1.63% in the sign-off run's workload; tsi_top 5.72% VDD, 5.68% VSS (own check) | `make ir-drop` and sign-off ir on port 5 and top 5 |
 | Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |
 | Crossbar hop, bank register to egress column (R11) | met at SS | +281.3 ps worst slack | tsi_top placement |
 
@@ -47,8 +47,8 @@ Figures that rest on the register files' typical-only timing view are estimates.
 
 | Level | Outline | Macros | Picture |
 |---|---|---|---|
-| tsi_port | 155.088 x 119.880 um die (core 152.928 x 117.720 um at 51.9%) | 10 fakeregfile_64x64 | `runs/tsi_port_place.png` |
-| tsi_top | 660.528 x 369.900 um die, band 120 um | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png` |
+| tsi_port | 155.088 x 119.880 um die (core 152.928 x 117.720 um at 51.9%) | 10 fakeregfile_64x64 | `runs/tsi_port_place.png`, routed `runs/tsi_port_route.png` |
+| tsi_top | 660.528 x 369.900 um die, band 120 um | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png`, routed `runs/tsi_top_route.png` |
 
 ## Tools
 

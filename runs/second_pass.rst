@@ -248,4 +248,6 @@ checked in this pass, so the 864.1 ps is not yet read as a data-path miss.
 The IR figures use an input activity of 0.2; the sign-off run's ir check,
 with the workload's power, gives tsi_port 1.63% and tsi_top 6.80%.
 
-FF_LINES
+At FF the Gray buses pass (worst 528.1 ps, spread 41.1 ps), core_clk
+through the hierarchy fails with 627.9 ps insertion and 249.6 ps skew, and
+the lane and tx clocks pass (worst 103.9 ps, 22.3 ps skew).

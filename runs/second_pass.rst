@@ -127,14 +127,18 @@ clocked 400 ps later than the partition's clock pin.
 5 Sign-off
 ==========
 
-``signoff run signoff/tsi_port.toml -j 8`` and ``signoff run
-signoff/tsi_top.toml -j 7`` ran whole on port 5 and top 5, side by side,
-in both modes (func and shift). The table gives each check's line. A check
+``signoff run signoff/tsi_port.toml -j 8`` (about 90 minutes) and
+``signoff run signoff/tsi_top.toml -j 7`` ran whole on port 5 and top 5,
+side by side, in both modes (func and shift). The table gives each check's line. A check
 marked FAIL whose only failing item was a pending row that nothing failed
 under now has its row removed from the pending list; such checks passed on
 their own items.
 
-The lines of the two runs (check, state, items passed):
+The lines of the two runs (check, state, items passed). The top's run had
+not ended when this pass landed: after about two hours its DRC had
+finished 180 of 657 windows and its mutants were running, so the top's
+routing line is in and its drc, mutants, levels, goals, faults and record
+lines, and its verdict, are not.
 
 ===========  ==========================  ==========================
 Check        tsi_port (port 5)           tsi_top (top 5)
@@ -162,7 +166,7 @@ constrained  PASS 19 of 19 items passed  FAIL 13 of 19 items passed
 sdc          PASS 28 of 28 items passed  PASS 64 of 64 items passed
 coverage     PASS 4 of 4 items passed    PASS 4 of 4 items passed
 bench        PASS 19 of 19 items passed  PASS 55 of 55 items passed
-routing      OPEN 4 of 28 items passed   still running at landing
+routing      OPEN 4 of 28 items passed   OPEN 3 of 39 items passed
 drc          OPEN 3 of 8 items passed    still running at landing
 power        FAIL 8 of 9 items passed    FAIL 44 of 45 items passed
 ir           OPEN 0 of 2 items passed    OPEN 0 of 2 items passed

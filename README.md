@@ -10,7 +10,9 @@ which every egress port maps clients from any bank back onto its own lanes.
 
 The design is **not signed off**. It is in its first full pass (run record "First full pass, second round: GDS and sign-off"): both levels were
 built from an empty build folder to a routed database and GDS (top 5 and port 5), and `signoff run` ran
-whole on each, in both modes (func and shift). tsi_port routed with 2,007 detailed-route markers after two
+whole on each, in both modes (func and shift): tsi_port's run ended (SIGNOFF FAIL, only on pending rows
+written before any whole run, since removed); tsi_top's had not ended when this pass landed (its DRC had
+done 180 of 657 windows after two hours), and its other lines are recorded. tsi_port routed with 2,007 detailed-route markers after two
 passes and met setup (+18.7 ps) with hold at -5.7 ps after finish; tsi_top, one pass, left 23,109 markers
 and misses setup by 418 ps on the configuration bus into the partitions. Every miss of those runs stands in
 `signoff/pending` with its figure. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); later

@@ -243,6 +243,7 @@ foreach iterm $ctl_sinks {
   $iterm connect $net
 }
 set ctl_tap $net
+set ::trunk_ctl_tap [$ctl_tap getName]
 
 # ----------------------------------------------------------------------------
 # Legal sites
@@ -316,13 +317,9 @@ puts [format "TRUNK spine %.2f um taps %s buffers %d tap nets %d macro pins %d" 
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Called once the tree is built: each SRAM clock pin joins the nearest leaf
-# net that clocks registers, never one behind a clock gate. Pins taken off
-# before this script ran can be passed in.
-proc trunk_hang_macros {{pins ""}} {
-  if {$pins eq ""} {
-    set pins $::trunk_macro_pins
-  }
+# Register leaves below the top's taps: nets that clock registers directly,
+# never behind a clock gate, as {net x y} of their driver
+proc trunk_register_leaves {} {
   set block [ord::get_db_block]
   set leaves {}
   foreach name $::trunk_core_taps {
@@ -348,47 +345,298 @@ proc trunk_hang_macros {{pins ""}} {
         }
       }
       if {$clocks_registers} {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            lappend leaves [list $net {*}[trunk_centre [$iterm getInst]]]
-          }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend leaves [list $net {*}[trunk_centre [$driver getInst]]]
         }
       }
     }
   }
+  return $leaves
+}
+
+# Called once the tree is built. Each SRAM clock pin gets a clock buffer of
+# its own beside it, the same cell as the nearest register leaf's driver and
+# fed from that driver's input net, so that the macro is clocked one stage
+# down like the leaf's registers. Hanging the pins on the leaves themselves
+# took one leaf a pin and, in top 5, reached leaves up to 266 um away (SRAM
+# clock pins at 937 ps against registers at 605 to 862 ps). A clock pin of
+# the register file loads 25 fF, so two pins on one buffer came 50 ps late.
+proc trunk_hang_macros {{pins ""}} {
+  if {$pins eq ""} {
+    set pins $::trunk_macro_pins
+  }
+  set block [ord::get_db_block]
+  set leaves [trunk_register_leaves]
   if {[llength $leaves] == 0} {
     error "no register leaves below the tap nets"
   }
-  # One SRAM clock pin to a leaf: a leaf that took two or three macros'
-  # pins ran 150 ps late at the slow corner, and one whole macro still 60
-  if {[llength $pins] > [llength $leaves]} {
-    error "[llength $pins] SRAM clock pins for [llength $leaves] register leaves"
-  }
-  # Shortest pairs first over all pins and leaves, so that an early pin
-  # never takes the leaf beside a later one (top 3 hung a bank's write clock
-  # 159 ps of wire away, and hold repair then chained 1.3 ns of delay cells
-  # onto its data)
-  set pairs {}
+  set farthest 0.0
+  set count 0
   foreach iterm $pins {
-    lassign [trunk_centre $iterm] x y
+    lassign [trunk_centre $iterm] pin_x pin_y
+    set best ""
     foreach leaf $leaves {
       lassign $leaf net leaf_x leaf_y
-      lappend pairs [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $iterm $net]
+      set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set chosen $net
+      }
     }
+    set driver [[$chosen getFirstOutput] getInst]
+    set parent "NULL"
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set parent [$input getNet]
+      }
+    }
+    if {$parent eq "NULL"} {
+      error "leaf driver [$driver getName] has no input net"
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] sram_clk_$count]
+    set output [odb::dbNet_create $block sram_clk_${count}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    # Just west of the pin, outside the macro's halo; the closing
+    # legalisation finds the site
+    $buffer setLocation [ord::microns_to_dbu [expr {$pin_x - 3.0}]] [ord::microns_to_dbu $pin_y]
+    $buffer setPlacementStatus PLACED
+    set farthest [expr {max($farthest, $best)}]
+    incr count
   }
-  set taken [dict create]
-  set hung [dict create]
-  set farthest 0.0
-  foreach pair [lsort -real -index 0 $pairs] {
-    lassign $pair distance iterm net
-    if {[dict exists $hung $iterm] || [dict exists $taken $net]} {
+  puts [format "TRUNK %d SRAM clock buffers, leaf drivers at most %.1f um away" $count $farthest]
+}
+
+# ----------------------------------------------------------------------------
+# Tap balance
+# ----------------------------------------------------------------------------
+
+# The tree builder gives each tap a tree of its own depth: in top 5 the
+# registers' median arrival was 614 to 819 ps by tap at SS, and the plain
+# registers of a tap, one tree further down behind the plain padding, came
+# 60 to 80 ps after its gated ones. Called once the tree is built and its
+# nets repaired, with propagated clocks and placement parasitics:
+#   1. each tap's plain padding is taken off the tap's tree and put on the
+#      tap net itself, then given stages until the plain registers' median
+#      meets the gated registers' median;
+#   2. the tap whose registers come latest sets the target, and every
+#      earlier tap gets stages between its tap buffer and its tree;
+#   3. the ctl_clk chain gets stages until its registers' median meets the
+#      target, since ctl_clk is core_clk divided by two and its paths into
+#      core_clk registers are timed.
+# A stage is the trunk's buffer; each step stops within half a stage.
+
+# Tap of a clock net, and whether it lies behind the tap's plain padding,
+# as {tap plain}; tap -1 outside the top's taps. The walk goes up through
+# each driver's input; every net on the way is remembered.
+proc trunk_tap_of {net} {
+  set chain {}
+  set tap -1
+  set plain_above 0
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[dict exists $::trunk_tap_memo $name]} {
+      lassign [dict get $::trunk_tap_memo $name] tap plain_above
+      break
+    }
+    if {[lsearch -exact $::trunk_core_taps $name] >= 0} {
+      set tap [lsearch -exact $::trunk_core_taps $name]
+      dict set ::trunk_tap_memo $name [list $tap 0]
+      break
+    }
+    lappend chain $name
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input [$iterm getNet]
+      }
+    }
+    set net $input
+  }
+  # From the top of the walk down: a net is plain once the padding's own
+  # net lies at or above it
+  set plain $plain_above
+  foreach name [lreverse $chain] {
+    if {[string match *_plain0_net $name]} {
+      set plain 1
+    }
+    dict set ::trunk_tap_memo $name [list $tap $plain]
+  }
+  return [list $tap $plain]
+}
+
+proc trunk_median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# Arrivals (ps, slow corner) by group: "TAP all", "TAP plain", "TAP gated",
+# and "ctl" for the ctl_clk registers
+proc trunk_arrivals {} {
+  set ::trunk_tap_memo [dict create]
+  set found [dict create]
+  foreach pin [get_pins -quiet [all_registers -clock [get_clocks core_clk] -clock_pins -edge_triggered]] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] in $::partitions} {
       continue
     }
-    dict set taken $net 1
-    dict set hung $iterm 1
-    $iterm connect $net
-    set farthest [expr {max($farthest, $distance)}]
+    set iterm [$inst findITerm [get_name [$pin port]]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [trunk_tap_of [$iterm getNet]] tap plain
+    if {$tap >= 0} {
+      set arrival [get_property $pin arrival_max_rise]
+      dict lappend found "$tap all" $arrival
+      dict lappend found "$tap [expr {$plain ? {plain} : {gated}}]" $arrival
+    }
   }
-  puts [format "TRUNK SRAM clock pins at most %.1f um from their leaf driver" $farthest]
-  puts [format "TRUNK %d SRAM clock pins hung on %d of %d leaves" [llength $pins] [dict size $taken] [llength $leaves]]
+  foreach pin [get_pins -quiet [all_registers -clock [get_clocks ctl_clk] -clock_pins -edge_triggered]] {
+    dict lappend found ctl [get_property $pin arrival_max_rise]
+  }
+  set medians [dict create]
+  dict for {group values} $found {
+    dict set medians $group [trunk_median $values]
+  }
+  for {set tap 0} {$tap < [llength $::trunk_core_taps]} {incr tap} {
+    if {![dict exists $medians "$tap all"]} {
+      error "no registers under tap $tap"
+    }
+  }
+  if {![dict exists $medians ctl]} {
+    error "no ctl_clk registers"
+  }
+  return $medians
+}
+
+# One stage of the trunk's buffer in front of some loads of a net, beside
+# the net's driver; returns the stage's output net
+proc trunk_stage_before {net loads name} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set inst [odb::dbInst_create $block $::trunk_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  lassign [$driver getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Stages in front of every load of a net
+proc trunk_delay_net {net_name count} {
+  set block [ord::get_db_block]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [$block findNet $net_name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    incr ::trunk_delay_count
+    trunk_stage_before $net $loads trunk_delay$::trunk_delay_count
+  }
+}
+
+proc trunk_format {medians} {
+  set text {}
+  for {set tap 0} {$tap < [llength $::trunk_core_taps]} {incr tap} {
+    set plain [expr {[dict exists $medians "$tap plain"] ? [format %.1f [dict get $medians "$tap plain"]] : "-"}]
+    set gated [expr {[dict exists $medians "$tap gated"] ? [format %.1f [dict get $medians "$tap gated"]] : "-"}]
+    lappend text [format "tap%d %.1f (plain %s gated %s)" $tap [dict get $medians "$tap all"] $plain $gated]
+  }
+  lappend text [format "ctl %.1f" [dict get $medians ctl]]
+  return [join $text ", "]
+}
+
+proc trunk_balance_taps {{stage_ps 17.0} {rounds 3}} {
+  set block [ord::get_db_block]
+  set ::trunk_delay_count 0
+  set medians [trunk_arrivals]
+  puts "TRUNK medians after the tree (ps): [trunk_format $medians]"
+
+  # 1. Plain padding onto the tap net, then up to the gated registers
+  set plain_inputs {}
+  foreach name $::trunk_core_taps {
+    set padding [$block findInst ${name}_plain0]
+    if {$padding eq "NULL"} {
+      lappend plain_inputs ""
+      continue
+    }
+    set iterm [$padding findITerm A]
+    $iterm disconnect
+    $iterm connect [$block findNet $name]
+    lappend plain_inputs $iterm
+  }
+  estimate_parasitics -placement
+  for {set round 0} {$round < $rounds} {incr round} {
+    set medians [trunk_arrivals]
+    set inserted 0
+    for {set tap 0} {$tap < [llength $::trunk_core_taps]} {incr tap} {
+      set iterm [lindex $plain_inputs $tap]
+      if {$iterm eq "" || ![dict exists $medians "$tap plain"] || ![dict exists $medians "$tap gated"]} {
+        continue
+      }
+      set stages [expr {int(round(([dict get $medians "$tap gated"] - [dict get $medians "$tap plain"]) / $stage_ps))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        incr ::trunk_delay_count
+        trunk_stage_before [$iterm getNet] [list $iterm] trunk_delay$::trunk_delay_count
+        incr inserted
+      }
+    }
+    if {$inserted == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set medians [trunk_arrivals]
+  puts "TRUNK plain registers on the tap nets (ps): [trunk_format $medians]"
+
+  # 2. Taps up to the latest
+  for {set round 0} {$round < $rounds} {incr round} {
+    set target [tcl::mathfunc::max {*}[lmap tap [lsearch -all -inline -glob [dict keys $medians] {* all}] {dict get $medians $tap}]]
+    set inserted 0
+    for {set tap 0} {$tap < [llength $::trunk_core_taps]} {incr tap} {
+      set stages [expr {int(round(($target - [dict get $medians "$tap all"]) / $stage_ps))}]
+      if {$stages > 0} {
+        trunk_delay_net [lindex $::trunk_core_taps $tap] $stages
+        incr inserted $stages
+      }
+    }
+    if {$inserted == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set medians [trunk_arrivals]
+  }
+  puts "TRUNK taps balanced (ps): [trunk_format $medians]"
+
+  # 3. ctl_clk up to the target
+  for {set round 0} {$round < $rounds} {incr round} {
+    set target [tcl::mathfunc::max {*}[lmap tap [lsearch -all -inline -glob [dict keys $medians] {* all}] {dict get $medians $tap}]]
+    set stages [expr {int(round(($target - [dict get $medians ctl]) / $stage_ps))}]
+    if {$stages <= 0} {
+      break
+    }
+    trunk_delay_net $::trunk_ctl_tap $stages
+    estimate_parasitics -placement
+    set medians [trunk_arrivals]
+  }
+  set all [lmap tap [lsearch -all -inline -glob [dict keys $medians] {* all}] {dict get $medians $tap}]
+  puts [format "TRUNK balanced: %s; tap spread %.1f ps, %d stages added" [trunk_format $medians] \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] $::trunk_delay_count]
 }

@@ -120,8 +120,8 @@ proc tree_leaves {root} {
   return $leaves
 }
 
-# The trunk hangs one SRAM pin on each register leaf, since two or three
-# macros on one leaf came 150 ps late
+# The trunk gives each SRAM a buffer of its own beside the nearest register
+# leaf (flow/clock_trunk.tcl)
 if {[llength $partitions]} {
   trunk_hang_macros [lmap entry $sram_clock_pins {lindex $entry 0}]
 } else {
@@ -166,6 +166,13 @@ if {![llength $partitions]} {
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+
+# The top's taps, plain registers and ctl_clk are balanced on the repaired
+# tree (flow/clock_trunk.tcl)
+if {[llength $partitions]} {
+  trunk_balance_taps
+  estimate_parasitics -placement
+}
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100 -max_buffer_percent 40
 detailed_placement

@@ -95,3 +95,19 @@ proc flow_layer_adjustments {} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Design repair
+# ----------------------------------------------------------------------------
+
+# A level that spans more than a few hundred microns sets repair_max_wire_um:
+# slew and capacitance alone left the top's configuration bus as one
+# unbuffered net of about 475 um across three partitions (top 5: 1.25 ns of
+# wire delay at SS, setup -418 ps)
+proc flow_repair_design {} {
+  if {[info exists ::repair_max_wire_um] && $::repair_max_wire_um > 0} {
+    repair_design -max_wire_length $::repair_max_wire_um
+  } else {
+    repair_design
+  }
+}

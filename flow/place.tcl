@@ -46,7 +46,7 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_$vt_tag/H
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+flow_repair_design
 repair_timing -setup -repair_tns 100
 global_connect
 

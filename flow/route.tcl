@@ -43,13 +43,13 @@ puts [format "GROUTE hold wns_ps %.1f tns_ps %.1f" [sta::worst_slack -min] [sta:
 # legalises, and routes again from scratch.
 if {$route_repair == 1} {
   global_route -start_incremental
-  repair_design
+  flow_repair_design
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 } elseif {$route_repair == 2} {
-  repair_design
+  flow_repair_design
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100 -max_buffer_percent 40
   detailed_placement

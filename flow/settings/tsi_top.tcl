@@ -82,6 +82,9 @@ set place_density           0.35
 set place_padding_sites     1
 set tap_distance_um         25
 
+# Longest unbuffered net: 150 um is about 40 ps of wire on M4 and M5 at SS
+set repair_max_wire_um      150.0
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------

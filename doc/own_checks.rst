@@ -116,9 +116,15 @@ spread_func_CORNER           within every bus, the latest arrival less the
                              earliest is at most 150 ps
 ===========================  ==================================================
 
-For the spread, a bit's arrival is its launch register's clock arrival plus
-its data delay, both late. The capture flops' own clock arrivals are not
-subtracted. Each bus is listed in CHECKS_DIR/gray_bus_func_CORNER.rpt with
+The timer's arrival at a path's last point holds the launch clock's
+latency even under -ignore_clock_latency, so a bit's data delay is that
+arrival less the launch register's clock arrival. The first version of the
+script took the arrival itself as the delay and read 864.1 ps at SS on
+port 5 and top 5, where the bound's own path report for the same bit gives
+90.4 ps; with the difference taken, the same data give 140.4 ps. For the
+spread, a bit's arrival is its launch register's clock arrival plus its
+data delay, both late, which is the timer's arrival itself. The capture
+flops' own clock arrivals are not subtracted. Each bus is listed in CHECKS_DIR/gray_bus_func_CORNER.rpt with
 its clocks, width, longest delay and spread.
 
 5 Clock trees

@@ -3,7 +3,12 @@
 # ============================================================================
 
 set ::flow_corners {SS FF}
-read_db $::env(BUILD_DIR)/route.odb
+# The routed database, or the ECO stage's where the level has one
+set finish_input route
+if {[info exists ::env(FINISH_INPUT)]} {
+  set finish_input $::env(FINISH_INPUT)
+}
+read_db $::env(BUILD_DIR)/$finish_input.odb
 source flow/load.tcl
 
 set ::clock_tree_built 1

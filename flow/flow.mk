@@ -98,7 +98,19 @@ $(BUILD_DIR)/grt.odb: flow/route.tcl $(SETTINGS) $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/route.odb: flow/detail.tcl $(BUILD_DIR)/grt.odb
 	$(OPENROAD) -log $(BUILD_DIR)/detail.log -exit flow/detail.tcl
 
-$(BUILD_DIR)/final.odb: flow/finish.tcl $(BUILD_DIR)/route.odb
+# A level with an ECO stage (ECO_LEVELS) repairs timing on the routed
+# database (eco.odb) before the finish stage fills and extracts it
+ECO_LEVELS   ?= tsi_top
+FINISH_INPUT := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
+export FINISH_INPUT
+
+.PHONY: eco
+eco: $(BUILD_DIR)/eco.odb
+
+$(BUILD_DIR)/eco.odb: flow/eco.tcl $(BUILD_DIR)/route.odb
+	$(OPENROAD) -log $(BUILD_DIR)/eco.log -exit flow/eco.tcl
+
+$(BUILD_DIR)/final.odb: flow/finish.tcl $(BUILD_DIR)/$(FINISH_INPUT).odb
 	$(OPENROAD) -log $(BUILD_DIR)/finish.log -exit flow/finish.tcl
 
 $(BUILD_DIR)/final.gds: scripts/gds_merge.py $(BUILD_DIR)/final.odb $(PARTITION_GDS)

@@ -44,17 +44,21 @@ foreach pin $candidates {
   set startpoint [get_full_name [get_property [lindex $points 0] pin]]
   regsub {/[^/]+$} $startpoint {} launch_register
 
-  # The SDC's bound ignores clock latency, so the data arrival counts from the
-  # launch clock's edge at the launch register. The launch register's own
-  # clock arrival is added for the spread across bits.
-  set delay [get_property [lindex $points end] arrival]
+  # The SDC's bound ignores clock latency, but a path point's arrival still
+  # holds the launch clock's latency (u_port5's tx lane 2, bit 0, at SS on
+  # port 5 and top 5: 819.9 ps at the first stage, where the bound's own
+  # report counts 90.4 ps from the launch register's clock pin). The delay is
+  # therefore the arrival less the launch register's clock arrival; the
+  # spread across bits is taken on the arrivals themselves, so that the
+  # launch registers' clock skew counts in it.
+  set arrival [get_property [lindex $points end] arrival]
   set launch_clock_pin [get_pins -quiet $launch_register/CLK]
   if {[llength $launch_clock_pin] == 0} {
     lappend unclocked $launch_register
     continue
   }
   set latency [get_property $launch_clock_pin arrival_max_rise]
-  dict lappend buses "$instance/$sync" [list $endpoint $delay [expr {$latency + $delay}] $launch $capture]
+  dict lappend buses "$instance/$sync" [list $endpoint [expr {$arrival - $latency}] $arrival $launch $capture]
 }
 
 # ----------------------------------------------------------------------------

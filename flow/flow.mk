@@ -99,8 +99,12 @@ $(BUILD_DIR)/route.odb: flow/detail.tcl $(BUILD_DIR)/grt.odb
 	$(OPENROAD) -log $(BUILD_DIR)/detail.log -exit flow/detail.tcl
 
 # A level with an ECO stage (ECO_LEVELS) repairs timing on the routed
-# database (eco.odb) before the finish stage fills and extracts it
-ECO_LEVELS   ?= tsi_top
+# database (eco.odb) before the finish stage fills and extracts it. None has
+# one yet: on top 6 the stage resized 44 cells and added 3 hold buffers
+# ("unable to repair all hold checks within margin"), and its search for
+# nets to route again found none of the changed nets' wires (0), so its
+# result was not used (runs/third_round.rst)
+ECO_LEVELS   ?=
 FINISH_INPUT := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
 export FINISH_INPUT
 

@@ -30,9 +30,11 @@ tsi_top 2, scan                placement     -1.3      -1.3
 tsi_top 2, scan                global route  -302.1    -14,656.4         25,482
 tsi_port 5 (5ed8fd8)           finish        +18.7     0          -5.7   0         2,007   10,724 um2, 60% (tree)
 tsi_top 5 (5ed8fd8)            finish        -418.0    -4,082.3   -33.2  0         23,109  170,140 um2 (tree)
+tsi_top 6 (3fc2308)            finish        -74.5     -700.6     -62.9  0         23,183  169,984 um2 (tree)
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
-Runs 5 are the second round of the first full pass (second_pass.rst): SS
+Runs 5 are the second round of the first full pass (second_pass.rst), run 6
+its third round (third_round.rst, against port 5's final views): SS
 and FF together with propagated clocks and extracted parasitics, hold in
 the Hold column, DRC as the detailed router's markers.
 

@@ -1,0 +1,16 @@
+name,figure,value
+tsi_top,bench_line_words_per_kcycle,873.5
+tsi_top,bench_lost_words,0
+tsi_top,cell_area_um2,7592.78
+tsi_top,core_area_um2,242108
+tsi_top,die_area_um2,244329
+tsi_top,excepted_endpoints,224
+tsi_top,exceptions,8
+tsi_top,hold_slack_ns,-0.310353
+tsi_top,max_delays_ns,0.8
+tsi_top,period_ns,1
+tsi_top,power_mw,990.133
+tsi_top,setup_slack_ns,-0.315195
+tsi_top,synth_cells,28639
+tsi_top,timed_endpoints,50826
+tsi_top,wire_length_um,1.26415e+06

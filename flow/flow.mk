@@ -103,7 +103,7 @@ $(BUILD_DIR)/route.odb: flow/detail.tcl $(BUILD_DIR)/grt.odb
 # one yet: on top 6 the stage resized 44 cells and added 3 hold buffers
 # ("unable to repair all hold checks within margin"), and its search for
 # nets to route again found none of the changed nets' wires (0), so its
-# result was not used (runs/third_round.rst)
+# result was not used (run record "First full pass, third round", section 6)
 ECO_LEVELS   ?=
 FINISH_INPUT := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
 export FINISH_INPUT

@@ -34,7 +34,8 @@ tsi_top 6 (3fc2308)            finish        -74.5     -700.6     -62.9  0      
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
-its third round (third_round.rst, against port 5's final views): SS
+its third round (run record "First full pass, third round: top 6 and the top's
+whole sign-off", against port 5's final views): SS
 and FF together with propagated clocks and extracted parasitics, hold in
 the Hold column, DRC as the detailed router's markers.
 

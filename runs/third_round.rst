@@ -21,6 +21,11 @@ First full pass, third round: top 6 and the top's whole sign-off
        5ed8fd8 flow, early partition views) with the GDS merged again by
        the corrected scripts/gds_merge.py, and port 5's final views
      - section 7
+   * - port 5, second sign-off run
+     - ``signoff run signoff/tsi_port.toml -j 7 --record`` on port 5,
+       unchanged, after the pending rows that nothing failed under were
+       removed
+     - SIGNOFF OPEN (section 7)
    * - top 6
      - tsi_top, commit 3fc2308 flow, against port 5's final views (LEF,
        Liberty at SS, TT and FF): synthesis to finish and GDS on eight
@@ -270,6 +275,27 @@ The failing items:
 - drc: 1,769 faults in 18 rules in the sampled windows, most of them M4
   bends and spacing (466 and 416).
 - levels: the partition's whole run is not a pass.
+
+The partition's whole run was made again, unchanged data, with
+``--record`` and the pending list as corrected after its first run: SIGNOFF
+OPEN, 18 checks passed, and structure, crossings, electrical, slack, lvs,
+clocks, routing, ir and drc open on their pending rows, with the same
+figures as its first run (setup +18.7 ps and hold -2.0 ps at SS in the
+func mode, hold -84.5 ps in the shift mode, IR drop 1.63%, 57 DRC faults,
+1,338 router markers as sign-off reads them, mutants 86.7% and 85.0% of
+control, coverage 100%). Its record check wrote the partition's first row
+of figures to runs/signoff.csv. The top's levels check reads that run's
+verdict and needs a pass.
+
+A change of the top's SDC followed from the constrained items: in the func
+mode scan_clk is held low by case analysis (it reaches only the test clock
+muxes), and in the shift mode the functional clocks are (every clock mux
+then passes scan_clk). ``signoff run signoff/tsi_top.toml --only
+constrained,sdc,exceptions --out build/signoff/top6sdc -j 4`` on top 6 with
+it: constrained 17 of 19 items passed (was 13 of 19), sdc 64 of 64 and
+exceptions 3 of 3; the two items left are the eight answer registers of the
+constant cfg_rdata[31], in each mode. The slack check was not run again
+with the change.
 
 8 Gray bus check
 ================

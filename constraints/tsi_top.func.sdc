@@ -15,6 +15,9 @@ set lanes {0 1 2 3}
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: clock gates follow their enables and scan is idle
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode: scan_clk is held low; it reaches only the test clock
+# muxes of the top and of the partitions, which pass their own clocks
+set_case_analysis 0 [get_ports scan_clk]
 
 # ----------------------------------------------------------------------------
 # Clocks

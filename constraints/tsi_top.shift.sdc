@@ -12,6 +12,9 @@ source /opt/signoff/sdc.tcl
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: clock gates are forced open and flops take their scan input
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the functional clocks are held low; every clock mux of the
+# top and of the partitions passes scan_clk
+set_case_analysis 0 [get_ports {core_clk ctl_clk p*_rx*_clk p*_tx_clk}]
 
 # ----------------------------------------------------------------------------
 # Clocks

@@ -168,6 +168,11 @@ any other          none, nothing changes                        DECERR
 Address bits [1:0] are ignored. Offsets that no register occupies read as
 zero with OKAY, and writes to them change nothing.
 
+The test ports have two modes. In the functional mode test_mode and
+scan_en are 0 and scan_clk is held low. In the shift mode test_mode and
+scan_en are 1, every clock mux of the top and of the partitions passes
+scan_clk, and core_clk, ctl_clk and the lane and tx clocks are held low.
+
 3 Latencies at the pins
 =======================
 

@@ -44,3 +44,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline, fixed at RTL freeze: 155.088 x 119.880 um, the die that 52% utilization gives
+[[goal]]
+figure = "die_area_um2"
+min = 18591.0
+max = 18593.0

@@ -90,3 +90,9 @@ min = 870
 [[goal]]
 figure = "bench_max_lost_words"
 max = 0
+
+# Outline, fixed at RTL freeze: 660.528 x 369.900 um, four partitions a row with channels of 10 um
+[[goal]]
+figure = "die_area_um2"
+min = 244328.0
+max = 244331.0

@@ -88,6 +88,60 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock trees"
 
 # ----------------------------------------------------------------------------
+# Unused register bits
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[31]"]
+reason = "no port register has a field in bit 31 and ID reads 32'h7451_0001, so every answer has bit 31 at zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "cfg_addr is a byte address of 32-bit registers whose bits [1:0] are always zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the highest field of any port register is ECLIENT Cnom in [29:16], so bits 31 and 30 of a write are ignored"
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx*_rst_n", "tx_rst_n"]
+to     = ["u_core_reset_sync.stage*", "g_rx_clock[*].u_reset_sync.stage*", "u_tx_reset_sync.stage*"]
+reason = "each raw reset drives only the tsi_reset_sync of its own domain, which asserts at once and releases after two flops of that clock"
+
+# Gray bit 6 equals binary bit 6, so synthesis keeps rd_bin[6] as the
+# launching flop of the read pointer's top bit
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_path.g_lane[*].u_buffer.rd_gray", "u_rx_path.g_lane[*].u_buffer.rd_bin[6]", "u_rx_path.g_lane[*].u_buffer.u_sync_wr_gray.d",
+          "u_tx_path.*u_buffer*.rd_gray", "u_tx_path.*u_buffer*.rd_bin[6]", "u_tx_path.*u_buffer*.u_sync_wr_gray.d"]
+to     = ["u_rx_path.g_lane[*].u_buffer.u_sync_rd_gray.chain*", "u_rx_path.g_lane[*].u_buffer.u_sync_wr_gray.chain*",
+          "u_tx_path.*u_buffer*.u_sync_rd_gray.chain*", "u_tx_path.*u_buffer*.u_sync_wr_gray.chain*"]
+reason = "lane buffer pointers leave a flop in Gray code, so one bit changes per step, and each bit passes a two-flop synchronizer. The bus skew is bounded by the 0.8 ns maximum delay of the SDC and by the 150 ps spread of the Gray bus check."
+
+# The core-side flags of all eight buffers copy one synchronized reset, so
+# synthesis merges them into one flop that feeds every far-side synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_path.g_lane[*].u_buffer.rd_active", "u_rx_path.g_lane[*].u_buffer.u_sync_wr_active.d",
+          "u_tx_path.*u_buffer*.rd_active"]
+to     = ["u_rx_path.g_lane[*].u_buffer.u_sync_*_active.chain*", "u_tx_path.*u_buffer*.u_sync_*_active.chain*"]
+reason = "the peer-reset flags of the lane buffers are levels from one flop, held for at least the 50 ns minimum reset, and each passes a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_path.g_lane[*].u_align.in_frame", "u_tx_path.*u_buffer*.rd_running"]
+to     = ["u_rx_path.g_lane[*].u_sync_in_frame.chain*", "u_tx_path.*u_buffer*.u_sync_rd_running.chain*"]
+reason = "the lane in-frame and tx run flags are levels from one flop that change only when a lane gains or loses frame or a tx buffer starts or stops, and each passes a two-flop synchronizer"
+
+# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 

@@ -23,7 +23,10 @@ module cfg_bridge (
   output logic [11:0]      cfg_addr,
   output logic [31:0]      cfg_wdata,
   input  logic [7:0]       cfg_ack,
+  // Bit 31 of the answers is not taken
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0][31:0] cfg_rdata
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   // ==========================================================================
@@ -101,9 +104,12 @@ module cfg_bridge (
     end
   end
 
+  // No port register has a field in bit 31, and the partition ties that pin
+  // to zero. It has no timing arc in the partition's view, so a flop on it
+  // would be an unconstrained endpoint.
   for (genvar index = 0; index < 8; index++) begin : g_answer
     logic        gclk;
-    logic [31:0] word_q;
+    logic [30:0] word_q;
 
     tsi_clock_gate u_gate (
       .clk     (core_clk),
@@ -113,10 +119,10 @@ module cfg_bridge (
     );
 
     always_ff @(posedge gclk) begin
-      word_q <= cfg_rdata[index];
+      word_q <= cfg_rdata[index][30:0];
     end
 
-    assign rdata_q[index] = word_q;
+    assign rdata_q[index] = {1'b0, word_q};
   end
 
   // Access sequence

@@ -1,109 +1,194 @@
 # ============================================================================
-# clock_balance.tcl: delay early gated branches to the free tree
+# clock_balance.tcl: tree balance by measured arrival
 # ============================================================================
 
-# The tree builder balances the branches behind clock gates against the free
-# registers only coarsely: at the partition they came out up to 60 ps early.
-# Each early gate gets buffers ahead of its clock pin until its registers'
-# mean latency at the slow corner is within half a buffer of the free ones'.
+# After the tree is legalised, each node of a clock's tree (buffer, clock
+# gate) is delayed by the amount that its whole subtree is early against the
+# latest register, less what its ancestors were given, so the padding sits
+# as high in the tree as it can. Arrivals are measured again after each
+# legalisation. A buffer of the chain is counted at 30 ps, a little more
+# than it takes unloaded, so that each round falls short of the target
+# rather than past it. The tree builder's own balance stops at the clock
+# gates: it left the partition's gated registers up to 100 ps behind the
+# free ones, and padding each leaf instead took about 3,000 buffers.
 
-set balance_buffer  BUFx2_ASAP7_75t_$vt_tag
-set balance_rounds  5
-set balance_step_ps 12.0
+set balance_buffer        BUFx2_ASAP7_75t_$vt_tag
+set balance_rounds        4
+set balance_step_ps       30.0
+set balance_window_ps     15.0
+set balance_pin_window_ps 30.0
+set balance_chain_max     6
 
-# The clock gate that feeds a register clock pin, through the tree's buffers
-proc clock_gate_of {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $inst
-    }
-    if {![string match BUF* $master] && ![string match clk* [$inst getName]]} {
-      return ""
-    }
-    set iterm [$inst findITerm A]
-    if {$iterm eq "NULL"} {
-      return ""
-    }
+proc balance_input_pin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
   }
-  return ""
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  }
+  return NULL
 }
 
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
-set balance_count 0
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  set latencies [::clock_arrival::latencies]
-
-  # Mean slow-corner latency of each gate's registers and of the free ones
-  set groups [dict create]
-  dict for {clock pins} $latencies {
-    dict for {pin corners} $pins {
-      if {![dict exists $corners $synth_corner]} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} {
-        continue
-      }
-      set gate [clock_gate_of $iterm]
-      set key [expr {$gate eq "" ? "free" : [$gate getName]}]
-      dict lappend groups $clock $key [expr {[dict get $corners $synth_corner] * 1e12}]
-    }
+# Latest slow-corner arrival below every tree node and register clock pin,
+# and each one's parent
+proc balance_tree {clocks} {
+  set ::balance_submax [dict create]
+  set ::balance_parent [dict create]
+  set ::balance_sinks {}
+  set ::balance_pins [dict create]
+  set pins {}
+  foreach clock $clocks {
+    lappend pins {*}[get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]]
   }
-
-  set inserted 0
-  dict for {clock members} $groups {
-    if {![dict exists $members free]} {
+  foreach pin [lsort -unique $pins] {
+    set arrival [expr {[get_property $pin arrival_max_rise] * 1.0}]
+    lappend ::balance_sinks $arrival
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} {
       continue
     }
-    set target [median [dict get $members free]]
-    dict for {gate values} $members {
-      if {$gate eq "free"} {
-        continue
+    # A register file's clock pin (30 fF with its wire) is no load for the
+    # chain's small buffer, so it is balanced with its leaf only
+    set child ""
+    if {![[$iterm getInst] isBlock]} {
+      set child "pin:[get_full_name $pin]"
+      dict set ::balance_submax $child $arrival
+      dict set ::balance_pins $child $iterm
+    }
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        break
       }
-      set sum 0.0
-      foreach value $values {
-        set sum [expr {$sum + $value}]
+      set inst [[$net getFirstOutput] getInst]
+      set name [$inst getName]
+      if {$child ne ""} {
+        dict set ::balance_parent $child $name
       }
-      set mean [expr {$sum / [llength $values]}]
-      if {$target - $mean < $balance_step_ps / 2} {
-        continue
+      if {![dict exists $::balance_submax $name] || [dict get $::balance_submax $name] < $arrival} {
+        dict set ::balance_submax $name $arrival
       }
-      # A buffer between the gate's clock pin and its net, built in the database
-      set inst [$block findInst $gate]
-      set clock_pin [$inst findITerm CLK]
-      set source [$clock_pin getNet]
-      incr balance_count
-      set net [odb::dbNet_create $block clock_balance_net_$balance_count]
-      $net setSigType CLOCK
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] clock_balance_$balance_count]
-      lassign [$inst getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      $clock_pin disconnect
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $net
-      $clock_pin connect $net
-      incr inserted
+      set iterm [balance_input_pin $inst]
+      if {$iterm eq "NULL"} {
+        break
+      }
+      set child $name
     }
   }
-  puts "BALANCE round $round inserted $inserted"
-  if {$inserted == 0} {
-    break
+}
+
+proc balance_report {clock label} {
+  set values $::balance_sinks
+  if {[llength $values]} {
+    puts [format "BALANCE %s %s sinks %d min_ps %.1f max_ps %.1f skew_ps %.1f" [join $clock +] $label [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  }
+}
+
+# Padding given to a node and to all its ancestors, in ps
+proc balance_above {name} {
+  set total 0.0
+  while {[dict exists $::balance_parent $name]} {
+    set name [dict get $::balance_parent $name]
+    if {[dict exists $::balance_given $name]} {
+      set total [expr {$total + [dict get $::balance_given $name]}]
+    }
+  }
+  return $total
+}
+
+proc balance_depth {name} {
+  set depth 0
+  while {[dict exists $::balance_parent $name]} {
+    set name [dict get $::balance_parent $name]
+    incr depth
+  }
+  return $depth
+}
+
+# The test clock mux passes scan_clk too, whose late arrival would hide the
+# functional clock's own
+set balance_test_mode [get_ports -quiet test_mode]
+if {[llength $balance_test_mode]} {
+  set_case_analysis 0 $balance_test_mode
+}
+
+set block [ord::get_db_block]
+set balance_master [[ord::get_db] findMaster $balance_buffer]
+set balance_count 0
+
+# Each group of clocks is balanced to one target, its latest register
+foreach clock $balance_clocks {
+  estimate_parasitics -placement
+  balance_tree $clock
+  if {![llength $::balance_sinks]} {
+    continue
+  }
+  balance_report $clock before
+  for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set target [tcl::mathfunc::max {*}$::balance_sinks]
+
+    # Nodes from the root down, so that each sees its ancestors' padding
+    set ranked {}
+    foreach name [dict keys $::balance_submax] {
+      lappend ranked [list $name [balance_depth $name]]
+    }
+    set order [lmap entry [lsort -integer -index 1 $ranked] {lindex $entry 0}]
+    set ::balance_given [dict create]
+    set inserted 0
+    foreach name $order {
+      set early [expr {$target - [dict get $::balance_submax $name] - [balance_above $name]}]
+      set window [expr {[dict exists $::balance_pins $name] ? $balance_pin_window_ps : $balance_window_ps}]
+      if {$early < $window} {
+        continue
+      }
+      set chain [expr {min($balance_chain_max, int($early / $balance_step_ps + 0.3))}]
+      if {$chain < 1} {
+        continue
+      }
+      if {[dict exists $::balance_pins $name]} {
+        set input [dict get $::balance_pins $name]
+        set inst [$input getInst]
+      } else {
+        set inst [$block findInst $name]
+        set input [balance_input_pin $inst]
+      }
+      if {$input eq "NULL"} {
+        continue
+      }
+      dict set ::balance_given $name [expr {$chain * $balance_step_ps}]
+
+      # A chain of buffers between the node's clock input and its net
+      set source [$input getNet]
+      $input disconnect
+      lassign [$inst getLocation] x y
+      for {set stage 0} {$stage < $chain} {incr stage} {
+        incr balance_count
+        set net [odb::dbNet_create $block clock_balance_net_$balance_count]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $balance_master clock_balance_$balance_count]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        set source $net
+        incr inserted
+      }
+      $input connect $source
+    }
+
+    detailed_placement
+    estimate_parasitics -placement
+    balance_tree $clock
+    balance_report $clock "round $round inserted $inserted"
+    if {$inserted == 0} {
+      break
+    }
   }
 }
 puts "BALANCE buffers $balance_count"
+if {[llength $balance_test_mode]} {
+  unset_case_analysis $balance_test_mode
+}

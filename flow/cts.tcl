@@ -47,6 +47,130 @@ foreach inst [$block getInsts] {
 puts "CTS sram_clock_pins [llength $sram_clock_pins]"
 
 # ----------------------------------------------------------------------------
+# Clock gates and the test clock mux
+# ----------------------------------------------------------------------------
+
+# The RTL instantiates the kit's smallest clock gate and synthesis maps the
+# test clock mux to a small AO21, and the tree builder sizes neither. The
+# mux at the partition's root took 54 ps with 58 ps of slew (port 5).
+proc clock_cell_master {name size} {
+  set base [regsub {x[0-9]+(p[0-9]+)?(DC)?_ASAP7_75t_[A-Z]+$} $name ""]
+  return [[ord::get_db] findMaster ${base}x${size}_ASAP7_75t_$::vt_tag]
+}
+
+set clock_cells_sized 0
+set clock_sources {}
+foreach clock [all_clocks] {
+  lappend clock_sources {*}[get_property $clock sources]
+}
+foreach clock_source $clock_sources {
+  set net [$block findNet [get_full_name $clock_source]]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] || [string match *BUF* $master] || [string match ICG* $master] || [string match *DFF* $master] || [string match SDF* $master]} {
+      continue
+    }
+    set sized [clock_cell_master $master 2]
+    if {$sized ne "NULL"} {
+      $inst swapMaster $sized
+      incr clock_cells_sized
+    }
+  }
+}
+
+# Every size of the kit's clock gate loads its clock pin with 2.1 fF, so
+# the x5 gate, the largest without a doubled clock pin, is used throughout
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master]} {
+    continue
+  }
+  set sized [clock_cell_master $master 5]
+  if {$sized ne "NULL" && [$sized getName] ne $master} {
+    $inst swapMaster $sized
+    incr clock_cells_sized
+  }
+}
+puts "CTS clock cells sized $clock_cells_sized"
+
+# ----------------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------------
+
+# A gate of more than cts_gate_direct_sinks registers, or whose registers
+# span more than cts_gate_span_um (half perimeter), is cloned, one clone a
+# group of its registers split by location, so that every gate sits at the
+# tree's leaf level and drives its registers itself. Behind one gate the
+# demapper's stage registers (up to 216) took the gate, a leaf level and
+# 107 ps of slew on top of the free registers' latency.
+proc gate_split {iterms limit span} {
+  if {[llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && $width + $height <= $span} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [gate_split [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [gate_split [lrange $sorted $half end] $limit $span]]
+}
+
+if {[info exists cts_gate_direct_sinks] && $cts_gate_direct_sinks > 0} {
+  set gate_clones 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set groups [gate_split $sinks $cts_gate_direct_sinks [ord::microns_to_dbu $cts_gate_span_um]]
+    foreach group [lrange $groups 1 end] {
+      incr gate_clones
+      set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$gate_clones]
+      set net [odb::dbNet_create $block [$gclk getName]_clone$gate_clones]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $clone setPlacementStatus PLACED
+    }
+  }
+  puts "CTS clock gate clones $gate_clones"
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Partition clock pins and the top's trunk
 # ----------------------------------------------------------------------------
 
@@ -64,6 +188,12 @@ if {[llength $partitions]} {
 # ----------------------------------------------------------------------------
 
 set clock_buffers [list BUFx4_ASAP7_75t_$vt_tag BUFx8_ASAP7_75t_$vt_tag BUFx12_ASAP7_75t_$vt_tag]
+if {[info exists cts_no_insertion_delay] && $cts_no_insertion_delay} {
+  lappend cts_options -no_insertion_delay
+}
+if {[info exists cts_cluster_diameter_um]} {
+  lappend cts_options -sink_clustering_max_diameter $cts_cluster_diameter_um
+}
 clock_tree_synthesis {*}$cts_options \
   -root_buf BUFx12_ASAP7_75t_$vt_tag \
   -buf_list $clock_buffers \
@@ -157,21 +287,156 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# The trunk's taps drive the top's gates directly, and the balance step only
-# widened the top's spread (128 to 149 ps)
-if {![llength $partitions]} {
-  source flow/clock_balance.tcl
+# ----------------------------------------------------------------------------
+# Gated subtrees
+# ----------------------------------------------------------------------------
+
+# The tree builder puts two buffer levels behind every clock gate, even for
+# the configuration tables' gates of 7 and 14 registers, which made the gated
+# registers 130 ps later than the free ones. A gate with few registers drives
+# them itself, and a larger one drives its leaf buffers without the root
+# buffer between.
+proc gate_subtree {net} {
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      lassign [gate_subtree $output] below_buffers below_sinks
+      lappend buffers $inst {*}$below_buffers
+      lappend sinks {*}$below_sinks
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+proc gate_remove_buffer {inst} {
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+
+if {[info exists cts_gate_direct_sinks] && $cts_gate_direct_sinks > 0} {
+  set gates_direct 0
+  set gates_rooted 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    lassign [gate_subtree $gclk] buffers sinks
+    if {![llength $buffers]} {
+      continue
+    }
+    if {[llength $sinks] <= $cts_gate_direct_sinks} {
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $gclk
+      }
+      foreach buffer $buffers {
+        gate_remove_buffer $buffer
+      }
+      incr gates_direct
+    } else {
+      set roots {}
+      foreach iterm [$gclk getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend roots [$iterm getInst]
+        }
+      }
+      if {[llength $roots] != 1 || [lindex $roots 0] ni $buffers} {
+        continue
+      }
+      set root [lindex $roots 0]
+      set leaves {}
+      set other 0
+      foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        lappend leaves $iterm
+        if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+          incr other
+        }
+      }
+      if {$other} {
+        continue
+      }
+      foreach leaf $leaves {
+        $leaf disconnect
+        $leaf connect $gclk
+      }
+      gate_remove_buffer $root
+      incr gates_rooted
+    }
+  }
+  puts "CTS gates driving their registers $gates_direct, driving their leaves $gates_rooted"
 }
 
 estimate_parasitics -placement
 repair_clock_nets
+detailed_placement
 estimate_parasitics -placement
+
+# Tree buffers whose output slew is over the bar at the slow corner are
+# upsized. Leaves that fed six clock gates (59 fF) left 106 ps of slew.
+set clock_upsize [list BUFx8_ASAP7_75t_$vt_tag BUFx12_ASAP7_75t_$vt_tag BUFx16f_ASAP7_75t_$vt_tag BUFx24_ASAP7_75t_$vt_tag]
+set clock_slew_bar_ps 55.0
+set clock_upsized 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set index [lsearch $clock_upsize $master]
+    if {$index < 0 || $index == [llength $clock_upsize] - 1} {
+      continue
+    }
+    if {[get_property [get_pins [$inst getName]/Y] slew_max_rise] * 1.0 > $clock_slew_bar_ps} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_upsize [expr {$index + 1}]]]
+      incr changed
+    }
+  }
+  incr clock_upsized $changed
+  if {$changed == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "CTS clock buffers upsized $clock_upsized"
+
+# The trunk's taps drive the top's gates directly, and its own balance step
+# follows
+if {[info exists ::env(CTS_STOP)]} {
+  write_db $build_dir/cts_tree.odb
+  exit
+}
+if {![llength $partitions]} {
+  set balance_clocks [lmap clock [all_clocks] {get_name $clock}]
+  source flow/clock_balance.tcl
+}
 
 # The top's taps, plain registers and ctl_clk are balanced on the repaired
 # tree (flow/clock_trunk.tcl)
 if {[llength $partitions]} {
   trunk_balance_taps
-  estimate_parasitics -placement
+  detailed_placement
+  set balance_clocks {{core_clk ctl_clk}}
+  source flow/clock_balance.tcl
 }
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100 -max_buffer_percent 40

@@ -36,8 +36,9 @@ if {$pdn_m7_pitch_um > 0} {
 # The top's bumps land on an M8 and M9 mesh; a grid that ends on M7 dropped
 # 4% between bump sites
 if {[info exists pdn_m9_pitch_um] && $pdn_m9_pitch_um > 0} {
-  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch $pdn_m8_pitch_um -offset 2.000
-  add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch $pdn_m9_pitch_um -offset 2.000
+  # Straps of 1 um and wider need 1 um of spacing along their length
+  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch $pdn_m8_pitch_um -offset 2.000
+  add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch $pdn_m9_pitch_um -offset 2.000
   add_pdn_connect -grid core -layers {M7 M8}
   # pdngen's default M8-M9 via arrays break the wire rules of the GDS
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -47,10 +48,15 @@ if {[info exists pdn_m9_pitch_um] && $pdn_m9_pitch_um > 0} {
 # Macro grids
 # ----------------------------------------------------------------------------
 
-# The register files carry M4 rails only; the core M5 straps cross them
+# The register files carry M4 rails only. The core M5 straps left one usable
+# strap a rail over the demapper's context file (the west one overlaps the
+# rails by 24 nm and gets no via), and its 10 mA through 18 vias and 1.3 um
+# of M4 read 1.63% at port 5, so each file gets straps of its own.
 define_pdn_grid -name sram -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -voltage_domains CORE -halo $macro_halo_um
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # Partitions expose M6 straps, which the top's M7 straps land on
 if {[llength $partitions]} {

@@ -29,10 +29,16 @@ read_sdc $view_sdc
 # The view serves both modes of the top, so scan clocks keep their arcs
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+if {$view_source eq "final"} {
+  read_spef $build_dir/final.spef
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $build_dir/${design_top}_$corner.lib
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $view_dir/${design_top}_$corner.lib

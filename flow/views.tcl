@@ -8,11 +8,16 @@ set corner $::env(CORNER)
 if {$corner ne "LEF"} {
   set ::flow_corners [list $corner]
 }
-read_db $::env(BUILD_DIR)/final.odb
+# VIEW_SOURCE=cts writes early views of the built tree into VIEW_DIR, with
+# placement parasitics, for a top that starts while the partition routes
+set view_source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
+read_db $::env(BUILD_DIR)/$view_source.odb
 source flow/load.tcl
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $build_dir}]
+file mkdir $view_dir
 
 if {$corner eq "LEF"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design_top.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
 } else {
   source flow/view_timing.tcl
 }

@@ -104,6 +104,14 @@ set view_clock_latency_ps {
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# The clock gates' subtrees carry their own latency, which the tree builder
+# matched by 95 ps of delay buffers at the register tree's root (port 5).
+# The tree is built without it and balanced by measured arrival instead, and
+# gates of up to 16 registers within 24 um drive them directly.
+set cts_no_insertion_delay  1
+set cts_gate_direct_sinks   16
+set cts_gate_span_um        24
+
 # Hold inside a partition reads a few ps worse in flat timing than alone. At
 # 10 ps the margin took 7,766 hold buffers, 6,480 of them on scan inputs,
 # which crowded M2 (19,773 markers after the first detailed-route pass)
@@ -116,10 +124,12 @@ set hold_margin_ps          4
 set route_min_layer         M2
 set route_max_layer         M6
 set route_clock_min_layer   M4
-set route_adjustment        0.25
+set route_adjustment        0.15
 # M2 and M3 carried 199 of 308 mm of wire and most markers while M5 and M6
-# carried 43: global routing reserves more of the lower two
-set route_layer_adjustments {M2 0.5 M3 0.4}
+# carried 43: global routing reserves more of the lower two. Port 5 still
+# used 51% of M2 and 49% of M3 against 17% of M5 and M6, and left 1,740 of
+# its 2,007 markers on M2 and M3.
+set route_layer_adjustments {M2 0.6 M3 0.5}
 set route_allow_congestion  0
 set route_repair            1
 # On this machine's router the first pass of tsi_port reports 10% after

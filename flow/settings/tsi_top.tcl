@@ -64,12 +64,16 @@ set pins_west {
 # Power grid
 # ----------------------------------------------------------------------------
 
+# Top 5's workload drop (9.7% at u_port5) accrued 55% on M8 and 34% on the
+# partition's M6 pins, whose current enters at their centres up to 5.4 um
+# from an M7 strap; at a 21.6 um M9 pitch only 63 of 144 bump sites had a
+# strap of their rail under the pad
 set pdn_pin_layers          M7
 set pdn_m5_pitch_um         5.4
 set pdn_m6_pitch_um         5.4
-set pdn_m7_pitch_um         10.8
-set pdn_m8_pitch_um         21.6
-set pdn_m9_pitch_um         21.6
+set pdn_m7_pitch_um         2.7
+set pdn_m8_pitch_um         5.4
+set pdn_m9_pitch_um         5.4
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -90,6 +94,13 @@ set repair_max_wire_um      150.0
 # ----------------------------------------------------------------------------
 
 set hold_margin_ps          10
+
+# As in the partition: no builder balance across the clock gates, which are
+# cloned to leaf level and balanced by measured arrival. Behind one gate the
+# bridge's answer registers of port 3 saw 270 ps of clock slew (top 6).
+set cts_no_insertion_delay  1
+set cts_gate_direct_sinks   16
+set cts_gate_span_um        24
 
 # core_clk and ctl_clk trunks along the band's spine
 set trunk_buffer_cell       BUFx12f_ASAP7_75t_L

@@ -321,8 +321,10 @@ module tsi_top (
   // Port partitions
   // ==========================================================================
 
-  // Chains run through the ports in order. The top's own segment is stitched
-  // in after synthesis.
+  // Chains run through the ports 0, 1, 2, 3, 7, 6, 5, 4, so that no hop
+  // crosses the die (in order 0 to 7 the hop from port 3 to port 4 did, in
+  // top 6's global route). The top's own segment is stitched in after
+  // synthesis.
   assign scan_chain[0] = scan_in;
   assign scan_out      = scan_chain[8];
 
@@ -632,8 +634,8 @@ module tsi_top (
     .scan_clk     (scan_clk),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_chain[4]),
-    .scan_out     (scan_chain[5])
+    .scan_in      (scan_chain[7]),
+    .scan_out     (scan_chain[8])
   );
 
   tsi_port u_port5 (
@@ -694,8 +696,8 @@ module tsi_top (
     .scan_clk     (scan_clk),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_chain[5]),
-    .scan_out     (scan_chain[6])
+    .scan_in      (scan_chain[6]),
+    .scan_out     (scan_chain[7])
   );
 
   tsi_port u_port6 (
@@ -756,8 +758,8 @@ module tsi_top (
     .scan_clk     (scan_clk),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_chain[6]),
-    .scan_out     (scan_chain[7])
+    .scan_in      (scan_chain[5]),
+    .scan_out     (scan_chain[6])
   );
 
   tsi_port u_port7 (
@@ -818,8 +820,8 @@ module tsi_top (
     .scan_clk     (scan_clk),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_chain[7]),
-    .scan_out     (scan_chain[8])
+    .scan_in      (scan_chain[4]),
+    .scan_out     (scan_chain[5])
   );
 
   // ==========================================================================

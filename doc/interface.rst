@@ -111,9 +111,9 @@ scan_out        out  4      scan chain outputs, 0 in RTL
 2 Top
 =====
 
-The ports of tsi_top are listed in the table below. P is the port number,
-0 to 7, and L the lane number, 0 to 3. The partition's lane ports appear at
-the top with the pP\_ prefix.
+tsi_top has no parameters. Its ports are listed in the table below. P is
+the port number, 0 to 7, and L the lane number, 0 to 3. The partition's
+lane ports appear at the top with the pP\_ prefix.
 
 =================  ===  =====  ===========  =======================================
 Port               Dir  Width  Clock        Description
@@ -166,7 +166,11 @@ any other          none, nothing changes                        DECERR
 =================  ===========================================  ================
 
 Address bits [1:0] are ignored. Offsets that no register occupies read as
-zero with OKAY, and writes to them change nothing.
+zero with OKAY, and writes to them change nothing. Register bits outside the
+fields of sections 4 and 5 read as zero and ignore writes. An address outside
+the map is answered DECERR whatever the write strobes, and a read answered
+SLVERR or DECERR returns zero data. While the core side is in reset every
+access is answered SLVERR, whatever its address (section 7).
 
 The test ports have two modes. In the functional mode test_mode and
 scan_en are 0 and scan_clk is held low. In the shift mode test_mode and
@@ -268,7 +272,7 @@ Offset  Name         Access  Fields and reset value
 0x0C    TRIM         RW      [2:0] selected port (0), [8] trim enable (1),
                              [22:16] target fill (32)
 0x10    PAGE         RW      write [0] page and [31] arm, read [0] page in use,
-                             [1] announced page, [31] armed, all 0 after reset
+                             [1] page sent in NP, [31] armed, all 0 after reset
 0x14    CONFLICTS    RC      [31:0] bank conflicts
 0x18    IRQ_STATUS   RO      [7:0] irq of each port
 0x1C    IRQ_ENABLE   RW      [7:0], 0 after reset
@@ -279,8 +283,16 @@ Offset  Name         Access  Fields and reset value
 The top irq is asserted while any bit of IRQ_STATUS and IRQ_ENABLE is set
 in both. A PAGE write with [31] = 0 changes nothing. PAGE[31] reads 1 from
 the arming write until the MF start at which the page is announced, and
-the page is put in use at the MF start after that. CONFLICTS counts 32 bits
-and wraps. With the trim disabled, the trim is zero.
+the page is put in use at the MF start after that. PAGE[1] shows the
+announced page, and equals PAGE[0] while no switch is pending. An MF lasts
+16,320 slots, which is 18,683 core cycles at the reset pace, so a page is
+announced at most one MF after the arming write and put in use one MF
+later. CONFLICTS counts 32 bits, wraps, and restarts from zero after a core
+or a control reset.
+
+With the trim disabled, the trim is zero. The egress timing issues at most
+one slot per core cycle, so PACE_NUM plus the largest trim must not exceed
+PACE_DEN, which means PACE_NUM + 8 <= PACE_DEN with the trim enabled.
 
 6 Requests that meet
 ====================
@@ -341,7 +353,8 @@ address or resource, or states that the order is free.
        and a write is served once both its AW and its W have been
        accepted.
    * - AXI write with s_axi_wstrb other than 4'hF
-     - SLVERR, and nothing changes.
+     - SLVERR within the address map and DECERR outside it, and nothing
+       changes.
 
 7 Accesses during resets
 ========================
@@ -369,7 +382,11 @@ behaviour at each interface is given in the table below.
        access answers either SLVERR with no effect or OKAY with its full
        effect, and every access accepted 8 ctl_clk cycles or more after the
        release is served normally. The rx lane inputs are dropped and
-       txL_data is zero.
+       txL_data is zero. PACE_NUM, PACE_DEN, TRIM and IRQ_ENABLE keep their
+       values, because only ctl_rst_n resets them. A page switch that was
+       armed or announced is dropped, so PAGE reads 0 after the release.
+       The egress timing starts again at block 0 of MFAS 0 with page 0 in
+       use, and the first slot after the release is an MF start.
    * - rxL_rst_n
      - rxL_data is ignored and rxL_slip is 0. The port's clients are marked
        down until the ingress is MF aligned again. AXI is not affected.

@@ -576,7 +576,9 @@ given in the table below.
        pointer tables, crossbars, egress timing and the core half of the
        bridge, and the ctl half of the bridge with it. The rx buffers' write
        sides hold full and drop words, and the tx read sides hold empty and
-       send zeros. The AXI slave answers SLVERR to every access.
+       send zeros. The AXI slave answers SLVERR to every access. The top
+       registers of the ctl domain keep their values, while PAGE and
+       CONFLICTS, which read core state, start again from zero.
    * - ctl_rst_n
      - The AXI slave, the top registers and both halves of the bridge are
        reset. Traffic continues with the top registers at their reset

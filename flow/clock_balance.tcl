@@ -41,13 +41,26 @@ proc balance_tree {clocks} {
   foreach clock $clocks {
     lappend pins {*}[get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]]
   }
+  set ::balance_unclocked 0
   foreach pin [lsort -unique $pins] {
     set arrival [expr {[get_property $pin arrival_max_rise] * 1.0}]
-    lappend ::balance_sinks $arrival
+    # A pin that no clock edge reaches in this mode reads zero
+    if {$arrival <= 0.0} {
+      if {[incr ::balance_unclocked] <= 3} {
+        puts "BALANCE unclocked [get_full_name $pin]"
+      }
+      continue
+    }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "" || $iterm eq "NULL"} {
       continue
     }
+    # A partition's clock pin is no register: its own tree follows, and the
+    # trunk balances it
+    if {[[[$iterm getInst] getMaster] getName] in $::partitions} {
+      continue
+    }
+    lappend ::balance_sinks $arrival
     # A register file's clock pin (30 fF with its wire) is no load for the
     # chain's small buffer, so it is balanced with its leaf only
     set child ""
@@ -81,7 +94,8 @@ proc balance_tree {clocks} {
 proc balance_report {clock label} {
   set values $::balance_sinks
   if {[llength $values]} {
-    puts [format "BALANCE %s %s sinks %d min_ps %.1f max_ps %.1f skew_ps %.1f" [join $clock +] $label [llength $values] \
+    puts [format "BALANCE %s %s sinks %d unclocked %d min_ps %.1f max_ps %.1f skew_ps %.1f" [join $clock +] $label \
+      [llength $values] $::balance_unclocked \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
       [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
   }
@@ -130,6 +144,20 @@ foreach clock $balance_clocks {
   for {set round 1} {$round <= $balance_rounds} {incr round} {
     set target [tcl::mathfunc::max {*}$::balance_sinks]
 
+    # At the top, the registers follow the partitions' own registers, which
+    # the partition's tree puts balance_partition_latency_ps behind its pin
+    if {[llength $::partitions] && [info exists balance_partition_latency_ps]} {
+      foreach pin [get_pins -quiet */core_clk] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] in $::partitions} {
+          set target [expr {max($target, [get_property $pin arrival_max_rise] + $balance_partition_latency_ps)}]
+        }
+      }
+    }
+    if {$round == 1} {
+      puts [format "BALANCE target_ps %.1f" $target]
+    }
+
     # Nodes from the root down, so that each sees its ancestors' padding
     set ranked {}
     foreach name [dict keys $::balance_submax] {
@@ -155,7 +183,8 @@ foreach clock $balance_clocks {
         set inst [$block findInst $name]
         set input [balance_input_pin $inst]
       }
-      if {$input eq "NULL"} {
+      # The top's trunk nets are fixed (dont_touch) and balanced by the trunk
+      if {$input eq "NULL" || [[$input getNet] isDoNotTouch]} {
         continue
       }
       dict set ::balance_given $name [expr {$chain * $balance_step_ps}]

@@ -565,6 +565,10 @@ proc trunk_format {medians} {
 
 proc trunk_balance_taps {{stage_ps 17.0} {rounds 3}} {
   set block [ord::get_db_block]
+
+  # The top's registers sit behind the test clock mux, whose scan_clk input
+  # arrives later than core_clk; with it free the medians were scan_clk's
+  set_case_analysis 0 [get_ports test_mode]
   set ::trunk_delay_count 0
   set medians [trunk_arrivals]
   puts "TRUNK medians after the tree (ps): [trunk_format $medians]"
@@ -639,4 +643,5 @@ proc trunk_balance_taps {{stage_ps 17.0} {rounds 3}} {
   set all [lmap tap [lsearch -all -inline -glob [dict keys $medians] {* all}] {dict get $medians $tap}]
   puts [format "TRUNK balanced: %s; tap spread %.1f ps, %d stages added" [trunk_format $medians] \
     [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] $::trunk_delay_count]
+  unset_case_analysis [get_ports test_mode]
 }

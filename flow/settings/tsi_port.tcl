@@ -132,8 +132,6 @@ set route_adjustment        0.15
 set route_layer_adjustments {M2 0.6 M3 0.5}
 set route_allow_congestion  0
 set route_repair            1
-# On this machine's router the first pass of tsi_port reports 10% after
-# about a minute and nothing more for half an hour (runs/second_pass.rst):
-# the first full pass stops after the second pass (the router counts from 0)
-# and carries its markers
-set route_detail_iterations 1
+# Five passes (the router counts from 0). Port 5 stopped after two with
+# 2,007 markers; its first pass took 51 minutes at 8 threads.
+set route_detail_iterations 4

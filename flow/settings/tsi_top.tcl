@@ -102,6 +102,10 @@ set cts_no_insertion_delay  1
 set cts_gate_direct_sinks   16
 set cts_gate_span_um        24
 
+# core_clk from the partition's pin to its registers at SS (port 6 after its
+# tree: 303 to 346 ps from the port, 28 ps of it the input model's driver)
+set balance_partition_latency_ps 300
+
 # core_clk and ctl_clk trunks along the band's spine
 set trunk_buffer_cell       BUFx12f_ASAP7_75t_L
 set trunk_repeater_um       110.0
@@ -118,8 +122,10 @@ set route_max_layer         M7
 set route_clock_min_layer   M4
 set route_adjustment        0.25
 # The partition's reserve on M2 and M3 (0.5, 0.4) left the top's global route
-# with overflow through 13 extra rounds in 30 minutes (top 4): the top keeps
-# the flat adjustment, its cells now spread at density 0.35
+# with overflow through 13 extra rounds in 30 minutes (top 4), at a density
+# of 0.60. At 0.35, top 6 used 23% of M2 and 17% of M3, yet left 12,241 of
+# its 23,183 detailed-route markers on M2, so M2 and M3 get the reserve again.
+set route_layer_adjustments {M2 0.5 M3 0.4}
 
 # Overflow is reported rather than fatal, so that the first pass reaches
 # sign-off and every other class of fault is seen
@@ -128,7 +134,6 @@ set route_allow_congestion  1
 # repairs on the first route's parasitics and routes again (flow/route.tcl)
 set route_repair            2
 
-# The top's first pass ran past an hour at 80% (top 3); the first full pass
-# stops after that one pass (the router counts from 0) and carries its
-# markers
+# One pass (the router counts from 0): top 6's took 69 minutes at 8
+# threads and left 23,183 markers
 set route_detail_iterations 0

@@ -30,6 +30,42 @@ global_connect
 check_placement
 
 # ----------------------------------------------------------------------------
+# Supply pins of a partition
+# ----------------------------------------------------------------------------
+
+# The top's drop analysis draws a partition's whole current at the centre of
+# each supply pin shape, 2.7 um of 0.288 um M6 from the next M7 strap, which
+# was a third of top 6's drop. Each M6 strap is given as abutting pieces of
+# the same metal, so the current spreads along it.
+if {[info exists supply_pin_pieces] && $supply_pin_pieces > 1} {
+  set block [ord::get_db_block]
+  foreach name {VDD VSS} {
+    foreach bterm [[$block findNet $name] getBTerms] {
+      set io_type [$bterm getIoType]
+      foreach bpin [$bterm getBPins] {
+        set status [$bpin getPlacementStatus]
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        $bpin setPlacementStatus $status
+        foreach box $boxes {
+          lassign $box layer x0 y0 x1 y1
+          for {set piece 0} {$piece < $supply_pin_pieces} {incr piece} {
+            set left  [expr {$x0 + ($x1 - $x0) * $piece / $supply_pin_pieces}]
+            set right [expr {$x0 + ($x1 - $x0) * ($piece + 1) / $supply_pin_pieces}]
+            odb::dbBox_create $bpin $layer $left $y0 $right $y1
+          }
+        }
+      }
+      $bterm setIoType $io_type
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------------
 

@@ -86,8 +86,11 @@ set place_padding_sites     1
 set tap_distance_um         25
 
 # ----------------------------------------------------------------------------
-# Abstract
+# Finish and abstract
 # ----------------------------------------------------------------------------
+
+# Each M6 supply strap is written as this many abutting pin pieces
+set supply_pin_pieces       14
 
 # Insertion delay that the timing view assumes for each clock until the
 # partition has its own tree

@@ -122,10 +122,9 @@ set route_max_layer         M7
 set route_clock_min_layer   M4
 set route_adjustment        0.25
 # The partition's reserve on M2 and M3 (0.5, 0.4) left the top's global route
-# with overflow through 13 extra rounds in 30 minutes (top 4), at a density
-# of 0.60. At 0.35, top 6 used 23% of M2 and 17% of M3, yet left 12,241 of
-# its 23,183 detailed-route markers on M2, so M2 and M3 get the reserve again.
-set route_layer_adjustments {M2 0.5 M3 0.4}
+# with overflow through 13 extra rounds in 30 minutes (top 4), and again at
+# a density of 0.35 (top 7, 13 extra rounds in 25 minutes): the top keeps the
+# flat adjustment, which routed top 6 with no overflow
 
 # Overflow is reported rather than fatal, so that the first pass reaches
 # sign-off and every other class of fault is seen

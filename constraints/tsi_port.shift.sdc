@@ -63,3 +63,17 @@ set raw_resets [get_ports {core_rst_n rx*_rst_n tx_rst_n}]
 set_max_delay 800.0 -ignore_clock_latency -from $raw_resets
 # A raw reset has no hold relation to any clock
 set_false_path -hold -from $raw_resets
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# With scan_en held, every scan flop loads SI and never samples D, as make
+# scan-select proves on the final netlist. The kit's D hold arc has no
+# condition on SE, so the case analysis alone leaves D timed. Paths from the
+# input ports keep their hold check, as every clocked port must. Before scan
+# insertion there are no scan flops and no exception.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "name == D"]
+}

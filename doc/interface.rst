@@ -176,6 +176,10 @@ The test ports have two modes. In the functional mode test_mode and
 scan_en are 0 and scan_clk is held low. In the shift mode test_mode and
 scan_en are 1, every clock mux of the top and of the partitions passes
 scan_clk, and core_clk, ctl_clk and the lane and tx clocks are held low.
+Chain k runs from scan_in[k] through chain k of u_port0, u_port1, u_port2,
+u_port3, u_port7, u_port6, u_port5 and u_port4, in that order, and then
+through the top's own flops to scan_out[k]. While scan_en is 1 every scan
+flop loads its scan input on each rising edge of scan_clk.
 
 3 Latencies at the pins
 =======================

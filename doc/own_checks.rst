@@ -30,6 +30,9 @@ Clock trees         scripts/clock_tree.tcl      clock-tree        func, SS and F
 IR drop             scripts/ir_drop.tcl         ir-drop           partition, then top, at TT
 Utilization and     scripts/check_channels.tcl  check-channels    placed or final databases
 channels
+Crossing bounds     scripts/flat_crossings.tcl  report-crossings  func, SS and FF
+Hand-off read-back  scripts/handoff.sh          handoff           both levels' hand-off views
+Scan select         scripts/scan_select.sh      scan-select       final netlists of both levels
 ==================  ==========================  ================  ==============================
 
 make own-checks runs the five checks listed in OWN_CHECKS. Every target has a twin named with -case,
@@ -246,6 +249,16 @@ clock_tree_late_sink.tcl          one core_clk register in u_port6 is clocked  c
 ir_drop_hot_macros.tcl            every register file of the partition draws   tsi_port_VDD
                                   40 mW
 channels_wide.tcl                 u_port0 is moved 15 um east                  channel_width
+scan_select_case.v (written by    the first scan flop of the partition's       scan_select_tsi_port
+make scan-select-case)            netlist has SE tied to 0
+crossings_case.tcl (written by    the last wire of p5_tx_clk's worst path      tx_to_core_SS
+make crossings-case)              into core_clk gets 1 ns
+tsi_port.func.sdc (written by     core_clk setup uncertainty 80 ps in place    setup_func_SS
+make handoff-case)                of 30 ps
+tsi_port.lef (written by make     the partition one row (0.27 um) taller       outline
+handoff-case)
+tsi_port_SS.lib given as the FF   the slow view in place of the fast one       corner_order
+view (make handoff-case)
 ================================  ===========================================  ===========================
 
 9 Limits
@@ -262,3 +275,106 @@ The checks leave the following out:
   register files' power is the assumed figure.
 - The top's supply mesh above M7 and its bump pattern are those of the plan,
   and the bump size is assumed.
+
+10 Crossing bounds
+==================
+
+scripts/flat_crossings.tcl loads the flat design in the func mode and finds
+the worst path of every bounded crossing: from each of the 32 lane clocks
+to core_clk and back, from core_clk to each of the 8 tx clocks and back,
+and from each raw reset input of the top. Each is bounded by the SDC's
+set_max_delay of 800 ps with -ignore_clock_latency, so the path's slack is
+its margin to the bound. The items are given in the table below.
+
+==========================  ====================================================
+Item                        Passes when
+==========================  ====================================================
+bounded                     every clock pair and raw reset has a timed path
+rx_to_core_CORNER,          the worst slack of the class is at least 0
+core_to_rx_CORNER,
+core_to_tx_CORNER,
+tx_to_core_CORNER,
+raw_reset_CORNER
+==========================  ====================================================
+
+Every pair and reset is listed in CHECKS_DIR/crossings_func_CORNER.rpt with
+its worst slack and endpoint. make reports runs it beside the other flat
+checks.
+
+11 Hand-off read-back
+=====================
+
+make handoff copies each level's final views into its hand-off folder,
+writes the SDC of each mode with OpenSTA's write_sdc, and reads every view
+back once with a tool that uses it. A read-back that cannot run, or that
+disagrees beyond its tolerance, fails the target. The read-backs are given
+in the table below.
+
+===========================  ======================================  =========================
+Read-back                    Script                                  Passes when
+===========================  ======================================  =========================
+netlist, SPEF and SDC of     scripts/handoff_timing.tcl (OpenSTA,    worst setup and hold
+each level and mode, SS and  with the flow's own loader)             slack within 1.0 ps of
+FF                                                                   the session that read
+                                                                     the source SDC and, in
+                                                                     the func mode, of the
+                                                                     flow's final_setup and
+                                                                     final_hold reports
+partition Liberty            the same, at the top, with the          as above
+                             hand-off folder as BUILD_ROOT
+partition Liberty, corners   scripts/handoff_liberty.py              every clock-to-output
+                                                                     arc is faster from SS to
+                                                                     TT to FF
+partition LEF                scripts/handoff_lef.tcl (OpenROAD)      outline, pins, pin edges
+                                                                     and 8 instances
+GDS of each level            scripts/handoff_gds.py (KLayout)        top cell, outline, no
+                                                                     empty cell, 8 partitions
+===========================  ======================================  =========================
+
+The source SDC places its port delays against the register nearest the
+mean clock arrival (-reference_pin), which it measures on the layout. The
+written SDC names those registers, so it reads alone in any OpenSTA
+session. The session that writes it reads the SDC before the parasitics,
+as the finish stage does, so that it picks the same registers. A session
+with several corners loaded gives every timing view the slow corner's
+clock to output, so the corner order of the partition's views is checked
+arc by arc. Each read-back
+session also prints the worst slack of every interface at the boundary
+(BOUNDARY lines), which the READBACK file of the level keeps.
+
+12 Scan flops in the shift mode
+===============================
+
+The kit's scan flop (SDFHx1 to SDFHx4) has setup and hold arcs on D that
+carry no condition on SE, so the shift mode's case analysis on scan_en
+leaves every D pin timed although the flop does not sample it. The shift
+SDC of each level therefore sets a hold false path from every register to
+the D pins of every scan flop, and paths from the input ports keep their
+hold check. scripts/scan_select.sh proves with Yosys (sat) that the
+exception holds on a level's final netlist, in two items, as given in the
+table below.
+
+====================  ========================================================
+Item                  Passes when
+====================  ========================================================
+next_state            for every SDFH cell of the kit's LVT, RVT and SLVT
+                      Liberty, the next state of its ff group (driven on
+                      QN) with SE at 1 is the inverse of SI for any D and
+                      SI, so the flop loads SI and ignores D
+scan_select_LEVEL     with scan_en at 1, the SE pin of every scan flop of the
+                      netlist is 1, and at the top also the scan_en pin of
+                      every partition instance
+====================  ========================================================
+
+make scan-select proves both levels, on SCAN_SELECT_PORT and
+SCAN_SELECT_TOP (build/tsi_port/final.v and build/tsi_top/final.v). The
+partition's item covers the flops behind each instance's scan_en pin, so
+the two levels together cover every scan flop of the block. In the netlist
+item every scan flop is replaced by a model without state that asserts its
+SE pin, and every other sequential cell and register file is a black box
+whose outputs are free, so the proof holds in any state. The number of
+assertions must equal the number of scan flops and partition instances in
+the netlist. A proof that ends without the solver's success line, by a
+counterexample, an error or its time limit (SAT_TIMEOUT, 1,800 s by
+default), fails.
+

@@ -26,7 +26,7 @@ FLAT_ENV = TOP_OUT=$(FLAT_TOP_OUT) PORT_OUT=$(FLAT_PORT_OUT) WORK=$(CHECKS_DIR)
 
 # Checks that make own-checks runs, as pending-list key=target
 OWN_CHECKS ?= flat_timing=flat-timing gray_bus_bounds=gray-bus clock_tree_targets=clock-tree \
-              ir_drop_levels=ir-drop partition_channels=check-channels
+              ir_drop_levels=ir-drop partition_channels=check-channels scan_select=scan-select
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -141,3 +141,70 @@ check-channels-case:
 	  > $(CHECKS_DIR)/check_channels_case.log 2>&1
 	grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/check_channels_case.log
 	grep -q '^FAIL channel_width' $(CHECKS_DIR)/check_channels_case.log
+
+# ----------------------------------------------------------------------------
+# Scan flops held on SI in the shift mode
+# ----------------------------------------------------------------------------
+
+SCAN_SELECT_PORT ?= $(BUILD_ROOT)/tsi_port/final.v
+SCAN_SELECT_TOP  ?= $(BUILD_ROOT)/tsi_top/final.v
+
+.PHONY: scan-select scan-select-case
+
+scan-select:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for level in tsi_port tsi_top; do \
+	  netlist=$(SCAN_SELECT_PORT); \
+	  if [ $$level = tsi_top ]; then netlist=$(SCAN_SELECT_TOP); fi; \
+	  NETLIST=$$netlist PORT_NETLIST=$(SCAN_SELECT_PORT) WORK=$(CHECKS_DIR)/scan_select_$$level \
+	    scripts/scan_select.sh $$level > $(CHECKS_DIR)/scan_select_$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/scan_select_$$level.log; \
+	done; \
+	exit $$status
+
+# One scan flop of the partition with SE tied low must fail the proof
+scan-select-case:
+	mkdir -p $(CHECKS_DIR)
+	awk '!done && /^ *SDFH/ { flop = 1 } flop && !done && sub(/\.SE\([^)]*\)/, ".SE(1'\''b0)") { done = 1 } 1' \
+	  $(SCAN_SELECT_PORT) > $(CHECKS_DIR)/scan_select_case.v
+	! NETLIST=$(CHECKS_DIR)/scan_select_case.v WORK=$(CHECKS_DIR)/scan_select_case \
+	  scripts/scan_select.sh tsi_port > $(CHECKS_DIR)/scan_select_case.log 2>&1
+	grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/scan_select_case.log
+	grep -q '^FAIL scan_select_tsi_port' $(CHECKS_DIR)/scan_select_case.log
+
+# ----------------------------------------------------------------------------
+# IR drop breakdown by layer
+# ----------------------------------------------------------------------------
+
+# The workload's instance power of the whole sign-off runs, each register file
+# with its macro_mw, and the partition at the top with its own run's power.
+# The top is fed at bump points made afresh from the database's own grid,
+# since a table from another grid puts its points off the straps.
+BREAKDOWN_DIR      ?= $(CHECKS_DIR)/ir_breakdown
+BREAKDOWN_PORT_DB  ?= $(IR_PORT_DB)
+BREAKDOWN_TOP_DB   ?= $(IR_TOP_DB)
+BREAKDOWN_MACRO_W  ?= fakeregfile_64x64 1.5e-3 fakeregfile_128x64 2.0e-3
+
+.PHONY: ir-breakdown
+ir-breakdown:
+	mkdir -p $(BREAKDOWN_DIR)/tsi_port $(BREAKDOWN_DIR)/tsi_top
+	port_w=$$(python3 -c "import json; print(json.load(open('$(FLAT_PORT_OUT)/report.json'))['figures']['power_mw'] / 1e3)") && \
+	DB=$(BREAKDOWN_PORT_DB) POWER=$(FLAT_PORT_OUT)/power/instances.tsv OUT=$(BREAKDOWN_DIR)/tsi_port \
+	  ADDED_POWER="$(BREAKDOWN_MACRO_W)" $(OPENROAD) -exit scripts/ir_breakdown.tcl \
+	  > $(BREAKDOWN_DIR)/tsi_port/network.log 2>&1 && \
+	DB=$(BREAKDOWN_TOP_DB) OUT=$(BREAKDOWN_DIR)/tsi_top/power.toml $(OPENROAD) -exit scripts/bump_sources.tcl \
+	  > $(BREAKDOWN_DIR)/tsi_top/bumps.log 2>&1 && \
+	DB=$(BREAKDOWN_TOP_DB) POWER=$(FLAT_TOP_OUT)/power/instances.tsv OUT=$(BREAKDOWN_DIR)/tsi_top \
+	  SOURCES=$(BREAKDOWN_DIR)/tsi_top/power.toml ADDED_POWER="$(BREAKDOWN_MACRO_W) tsi_port $$port_w" \
+	  $(OPENROAD) -exit scripts/ir_breakdown.tcl > $(BREAKDOWN_DIR)/tsi_top/network.log 2>&1
+	grep -E '^(NOTE|FAIL) ' $(BREAKDOWN_DIR)/tsi_port/network.log $(BREAKDOWN_DIR)/tsi_top/network.log
+	cmp -s $(BREAKDOWN_DIR)/tsi_top/power.toml signoff/tsi_top.power.toml \
+	  || echo "NOTE sources: signoff/tsi_top.power.toml is not the table of $(BREAKDOWN_TOP_DB)'s grid"
+	for level in tsi_port tsi_top; do \
+	  for rail in VDD VSS; do \
+	    OMP_NUM_THREADS=$(THREADS) python3 scripts/ir_breakdown.py $(BREAKDOWN_DIR)/$$level/$$rail.sp --supply 0.7 \
+	      > $(BREAKDOWN_DIR)/$$level/$$rail.txt || exit 1; \
+	    cat $(BREAKDOWN_DIR)/$$level/$$rail.txt; \
+	  done; \
+	done

@@ -492,7 +492,8 @@
       "+test=recurrence",
       "+test=errors",
       "+test=txrate",
-      "+test=axi"
+      "+test=axi",
+      "+test=interface"
     ],
     "timescale": "1ns/1fs"
   },

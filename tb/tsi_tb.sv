@@ -604,7 +604,7 @@ module tsi_tb;
   // Bring-up
   // ==========================================================================
 
-  // The far ends stay silent until the first tables are in
+  // The far ends stay silent until the first tables are nearly in
   task automatic start_up(input logic [PORTS-1:0] ports);
     far_ends = ports;
     /*verilator unroll_disable*/
@@ -627,17 +627,68 @@ module tsi_tb;
     end
   endtask
 
+  // A far end that has not sent yet starts during the last writes, so that
+  // its first multiframe start falls just after them. It sends Cm 0 until
+  // the writes end, so its first JC records with data follow the tables.
+  localparam real EARLY_MARGIN_NS = 500.0;
+
+  logic [PORTS-1:0] early_ends   = '0;
+  int               writes_left  = 0;
+  int               writes_done  = 0;
+  realtime          writes_began = 0.0;
+
+  function automatic int count_table_writes(input logic [1:0] pages);
+    int count;
+    count = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < SUBSLOTS; c++) begin
+        count += (sink_n[p][c] > 0) ? 2 : 0;
+        count += (source_n[p][c] > 0) ? 2 : 0;
+      end
+      /*verilator unroll_disable*/
+      for (int page = 0; page < 2; page++) begin
+        /*verilator unroll_disable*/
+        for (int s = 0; s < SUBSLOTS; s++) begin
+          count += (pages[page] && sink_calendar[p][page][s][15]) ? 1 : 0;
+          count += (pages[page] && source_calendar[p][page][s][6]) ? 1 : 0;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic table_write(input int port, input logic [11:0] offset, input logic [31:0] data);
+    real per_write_ns;
+    real lead_ns;
+    port_write(port, offset, data);
+    writes_left--;
+    writes_done++;
+    per_write_ns = ($realtime - writes_began) / real'(writes_done);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      lead_ns = real'(MF_FRAMES - source_first_mfas[p]) * real'(LANE_WORDS) * 2.0 * rx_half_ns[p];
+      if (early_ends[p] && !source_run[p] && real'(writes_left) * per_write_ns + EARLY_MARGIN_NS <= lead_ns) begin
+        source_run[p] = 1'b1;
+      end
+    end
+  endtask
+
   // Egress client settings go in first and the calendars last. The egress
   // computes a client's Cm for the next multiframe at the client's own JC
   // record, so clients numbered 16 and up leave about 4.6 us for the writes.
   task automatic program_all(input logic [1:0] pages);
+    writes_left  = count_table_writes(pages);
+    writes_done  = 0;
+    writes_began = $realtime;
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       /*verilator unroll_disable*/
       for (int c = 0; c < SUBSLOTS; c++) begin
         if (sink_n[p][c] > 0) begin
-          port_write(p, client_reg(REG_ECLIENT, c), (32'(plan_cnom[p][c]) << 16) | 32'(sink_n[p][c]));
-          port_write(p, client_reg(REG_EREGION, c), plan_eregion[p][c]);
+          table_write(p, client_reg(REG_ECLIENT, c), (32'(plan_cnom[p][c]) << 16) | 32'(sink_n[p][c]));
+          table_write(p, client_reg(REG_EREGION, c), plan_eregion[p][c]);
         end
       end
     end
@@ -648,7 +699,7 @@ module tsi_tb;
         /*verilator unroll_disable*/
         for (int s = 0; s < SUBSLOTS; s++) begin
           if (pages[page] && sink_calendar[p][page][s][15]) begin
-            port_write(p, ecal_reg(page, s), 32'(sink_calendar[p][page][s]));
+            table_write(p, ecal_reg(page, s), 32'(sink_calendar[p][page][s]));
           end
         end
       end
@@ -659,8 +710,8 @@ module tsi_tb;
       /*verilator unroll_disable*/
       for (int c = 0; c < SUBSLOTS; c++) begin
         if (source_n[p][c] > 0) begin
-          port_write(p, client_reg(REG_ICLIENT, c), 32'(source_n[p][c]));
-          port_write(p, client_reg(REG_IREGION, c), plan_iregion[p][c]);
+          table_write(p, client_reg(REG_ICLIENT, c), 32'(source_n[p][c]));
+          table_write(p, client_reg(REG_IREGION, c), plan_iregion[p][c]);
         end
       end
     end
@@ -671,7 +722,7 @@ module tsi_tb;
         /*verilator unroll_disable*/
         for (int s = 0; s < SUBSLOTS; s++) begin
           if (pages[page] && source_calendar[p][page][s][6]) begin
-            port_write(p, ical_reg(page, s), 32'(source_calendar[p][page][s]));
+            table_write(p, ical_reg(page, s), 32'(source_calendar[p][page][s]));
           end
         end
       end
@@ -683,7 +734,18 @@ module tsi_tb;
   // again. Their rates were set to zero at the reset, so they come back at a
   // multiframe start on both sides.
   task automatic bring_up(input logic [1:0] pages);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      early_ends[p] = far_ends[p] && !source_run[p];
+      if (early_ends[p]) begin
+        /*verilator unroll_disable*/
+        for (int c = 0; c < SUBSLOTS; c++) begin
+          source_cm[p][c] = 0;
+        end
+      end
+    end
     program_all(pages);
+    early_ends = '0;
     start_sweep();
     set_loose(1'b0);
     sink_restart = '{default: 1'b1};
@@ -932,6 +994,8 @@ module tsi_tb;
 
   task automatic run_resets();
     logic [31:0] data;
+    longint      frames;
+    longint      deadline;
 
     set_line_rates();
     /*verilator unroll_disable*/
@@ -973,17 +1037,29 @@ module tsi_tb;
     u_axi.expect_read(TOP_PACE_NUM, 32'hFFFF, 32'(PACE_NUM_RESET));
     port_expect(3, client_reg(REG_ECLIENT, 16), 32'h3FFF_007F, (32'(plan_cnom[3][16]) << 16) | 32'(sink_n[3][16]));
 
-    // Recovery of the lane and the transmit side
-    wait_multiframes(2.2);
+    // Recovery of the transmit side. Its far end is judged again once it has
+    // taken two whole frames, and its streams restart at its next multiframe.
+    frames   = sink_frames[5];
+    deadline = core_cycles + MF_CYCLES;
+    while (sink_frames[5] < frames + 2 && core_cycles < deadline) begin
+      #200.0;
+    end
+    if (sink_frames[5] < frames + 2) begin
+      fail("port 5 sent no whole frame after its tx reset");
+    end
+    port_expect(5, REG_STATUS, 32'h80, 32'h80);
+    sink_loose[5]   = 1'b0;
+    sink_restart[5] = 1'b1;
+
+    // Recovery of the lane. Streams from bank 2 are loose until they flow
+    // again, which takes the realignment and one multiframe of JC records.
+    wait_streams(8'b1000_0010, 2, 2.5, "lane recovery");
     port_expect(2, REG_STATUS, 32'h3F, 32'h3F);
     port_read(2, REG_CNT_LOF, data);
     if (data[15:0] == 16'd0) begin
       fail("rx lane reset was not counted as a loss of frame");
     end
-    port_expect(5, REG_STATUS, 32'h80, 32'h80);
-    bank_loose[2]   = 1'b0;
-    sink_loose[5]   = 1'b0;
-    sink_restart[5] = 1'b1;
+    bank_loose[2] = 1'b0;
     wait_streams('1, 2, 2.0, "recovery");
     snapshot();
     wait_multiframes(0.4);
@@ -1200,9 +1276,9 @@ module tsi_tb;
     start_up(8'b0001_0010);
     bring_up(2'b11);
 
-    // Seven of sixteen NP bits set must leave the page alone
+    // Seven of sixteen NP bits set must leave the page alone. The far end
+    // takes the flips at its next multiframe start.
     snapshot();
-    wait_source_multiframes(1, 1);
     source_np_flip[1] = 7;
     wait_source_multiframes(1, 2);
     wait_multiframes(0.3);
@@ -1238,6 +1314,7 @@ module tsi_tb;
   // bank 2 as spare client 19, which ends the conflict.
   task automatic run_conflict();
     logic [31:0] count;
+    logic [31:0] page;
     longint      cycles_mark;
     longint      expected;
 
@@ -1297,13 +1374,17 @@ module tsi_tb;
     end
 
     // Move the loser to another bank at a page switch. Bank 2's client only
-    // starts after that, because nothing reads its region before.
+    // starts after that, because nothing reads its region before. Its far end
+    // announces the new page at its first multiframe start after the egress
+    // announced its own, so it also puts the page in use after the egress.
     u_axi.write(TOP_PAGE, 32'h8000_0001);
-    while (sink_page_now[6] != 1 || sink_page_now[3] != 1) begin
+    page = 32'h8000_0000;
+    while (page[31]) begin
       #200.0;
+      u_axi.read(TOP_PAGE, page);
     end
     source_page[2] = 1'b1;
-    while (source_cp_now[2] != 1) begin
+    while (sink_page_now[6] != 1 || sink_page_now[3] != 1 || source_cp_now[2] != 1) begin
       #200.0;
     end
     wait_multiframes(0.2);
@@ -1562,7 +1643,9 @@ module tsi_tb;
     port_expect(3, client_reg(REG_ICM, 9), 32'h7FFF, 32'h4000 | 32'(new_cm));
     plan_cnom[2][17] = new_cm;
 
-    wait_multiframes(1.2);
+    // Port 0 relocks once the FAS faults end, and its stream through port 7
+    // comes back a multiframe of JC records later
+    wait_streams(8'b1000_0000, 2, 2.0, "lane recovery");
     port_expect(0, REG_STATUS, 32'h3F, 32'h3F);
     port_read(0, REG_CNT_LOF, data);
     if (data[15:0] == 16'd0) begin
@@ -2208,6 +2291,8 @@ module tsi_tb;
     end
   endtask
 
+  `include "tsi_tb_interface.svh"
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2284,6 +2369,7 @@ module tsi_tb;
       "errors":          run_errors();
       "txrate":          run_txrate();
       "axi":             run_axi();
+      "interface":       run_interface();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_sweep();

@@ -79,6 +79,11 @@ module tsi_tb_axi
   // A background sweep shares the master with the run, one access at a time
   logic        busy            = 1'b0;
 
+  // An access that ends just after a rising edge frees its channel there.
+  // A command posted in that same step is driven at once, as the slave's
+  // ready is back by the next edge, which saves a control cycle per access.
+  realtime     free_at         = -1.0;
+
   // ==========================================================================
   // Write channel
   // ==========================================================================
@@ -94,7 +99,9 @@ module tsi_tb_axi
     int         cycles;
     forever begin
       wait (write_posted != write_completed);
-      next_edge();
+      if ($realtime != free_at) begin
+        next_edge();
+      end
       awaddr        = write_address;
       awvalid       = 1'b1;
       wdata         = write_value;
@@ -148,6 +155,9 @@ module tsi_tb_axi
       awvalid = 1'b0;
       wvalid  = 1'b0;
       bready  = 1'b0;
+      if (response_seen) begin
+        free_at = $realtime;
+      end
       write_completed++;
     end
   end
@@ -165,7 +175,9 @@ module tsi_tb_axi
     int          cycles;
     forever begin
       wait (read_posted != read_completed);
-      next_edge();
+      if ($realtime != free_at) begin
+        next_edge();
+      end
       araddr        = read_address;
       arvalid       = 1'b1;
       rready        = (response_delay == 0);
@@ -209,6 +221,9 @@ module tsi_tb_axi
       end
       arvalid = 1'b0;
       rready  = 1'b0;
+      if (response_seen) begin
+        free_at = $realtime;
+      end
       read_completed++;
     end
   end

@@ -616,8 +616,9 @@ the synchronized resets are held inactive by test_mode.
 
 The design is full scan with four chains. The RTL carries scan_in[3:0] and
 scan_out[3:0], with scan_out tied to 0, and the chains are stitched after
-synthesis. In the top, chain k runs through u_port0 to u_port7 in order and
-then through the top's own segment. A chain that crosses from one clock
+synthesis. In the top, chain k runs through u_port0, u_port1, u_port2,
+u_port3, u_port7, u_port6, u_port5 and u_port4, so that no hop crosses the
+die, and then through the top's own segment. A chain that crosses from one clock
 domain to another does so through a lockup latch, and no chain ends on the
 first stage of a synchronizer. Clock gates are tsi_clock_gate instances of
 the kit's ICG cell, with the test enable on scan_en. They gate the wide

@@ -89,6 +89,14 @@ abstract-views: $(BUILD_DIR)/place.odb
 	mkdir -p $(EARLY_ROOT)/$(LEVEL)
 	cp $(BUILD_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(LEVEL)_SS.lib $(BUILD_DIR)/$(LEVEL)_TT.lib $(BUILD_DIR)/$(LEVEL)_FF.lib $(EARLY_ROOT)/$(LEVEL)/
 
+# Early views of the built tree, each corner in a session of its own
+.PHONY: cts-views
+cts-views: $(BUILD_DIR)/cts.odb
+	for corner in LEF SS TT FF ; do \
+	  VIEW_SOURCE=cts VIEW_DIR=$(EARLY_ROOT)/$(LEVEL) CORNER=$$corner \
+	    $(OPENROAD) -log $(BUILD_DIR)/cts_views_$$corner.log -exit flow/views.tcl || exit 1 ; \
+	done
+
 $(BUILD_DIR)/cts.odb: flow/cts.tcl flow/clock_balance.tcl flow/clock_trunk.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/place.odb $(PARTITION_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log -exit flow/cts.tcl
 
@@ -98,21 +106,34 @@ $(BUILD_DIR)/grt.odb: flow/route.tcl $(SETTINGS) $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/route.odb: flow/detail.tcl $(BUILD_DIR)/grt.odb
 	$(OPENROAD) -log $(BUILD_DIR)/detail.log -exit flow/detail.tcl
 
-# A level with an ECO stage (ECO_LEVELS) repairs timing on the routed
-# database (eco.odb) before the finish stage fills and extracts it. None has
-# one yet: on top 6 the stage resized 44 cells and added 3 hold buffers
-# ("unable to repair all hold checks within margin"), and its search for
-# nets to route again found none of the changed nets' wires (0), so its
-# result was not used (run record "First full pass, third round", section 6)
+# A level named in ECO_LEVELS repairs timing on the routed database, and the
+# finish stage then fills and extracts eco.odb in place of route.odb. The
+# stage times route.odb at each corner in a session of its own, repairs,
+# routes the changed nets again with every other net held, times the result
+# the same way, and fails when a slack or the router's marker count is worse
+# than before; the failed database is kept as eco_failed.odb. No level names
+# it in the committed settings.
 ECO_LEVELS   ?=
+ECO_CORNERS  := SS FF
 FINISH_INPUT := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
 export FINISH_INPUT
 
 .PHONY: eco
 eco: $(BUILD_DIR)/eco.odb
 
-$(BUILD_DIR)/eco.odb: flow/eco.tcl $(BUILD_DIR)/route.odb
-	$(OPENROAD) -log $(BUILD_DIR)/eco.log -exit flow/eco.tcl
+$(BUILD_DIR)/eco.odb: flow/eco.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/route.odb $(PARTITION_LIBS)
+	rm -f $@ $(BUILD_DIR)/eco_repaired.odb $(BUILD_DIR)/eco_failed.odb $(BUILD_DIR)/eco_route.spef $(BUILD_DIR)/eco_eco.spef
+	for corner in $(ECO_CORNERS) ; do \
+	  ECO_STEP=timing ECO_INPUT=route CORNER=$$corner \
+	    $(OPENROAD) -log $(BUILD_DIR)/eco_route_$$corner.log -exit flow/eco.tcl || exit 1 ; \
+	done
+	ECO_STEP=repair $(OPENROAD) -log $(BUILD_DIR)/eco.log -exit flow/eco.tcl
+	ECO_STEP=route $(OPENROAD) -log $(BUILD_DIR)/eco_detail.log -exit flow/eco.tcl
+	for corner in $(ECO_CORNERS) ; do \
+	  ECO_STEP=timing ECO_INPUT=eco CORNER=$$corner \
+	    $(OPENROAD) -log $(BUILD_DIR)/eco_eco_$$corner.log -exit flow/eco.tcl || { mv $@ $(BUILD_DIR)/eco_failed.odb ; exit 1 ; } ; \
+	done
+	ECO_STEP=compare ECO_CORNERS="$(ECO_CORNERS)" $(OPENROAD) -log $(BUILD_DIR)/eco_compare.log -exit flow/eco.tcl || { mv $@ $(BUILD_DIR)/eco_failed.odb ; exit 1 ; }
 
 $(BUILD_DIR)/final.odb: flow/finish.tcl $(BUILD_DIR)/$(FINISH_INPUT).odb
 	$(OPENROAD) -log $(BUILD_DIR)/finish.log -exit flow/finish.tcl

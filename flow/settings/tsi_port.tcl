@@ -135,6 +135,7 @@ set route_adjustment        0.15
 set route_layer_adjustments {M2 0.6 M3 0.5}
 set route_allow_congestion  0
 set route_repair            1
-# Five passes (the router counts from 0). Port 5 stopped after two with
-# 2,007 markers; its first pass took 51 minutes at 8 threads.
-set route_detail_iterations 4
+# One pass (the router counts from 0). Port 6's first pass took 2 h 35 min
+# at a machine load of 17 to 20 and left 24,362 markers, and its second had
+# done a tenth in 26 minutes; port 5's first took 51 minutes.
+set route_detail_iterations 0

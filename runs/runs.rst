@@ -31,11 +31,19 @@ tsi_top 2, scan                global route  -302.1    -14,656.4         25,482
 tsi_port 5 (5ed8fd8)           finish        +18.7     0          -5.7   0         2,007   10,724 um2, 60% (tree)
 tsi_top 5 (5ed8fd8)            finish        -418.0    -4,082.3   -33.2  0         23,109  170,140 um2 (tree)
 tsi_top 6 (3fc2308)            finish        -74.5     -700.6     -62.9  0         23,183  169,984 um2 (tree)
+tsi_port 6 (f3fdac4)           placement     +9.0      0                                   9,724 um2, 54%
+tsi_port 6 (4d38580)           clock tree    +3.4      0          +3.1                     10,639 um2, 59%
+tsi_port 6 (4d38580)           global route  +2.0      0          +3.2   0                 (repaired)
+tsi_top 7 (3e1e4fa)            placement     +2.5      0                                   168,793 um2
+tsi_top 7 (3e1e4fa)            clock tree    +0.5      0          +8.3                     169,758 um2
+tsi_top 7 (3e1e4fa)            global route  -143.6    -4,839.9   -11.6  0                 (repaired)
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
 its third round (run record "First full pass, third round: top 6 and the top's
-whole sign-off", against port 5's final views): SS
+whole sign-off", against port 5's final views), port 6 and top 7 the first
+round of closure (run record "Closure, first round: port 6, top 7 and the
+checks"; top 7 against port 6's early views of its clock tree): SS
 and FF together with propagated clocks and extracted parasitics, hold in
 the Hold column, DRC as the detailed router's markers.
 

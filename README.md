@@ -8,19 +8,20 @@ which every egress port maps clients from any bank back onto its own lanes.
 
 ![tsi_top after routing (top 6)](runs/tsi_top6_route.png)
 
-The design is **not signed off**. It is in its first full pass (run records "First full pass, second round:
-GDS and sign-off" and "First full pass, third round: top 6 and the top's whole sign-off"). Both levels were
-built to a routed database and GDS, and `signoff run` ran whole on each, in both modes (func and shift):
-tsi_port (port 5) SIGNOFF OPEN, every failing item on the pending list, in a run made with `--record`; tsi_top (top 5) SIGNOFF FAIL only on its pending row for the record
-check, which its own `--record` run made stale and which is now removed, so that every other failing item
-is on the pending list. tsi_port routed with 2,007 detailed-route markers after two passes and met setup
-(+18.7 ps) with hold at -5.7 ps after finish. The top was then rebuilt against the partition's final views
-(top 6) with repeaters on long nets and a balanced clock trunk: setup after finish went from -418.0 ps to
--74.5 ps and hold at FF from -33.2 ps to -62.9 ps, with 23,183 markers after one detailed pass; its
-partial sign-off run (slack, clocks, macros, constrained, electrical, lvs) and the own checks were run on
-it, its whole run not yet. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at
-commit 6e5afc1 (specification, section 11.5); later RTL changes need a reason from a report, a review or a
-failing test.
+The design is **not signed off**. The first full pass is done (run records "First full pass, second round:
+GDS and sign-off" and "First full pass, third round: top 6 and the top's whole sign-off"): both levels were
+built to GDS and `signoff run` ran whole on each in both modes, tsi_port (port 5) SIGNOFF OPEN and tsi_top
+(top 5) with every failing item on the pending list. Closure has begun (run record "Closure, first round:
+port 6, top 7 and the checks"). The clock trees are now built as structures at both levels (clock gates
+cloned to leaf level, no builder balance across them, each tree node padded by measured arrival after every
+legalisation), which took the partition's core_clk from 492 to 606 ps (port 5, routed) to 303 to 346 ps at
+its clock tree (port 6), and the top's registers to 717 to 749 ps with 32 ps of spread (top 7). The power
+grid follows a breakdown of the drop by layer (`runs/ir_breakdown.rst`): register-file straps, a denser
+upper grid at the top and split partition supply pins. The crossings and structure checks pass at the
+partition and, but for eight bits that the RTL now drops, at the top; shift-mode hold on the scan flops'
+functional inputs is cut with a proof (`make scan-select`). Every miss stands in `signoff/pending` with its
+figure. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); the changes since, each with
+its reason, are the bridge's answer bit 31 (8088f14) and the partitions' scan chain order (f3fdac4).
 
 ## Targets and results
 
@@ -29,6 +30,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, lowest port and direction | >= 870 words per 1000 cycles | 873.5 | bench workload (signoff bench, tsi_top) |
+| Bench run time | about 40 s | 424 s (tsi_port, ten runs) and 441 s (tsi_top, eleven runs), 843,549 core cycles for the ten shared runs (950,593 before) | `signoff --only bench` on both levels, commit 64f1a44 bench |
 | Words lost in the sustained run (100 ns skew, +-20 ppm) | 0 | 0 | bench workload |
 | Mutants caught (tsi_port draw) | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants on tsi_port |
 | Line and branch coverage | >= 90% at both levels | 100% and 100% (tsi_port 1,020 lines, 379 branches; tsi_top 1,433 and 522) | signoff coverage, both levels |
@@ -40,10 +42,10 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Partition utilization | 52% | 51.9% at the floorplan (scan flops in), 53% placed, 60.0% finished | CI run of 7ad5dd8, placement; sign-off run of port 5 |
 | core_clk WNS at placement, SS, 5% OCV, ideal clocks | >= -50 ps | +9.4 ps (tsi_port), -1.3 ps (tsi_top) | CI run of 7ad5dd8 (tsi_port), tsi_top 2 placement |
 | Middle band routing (design review R10) | no overflow | 0 with a band of 120 um (25,482 at 80 um) | tsi_top global route, runs/top_placement.rst section 8; top 3 of runs/first_pass.rst |
-| core_clk insertion delay and skew | <= 600 ps, <= 100 ps | through the hierarchy 875.4 ps and 193.2 ps at SS, 591.2 ps and 152.5 ps at FF (port 5 and top 6; 920.0 and 336.1 ps at SS with top 5); tsi_port alone 195 to 496 ps at SS after the tree | `make clock-tree` on port 5 and top 6; port 5's clock-tree report |
+| core_clk insertion delay and skew | <= 600 ps, <= 100 ps | through the hierarchy 875.4 ps and 193.2 ps at SS, 591.2 ps and 152.5 ps at FF (port 5 and top 6); at the clock-tree stage of port 6 the partition's registers read 303 to 346 ps at SS (42.5 ps), and top 7's registers 717 to 749 ps with the partition pins at 407 to 409 ps, so the hierarchy misses 600 ps (design review R14) | `make clock-tree` on port 5 and top 6; BALANCE and TRUNK lines of port 6's and top 7's clock-tree logs (commit f3fdac4, 4d38580) |
 | rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | 40 clocks, worst 182.6 ps from the partition pin, 34.8 ps skew, at SS | `make clock-tree` on port 5 and top 6 |
 | Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | 128 buses; worst 140.4 ps to the first stage and 63.2 ps spread at SS, 71.6 and 30.6 ps at FF | `make gray-bus` on port 5 with top 5 and with top 6 (the check's delay now excludes the launch clock's latency: run record "First full pass, third round: top 6 and the top's whole sign-off", section 8) |
-| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.99% VDD, 0.90% VSS (own check, activity 0.2) and 1.63% in the sign-off run's workload; tsi_top 5.70% VDD, 5.69% VSS (own check, top 6), 9.34% and 9.71% in the sign-off run's workload (top 5) | `make ir-drop` on port 5 and top 6; sign-off ir on port 5 and top 5 |
+| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 1.63% VDD in the sign-off run's workload (port 5), 0.565% with the register-file straps of f3fdac4; tsi_top 9.34% and 9.71% (top 5), 2.13% and 1.96% with the grid of f3fdac4, 1.29% and 1.04% with the split partition pins of 3e1e4fa, all in the layer breakdown's model of the sign-off workload, not yet in a sign-off run | sign-off ir on port 5 and top 5; `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
 | Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |
 | Crossbar hop, bank register to egress column (R11) | met at SS | +281.3 ps worst slack | tsi_top placement |
 | core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +18.7 ps and -5.7 ps (port 5); tsi_top -74.5 ps and -62.9 ps (top 6; top 5: -418.0 ps and -33.2 ps) | finish stage of port 5, top 5 and top 6, partition views |
@@ -74,7 +76,10 @@ counts as signed off.
 | `make abstract LEVEL=tsi_port` | early partition view from placement, with budgeted clock latency |
 | `make abstract-views LEVEL=tsi_port` | early LEF and Liberty at SS, TT and FF (one session each) into `build/early`, to build the top while the partition routes |
 | `make groute LEVEL=tsi_top` | the top through global route, to judge the band |
-| `make eco LEVEL=tsi_top` | timing repair on the routed database before finish (`flow/eco.tcl`); no level enables it yet (`ECO_LEVELS`), see Open items |
+| `make cts-views LEVEL=tsi_port` | early LEF and Liberty at SS, TT and FF of the built clock tree (one session each) into `build/early` |
+| `make eco LEVEL=...` | timing repair on the routed database before finish (`flow/eco.tcl`), compared at SS and FF against the routed one; no level enables it yet (`ECO_LEVELS`), see Open items |
+| `make handoff`, `make reports` | hand-off folders of both levels with a manifest and read-backs, and the flat timing, crossing, Gray bus, clock and IR report set (`build/handoff`); each has a `-case` target |
+| `make scan-select`, `make ir-breakdown` | proof that every scan flop loads its scan input with scan_en high; IR drop by layer at both levels |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks; fails on any miss not in `signoff/pending` |
 | `make own-checks` | flat timing, Gray pointer buses, clock trees through the hierarchy, IR drop with the levels' shares, channels (see `doc/own_checks.rst`) |
 | `make coverage-port`, `make coverage-top` | line and branch coverage alone |
@@ -89,34 +94,30 @@ Each own check has a `-case` target that runs it on a bad input and expects it t
 
 Every miss is listed in `signoff/pending` with its figure. The main ones are:
 
-- Detailed routing: tsi_port keeps 2,007 markers after two passes (about 90 minutes of router time on
-  eight threads), tsi_top 23,183 after its one pass (top 6), mostly end-of-line keep-out and shorts on
-  M2. The first pass stops there, so routing, DRC and LVS carry these markers.
-- tsi_top (top 6) misses setup by 74.5 ps at SS from the request crossbar into bank 3's register files,
-  and hold by up to 70 ps at FF on the bridge's answer registers of port 3, whose gated clock leaf arrives
-  with 270 ps of slew, and on ctl_clk registers into core_clk ones (ctl_clk ends about 40 ps early: the
-  trunk's balance measures before its legalisation moves the new stages). The scan chain's hop from
-  port 3 to port 4 crosses the die (the RTL chains the partitions 0 to 7).
-- The ECO stage (flow/eco.tcl) ran once and was not used: its hold repair added 3 buffers and its search
-  for nets to route again removed no wire; no level enables it.
-- Shift mode: hold is not repaired at either level. Most misses end on functional D pins of scan flops,
-  which scan_en deselects in that mode (lane and partition data inputs, synchronizer first stages), some
-  on scan inputs (SI) and on the register files' write pins; each class needs its own treatment.
-- core_clk through the hierarchy: 875.4 ps insertion and 193.2 ps skew at SS (port 5 and top 6); the
-  tsi_port registers alone spread from 195 to 496 ps after the tree.
-- IR drop at the top: 5.70% (own check, top 6) and 9.34% in the sign-off workload (top 5) against the
-  1.5% share; the worst point lies at u_port5's supply pins.
-- 142 (tsi_port) and 819 (tsi_top) clock-domain crossings have no `[[crossing]]` entry yet, and a few
-  configuration bits are unread or constant with no `[[allow]]` entry.
-- The detailed router's log file is written in blocks of 4 KB on this machine; read progress from its
-  standard output.
-- The bench runs take 466 s (tsi_top) and 473 s (tsi_port) together against the aim of 40 s. Verilator
-  spends most of the time on the 3,378 gated clocks of the configuration tables.
+- core_clk through the hierarchy: the trunk reaches the partition pins at about 408 ps at SS and the
+  partition's tree adds 275 to 318 ps, so no balance reaches the 600 ps limit; the trunk and the
+  partition tree need a new budget (design review R14). The balance's rounds after the second made the
+  skew worse again (R15).
+- Shift mode at the top: scan_clk has no tree, since the functional constraints hold it low and repair
+  leaves the net unbuffered (R13); chain hops between partitions miss hold by up to 546 ps at the clock
+  tree of top 7. At the partition the input-port paths and two scan inputs still miss (-71.4 ps, port 5).
+- Detailed routing: port 6 left 24,362 markers after its first pass (port 5 2,007 after two), and the
+  top about 23,000 after one; routing, DRC and LVS carry them. The partition's pass took 2 h 35 min at a
+  machine load of 17 to 20.
+- IR drop: the grid of f3fdac4 with split pins (3e1e4fa) reads 1.29% at the top and 0.565% at the
+  partition in the layer breakdown, but no sign-off ir run has been made on a database with both.
+- Crossings at the top: eight from cfg_rdata[31] remain on top 6; the RTL no longer registers that bit,
+  and a top built from it (top 7) must show them gone.
+- The ECO stage (flow/eco.tcl) routes the changed nets and holds the others, but no run has passed its
+  own comparison yet; no level enables it.
+- The bench runs take 424 s and 441 s against the aim of 40 s; rewriting the clock gates as enables in a
+  copy of the RTL gave 122 s, which would be an RTL change against the architecture's clock gating.
 - Four mutants of each draw survive, at both levels, with no margin to the bar; the survivors are listed
   with their reasons in the sign-off reports.
 - tsi_port is 40,540 cells against a plan of about 24,000, even at the smallest client count in range;
   the per-client tables in flops and their read multiplexers make most of it.
-- The own IR check estimates power at an input activity of 0.2, not from the workload.
+- The detailed router's log file is written in blocks of 4 KB on this machine; read progress from its
+  standard output.
 
 ## Layout of the repository
 

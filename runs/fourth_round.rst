@@ -130,7 +130,18 @@ Port 6 reserves 0.6 of M2 and 0.5 of M3 in global routing, 0.15 above.
 Its global route used 56% of M2 and M3, 37% of M4 and 20% of M5, with no
 overflow (port 5: 51%, 49%, 32%, 17%). Its first detailed pass took 2 h
 35 min on eight threads at a machine load of 17 to 20 and left 24,362
-markers, where port 5's left 15,408 in 51 minutes.
+markers, where port 5's left 15,408 in 51 minutes. The five-pass run was
+stopped in its second pass, which had done a tenth in 26 minutes. The pass
+was run again alone and gave the same counts at each tenth (5,451 at 30%,
+11,236 at 60%), so the router repeats at a pinned thread count.
+
+Neither port 6's single pass nor top 7's one detailed pass (begun on the
+repaired global route, setup -143.6 ps and hold -11.6 ps, no overflow)
+had ended when the session closed: port 6 stood at 60 to 70% of its pass
+and top 7 at 40% (12,753 markers). Both restart from their saved global
+routes (grt.odb). No final database, extraction, GDS or sign-off run of
+port 6 or top 7 exists, so the figures of this round are those of the
+clock-tree and global-route stages.
 
 The same reserve at the top (0.5 and 0.4) sent top 7's global route into
 extra overflow rounds, as top 4's had, so the top kept the flat 0.25:
@@ -165,3 +176,16 @@ The ten shared runs take 843,549 core cycles where they took 950,593, and
 the new interface run). Rewriting the clock gates as enables in a copy of
 the RTL gave 122 s for all runs, so Verilator's scheduler on the gated
 clocks is most of the rest.
+
+9 Not done
+==========
+
+* Detailed routing, finish, GDS and views of port 6 and top 7 (section 5),
+  so none of routing, DRC, LVS, slack after routing, electrical, clocks or
+  ir was judged by sign-off on the new structure.
+* The fixes of design review R13 (scan_clk tree at the top), R14 (a new
+  budget for the trunk and the partition tree) and R15 (the balance's
+  later rounds).
+* The top's constrained, exceptions and sdc checks with the new shift
+  constraints (the run was stopped after 54 minutes in one audit).
+* A passing run of the ECO stage; the release (issue 11, item 6).

@@ -67,6 +67,9 @@ The tree is now built as a structure (flow/cts.tcl, flow/clock_balance.tcl):
   against the latest register, less its ancestors' padding, and the
   arrivals are measured again after every legalisation.
 
+The placed partition with its tree is in runs/tsi_port6_cts.png; the
+register files carry their own M5 straps.
+
 The figures of each step at SS, with placement parasitics and the port's
 input model (BUFx2 driver, 28 ps of the figures), are given below.
 

@@ -138,13 +138,13 @@ stopped in its second pass, which had done a tenth in 26 minutes. The pass
 was run again alone and gave the same counts at each tenth (5,451 at 30%,
 11,236 at 60%), so the router repeats at a pinned thread count.
 
-Neither port 6's single pass nor top 7's one detailed pass (begun on the
-repaired global route, setup -143.6 ps and hold -11.6 ps, no overflow)
-had ended when the session closed: port 6 stood at 60 to 70% of its pass
-and top 7 at 40% (12,753 markers). Both restart from their saved global
-routes (grt.odb). No final database, extraction, GDS or sign-off run of
-port 6 or top 7 exists, so the figures of this round are those of the
-clock-tree and global-route stages.
+Top 7's one detailed pass (begun on the repaired global route, setup
+-143.6 ps and hold -11.6 ps, no overflow) was stopped at 50% (15,204
+markers) after an hour, since it could not end within the session, and
+port 6's single pass was left the machine. Both restart from their saved
+global routes (grt.odb). No final database, extraction, GDS or sign-off
+run of port 6 or top 7 exists at this record, so the figures of this
+round are those of the clock-tree and global-route stages.
 
 The same reserve at the top (0.5 and 0.4) sent top 7's global route into
 extra overflow rounds, as top 4's had, so the top kept the flat 0.25:

@@ -141,23 +141,27 @@ foreach clock $balance_clocks {
     continue
   }
   balance_report $clock before
+  # The target is the first measurement's: taken again each round, it
+  # followed the latest register as legalisation moved it, and in port 6
+  # rounds 3 and 4 raised core_clk's skew from 32.7 to 42.5 ps with 946
+  # buffers (design review R15). A round that does not lower the skew is the
+  # last.
+  set skew [expr {[tcl::mathfunc::max {*}$::balance_sinks] - [tcl::mathfunc::min {*}$::balance_sinks]}]
   for {set round 1} {$round <= $balance_rounds} {incr round} {
-    set target [tcl::mathfunc::max {*}$::balance_sinks]
-
-    # At the top, the registers follow the partitions' own registers, which
-    # the partition's tree puts balance_partition_latency_ps behind its pin
-    if {[llength $::partitions] && [info exists balance_partition_latency_ps]} {
-      foreach pin [get_pins -quiet */core_clk] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst ne "NULL" && [[$inst getMaster] getName] in $::partitions} {
-          set target [expr {max($target, [get_property $pin arrival_max_rise] + $balance_partition_latency_ps)}]
+    if {$round == 1} {
+      set target [tcl::mathfunc::max {*}$::balance_sinks]
+      # At the top, the registers follow the partitions' own registers, which
+      # the partition's tree puts balance_partition_latency_ps behind its pin
+      if {[llength $::partitions] && [info exists balance_partition_latency_ps]} {
+        foreach pin [get_pins -quiet */core_clk] {
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          if {$inst ne "NULL" && [[$inst getMaster] getName] in $::partitions} {
+            set target [expr {max($target, [get_property $pin arrival_max_rise] + $balance_partition_latency_ps)}]
+          }
         }
       }
-    }
-    if {$round == 1} {
       puts [format "BALANCE target_ps %.1f" $target]
     }
-
     # Nodes from the root down, so that each sees its ancestors' padding
     set ranked {}
     foreach name [dict keys $::balance_submax] {
@@ -212,7 +216,9 @@ foreach clock $balance_clocks {
     estimate_parasitics -placement
     balance_tree $clock
     balance_report $clock "round $round inserted $inserted"
-    if {$inserted == 0} {
+    set before $skew
+    set skew [expr {[tcl::mathfunc::max {*}$::balance_sinks] - [tcl::mathfunc::min {*}$::balance_sinks]}]
+    if {$inserted == 0 || $skew >= $before} {
       break
     }
   }

@@ -182,6 +182,83 @@ foreach iterm $partition_pins {
 }
 
 # ----------------------------------------------------------------------------
+# scan_clk trunk
+# ----------------------------------------------------------------------------
+
+# In shift mode scan_clk clocks every register: the partitions' through their
+# scan_clk pins, the top's through the gate that feeds the test clock muxes.
+# The functional SDC holds it low, so neither the tree builder nor repair gave
+# it a tree: in top 7 it reached u_port3's pin 1,320 ps after the port at SS,
+# while the top's registers' mean arrival was 982 ps (shift hold -803.8 ps,
+# design review R13). It gets a trunk of the partition trunk's shape, so that
+# each partition's scan_clk pin sees what its core_clk pin sees, and its gate
+# goes beside the core_clk mux, as core_clk's own path to the mux runs.
+
+# Buffers that repair put on a net, taken off; returns the net's sinks
+proc trunk_unbuffer {net} {
+  set sinks {}
+  set removed 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        lappend pending $output
+        foreach pin [$inst getITerms] {
+          $pin disconnect
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$current ne $net && [llength [$current getITerms]] == 0} {
+      odb::dbNet_destroy $current
+    }
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "TRUNK [$net getName]: $removed repair buffers taken off"
+  return $sinks
+}
+
+set scan_port_net [[$::trunk_block findBTerm scan_clk] getNet]
+trunk_unbuffer $scan_port_net
+lassign [trunk_root scan_clk $partitions] scan_port_net scan_pins scan_gate scan_gate_net
+if {[llength $scan_pins] != 8} {
+  error "scan_clk reaches [llength $scan_pins] partition pins, expected 8"
+}
+foreach iterm $scan_pins {
+  $iterm disconnect
+}
+set scan_taps [trunk_tree scan $scan_port_net $root_x $spine_y]
+foreach iterm $scan_pins {
+  set x [lindex [trunk_centre $iterm] 0]
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $::trunk_tap_x $column]) < abs($x - [lindex $::trunk_tap_x $nearest])} {
+      set nearest $column
+    }
+  }
+  $iterm connect [lindex $scan_taps $nearest]
+}
+$scan_gate setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $core_pin_y]
+# Repair sees scan_clk as a clock only once the shift overlay is read
+# (flow/shift_overlay.tcl); until then its port net is held as built
+set_dont_touch [get_nets [$scan_port_net getName]]
+
+# ----------------------------------------------------------------------------
 # Top trunk
 # ----------------------------------------------------------------------------
 
@@ -249,11 +326,11 @@ set ::trunk_ctl_tap [$ctl_tap getName]
 # Legal sites
 # ----------------------------------------------------------------------------
 
-# Only the new buffers and the two muxes move: every other cell is locked
+# Only the new buffers, the two muxes and the scan_clk gate move: every other cell is locked
 # around the legaliser and released after it.
 set locked {}
 foreach inst [$::trunk_block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $::trunk_cells && $inst ne $core_mux && $inst ne $ctl_mux} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $::trunk_cells && $inst ni [list $core_mux $ctl_mux $scan_gate]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -262,7 +339,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-foreach inst [concat $::trunk_cells [list $core_mux $ctl_mux]] {
+foreach inst [concat $::trunk_cells [list $core_mux $ctl_mux $scan_gate]] {
   $inst setPlacementStatus FIRM
 }
 

@@ -439,6 +439,15 @@ if {[llength $partitions]} {
   source flow/clock_balance.tcl
 }
 repair_timing -setup -repair_tns 100
+# Shift mode joins the functional one for hold repair. Setup stays with the
+# functional SDC: with both clocks through the test muxes, a lockup latch
+# whose D scan_clk launches gave its functional max-delay path to the next
+# chain a borrow from scan_clk's edge (-350.6 ps on port 6, no path of
+# either mode)
+source flow/shift_overlay.tcl
+flow_shift_overlay
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

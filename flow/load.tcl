@@ -100,11 +100,21 @@ proc flow_layer_adjustments {} {
 # Design repair
 # ----------------------------------------------------------------------------
 
+set repair_max_slew_ps 320
+
 # A level that spans more than a few hundred microns sets repair_max_wire_um:
 # slew and capacitance alone left the top's configuration bus as one
 # unbuffered net of about 475 um across three partitions (top 5: 1.25 ns of
 # wire delay at SS, setup -418 ps)
+#
+# The register files' Liberty gives their pins a default limit that the timer
+# does not apply to a macro's inputs, so a net into them was held to nothing:
+# top 7 had one BUFx8 driving six read-address pins of bank 7 with 86 fF,
+# 985 ps of slew and 435 ps of wire delay at SS (setup -74.8 ps). Repair
+# holds every pin to the standard cells' own limit (their libraries'
+# default_max_transition, 320 ps) for its run.
 proc flow_repair_design {} {
+  set_max_transition $::repair_max_slew_ps [current_design]
   if {[info exists ::repair_max_wire_um] && $::repair_max_wire_um > 0} {
     repair_design -max_wire_length $::repair_max_wire_um
   } else {

@@ -13,6 +13,16 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
+# Shift mode joins the functional one for hold repair, after the setup
+# repair (flow/shift_overlay.tcl, and flow/cts.tcl for the reason)
+source flow/shift_overlay.tcl
+proc flow_shift_hold {} {
+  flow_shift_overlay
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  puts [format "SHIFT overlay read: setup wns_ps %.1f hold wns_ps %.1f tns_ps %.1f" [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}
+
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
 flow_layer_adjustments
 set_dont_use $dont_use_cells
@@ -45,12 +55,14 @@ if {$route_repair == 1} {
   global_route -start_incremental
   flow_repair_design
   repair_timing -setup -repair_tns 100
+  flow_shift_hold
   repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 } elseif {$route_repair == 2} {
   flow_repair_design
   repair_timing -setup -repair_tns 100
+  flow_shift_hold
   repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100 -max_buffer_percent 40
   detailed_placement
   check_placement -verbose

@@ -135,7 +135,7 @@ set route_adjustment        0.15
 set route_layer_adjustments {M2 0.6 M3 0.5}
 set route_allow_congestion  0
 set route_repair            1
-# One pass (the router counts from 0). Port 6's first pass took 2 h 35 min
-# at a machine load of 17 to 20 and left 24,362 markers, and its second had
-# done a tenth in 26 minutes; port 5's first took 51 minutes.
-set route_detail_iterations 0
+# Passes until no marker is left, 25 at most (the router counts from 0).
+# Port 6's first pass took 2 h 35 min at a machine load of 17 to 20, where
+# port 5's took 51 minutes.
+set route_detail_iterations 24

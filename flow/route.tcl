@@ -17,6 +17,8 @@ source $platform_dir/setRC.tcl
 # repair (flow/shift_overlay.tcl, and flow/cts.tcl for the reason)
 source flow/shift_overlay.tcl
 proc flow_shift_hold {} {
+  estimate_parasitics -global_routing
+  puts [format "FUNCTIONAL setup wns_ps %.1f tns_ps %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max]]
   flow_shift_overlay
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing

@@ -14,8 +14,12 @@
 #   - scan_clk physically exclusive with every functional clock, since the
 #     test clock muxes pass one or the other;
 #   - the proved hold cut of the scan flops' D pins (make scan-select),
-#     restricted to paths that scan_clk launches, so that functional hold on
-#     those pins stays timed.
+#     from registers, as in the shift SDC, and only where scan_clk captures,
+#     so that functional hold on those pins and shift hold from the input
+#     ports stay timed. Cut from scan_clk instead, it took the ports' paths
+#     too, and port 7's global route read shift hold -133.7 ps on 451 such
+#     endpoints (rx3_data into the lane aligner) after a repair that saw
+#     none.
 # Case analysis, derates, drivers, loads and resets of the shift SDC are the
 # functional SDC's already, or belong to sign-off's shift mode alone.
 proc flow_shift_overlay {} {
@@ -67,7 +71,8 @@ proc flow_shift_overlay {} {
 
   set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
   if {[llength $scan_flops]} {
-    set_false_path -hold -from [get_clocks scan_clk] -to [get_pins -of_objects $scan_flops -filter "name == D"]
+    set_false_path -hold -from [all_registers] -through [get_pins -of_objects $scan_flops -filter "name == D"] \
+      -to [get_clocks scan_clk]
   }
   puts "SHIFT overlay: scan_clk with [dict get $counts delay] port delays beside [llength $functional] functional clocks, [llength $scan_flops] scan flops' D hold cut"
 }

@@ -661,7 +661,7 @@ puts "ECO nets held for the route [dict size $held], $copied of them copied\
 # The held route is small, so it takes more passes than the level's own
 # route, whose count is set by the time of a whole route: on tsi_port two
 # passes left 11 markers at three places
-set detail_iterations [expr {max($route_detail_iterations, 4)}]
+set detail_iterations [expr {max([lindex $route_detail_iterations end], 4)}]
 set access_reroutes {}
 set round 0
 while 1 {

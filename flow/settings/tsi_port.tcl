@@ -135,7 +135,8 @@ set route_adjustment        0.15
 set route_layer_adjustments {M2 0.6 M3 0.5}
 set route_allow_congestion  0
 set route_repair            1
-# Passes until no marker is left, 25 at most (the router counts from 0).
-# Port 6's first pass took 2 h 35 min at a machine load of 17 to 20, where
-# port 5's took 51 minutes.
-set route_detail_iterations 24
+# Two calls of the router (flow/detail.tcl): eight passes, the database
+# written, then up to 25 more while markers are left. Port 6's first pass
+# took 2 h 35 min at a machine load of 17 to 20, where port 5's took 51
+# minutes.
+set route_detail_iterations {7 24}

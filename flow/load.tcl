@@ -115,9 +115,71 @@ set repair_max_slew_ps 320
 # default_max_transition, 320 ps) for its run.
 proc flow_repair_design {} {
   set_max_transition $::repair_max_slew_ps [current_design]
+  set options {}
   if {[info exists ::repair_max_wire_um] && $::repair_max_wire_um > 0} {
-    repair_design -max_wire_length $::repair_max_wire_um
-  } else {
-    repair_design
+    set options [list -max_wire_length $::repair_max_wire_um]
   }
+  repair_design {*}$options
+  if {[flow_buffer_macro_inputs] > 0} {
+    repair_design {*}$options
+  }
+}
+
+# Register-file inputs whose driver stands far from them get a buffer of
+# their own beside the pins. Repair sized the driver of a net from the top's
+# request crossbar to six read-address pins of bank 7, 230 to 300 um away,
+# up to BUFx24 and left the net whole: 86 fF, 940 ps of slew at the pins and
+# 415 ps of wire delay at SS (top 8 at its global route, setup -63.5 ps),
+# the path that top 6's sign-off read at -74.5 ps. With the pins' load
+# behind a buffer, the long wire drives one input and repair can repeat it.
+set macro_input_wire_um 60.0
+set macro_input_buffer  BUFx4_ASAP7_75t_R
+
+proc flow_buffer_macro_inputs {} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $::macro_input_wire_um]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match fakeregfile* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+      }
+      dict lappend nets [$net getName] $iterm
+    }
+  }
+  set count 0
+  dict for {name pins} $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {$far <= $limit} {
+      continue
+    }
+    # West of the pins, which lie on the macros' west edges, outside the halo
+    set x [expr {[ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] - 3.0}]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]
+    incr count
+    insert_buffer -buffer_cell $::macro_input_buffer -net [get_nets $name] \
+      -load_pins [lmap iterm $pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+      -location [list $x $y] -buffer_name macro_input_$count -net_name macro_input_${count}_net
+  }
+  # The caller's legalisation places the buffers
+  puts "REPAIR register-file input nets buffered beside their pins: $count"
+  return $count
 }

@@ -135,8 +135,9 @@ set route_adjustment        0.15
 set route_layer_adjustments {M2 0.6 M3 0.5}
 set route_allow_congestion  0
 set route_repair            1
-# Two calls of the router (flow/detail.tcl): eight passes, the database
-# written, then up to 25 more while markers are left. Port 6's first pass
+# Two calls of the router (flow/detail.tcl): one pass, the database
+# written, then up to 25 more while markers are left. Port 7's first pass
+# reached 80% in 75 minutes at 8 threads, with 14,838 markers. Port 6's first pass
 # took 2 h 35 min at a machine load of 17 to 20, where port 5's took 51
 # minutes.
-set route_detail_iterations {7 24}
+set route_detail_iterations {0 24}

@@ -111,9 +111,12 @@ $(BUILD_DIR)/route.odb: flow/detail.tcl $(BUILD_DIR)/grt.odb
 # stage times route.odb at each corner in a session of its own, repairs,
 # routes the changed nets again with every other net held, times the result
 # the same way, and fails when a slack or the router's marker count is worse
-# than before; the failed database is kept as eco_failed.odb. No level names
-# it in the committed settings.
-ECO_LEVELS   ?=
+# than before; the failed database is kept as eco_failed.odb. On a copy of
+# port 5's routed database these sessions took hold from -2.0 to +6.7 ps (SS)
+# and -2.7 to +3.7 ps (FF) with 226 hold buffers, setup and the router's
+# 2,007 markers unchanged, and the comparison passed (repair 187 s, route
+# 2,862 s at three threads). The top has not been tried.
+ECO_LEVELS   ?= tsi_port
 ECO_CORNERS  := SS FF
 FINISH_INPUT := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
 export FINISH_INPUT

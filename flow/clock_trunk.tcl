@@ -92,8 +92,14 @@ proc trunk_run {name input x0 x1 y} {
 # Tree on the spine from a root at the west edge: a node midway between the
 # columns, one for each half and a tap at each column, so that every tap
 # sees the same wire and the same number of stages
-proc trunk_tree {prefix root x_root y} {
+proc trunk_tree {prefix root x_root y {y_pin ""}} {
   lassign $::trunk_tap_x x0 x1 x2 x3
+  # A stage beside the pin: the pin's own driver, weak in the input model
+  # (BUFx4), drove the first 111 um in top 8 (113.6 ps against 47 to 61 ps
+  # for the trunk's other stages)
+  if {$y_pin ne "" && [info exists ::trunk_pin_stage] && $::trunk_pin_stage} {
+    set root [trunk_stage ${prefix}_pin $root $x_root $y_pin]
+  }
   set west   [expr {($x0 + $x1) / 2.0}]
   set east   [expr {($x2 + $x3) / 2.0}]
   set middle [expr {($west + $east) / 2.0}]
@@ -169,7 +175,7 @@ foreach iterm $partition_pins {
 # Partition trunk
 # ----------------------------------------------------------------------------
 
-set partition_taps [trunk_tree port $core_port_net $root_x $spine_y]
+set partition_taps [trunk_tree port $core_port_net $root_x $spine_y $core_pin_y]
 foreach iterm $partition_pins {
   set x [lindex [trunk_centre $iterm] 0]
   set nearest 0
@@ -242,7 +248,7 @@ if {[llength $scan_pins] != 8} {
 foreach iterm $scan_pins {
   $iterm disconnect
 }
-set scan_taps [trunk_tree scan $scan_port_net $root_x $spine_y]
+set scan_taps [trunk_tree scan $scan_port_net $root_x $spine_y [lindex [trunk_centre [$::trunk_block findBTerm scan_clk]] 1]]
 foreach iterm $scan_pins {
   set x [lindex [trunk_centre $iterm] 0]
   set nearest 0
@@ -343,8 +349,12 @@ foreach inst [concat $::trunk_cells [list $core_mux $ctl_mux $scan_gate]] {
   $inst setPlacementStatus FIRM
 }
 
+# The stages beside the pins stand off the spine by design
 set drift 0.0
 foreach inst $::trunk_cells {
+  if {[string match *_pin [$inst getName]]} {
+    continue
+  }
   set drift [expr {max($drift, abs([lindex [trunk_centre $inst] 1] - $spine_y))}]
 }
 if {$drift > 3.0} {

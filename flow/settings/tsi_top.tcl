@@ -109,6 +109,7 @@ set balance_partition_latency_ps 300
 # core_clk and ctl_clk trunks along the band's spine
 set trunk_buffer_cell       BUFx12f_ASAP7_75t_L
 set trunk_repeater_um       110.0
+set trunk_pin_stage         1
 set trunk_top_padding       2
 set trunk_plain_padding     1
 set trunk_ctl_padding       13

@@ -1,0 +1,214 @@
+.. ============================================================================
+.. fifth_round.rst: closure round two, shift mode and the balance
+.. ============================================================================
+
+=========================================================
+Closure, second round: port 7, top 8, shift-mode repair
+=========================================================
+
+1 Runs
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 26
+
+   * - Run
+     - Content
+     - Outcome
+   * - port 7
+     - tsi_port, port 6's placement (synthesis and placement unchanged),
+       clock tree and global route of 8d2829c with the overlay fix of
+       577977c, detailed route of 74705b3 (two calls, eight threads)
+     - sections 2, 3 and 5
+   * - top 8
+     - tsi_top, top 7's placement, clock tree and global route of 8d2829c
+       against port 6's early views, six threads
+     - sections 2, 4 and 5
+   * - diagnostics
+     - timing of each database in one session a mode (the sign-off
+       constraints, SS, placement parasitics), outside the flow, to read
+       what the flow's own figures leave out
+     - sections 3 and 4
+
+2 Clock trees
+=============
+
+The balance now keeps its first target and stops after a round that does
+not lower the skew (design review R15). On port 6's placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 34
+
+   * - core_clk at SS
+     - port 6 (four rounds, moving target)
+     - port 7 (fixed target)
+   * - registers
+     - 303.0 to 345.5 ps
+     - 296.2 to 329.7 ps
+   * - skew
+     - 42.5 ps
+     - 33.5 ps (60.4, 42.1, 33.8, 33.5 by round)
+   * - padding buffers
+     - 2,356
+     - 1,178
+   * - hold buffers at the tree
+     - 1,442
+     - 1,337 (shift mode included)
+   * - cell area
+     - 10,639 um2 (59%)
+     - 10,543 um2 (59%)
+
+The lane clocks stood at 13.4 to 24.2 ps of skew before the balance and
+took 4 buffers (rx3_clk, 24.2 to 22.0 ps, whose second round raised it and
+was the last); tx_clk went from 29.2 to 19.7 ps with 31. Their insertion is
+134 to 183 ps.
+
+At the top, scan_clk now has a trunk of the partition trunk's shape
+(design review R13). Top 8's trunk, stage by stage at SS (placement
+parasitics, clock wires at M5's resistance)::
+
+    port_root_1  x 111.5   113.6 ps   (from the pin, through its BUFx4 model)
+    port_root_2  x 220.9   169.2 ps
+    port_root_3  x 330.3   230.1 ps
+    port_west_1  x 247.8   277.9 ps   port_east_1  x 412.8   277.2 ps
+    port_west_2  x 165.2   328.3 ps   port_east_2  x 495.3   326.7 ps
+    port_tap0_1  x  82.5   381.1 ps   ...          port_tap3_1 x 577.8  379.1 ps
+    u_port0..7/core_clk    406.7 to 409.4 ps
+
+The scan trunk's buffers stand beside these at the same places. The top's
+registers: 122.7 ps of skew before the balance, 43.3, 34.5 and 35.1 ps
+after its three rounds (905 buffers), the taps balanced to 665.4 to
+673.5 ps and ctl_clk's median to 673.9 ps.
+
+3 Partition: shift mode in the repair
+=====================================
+
+The flow repairs in one session with scan_en and test_mode free, on the
+functional constraints, which give scan_clk no clock. Shift paths had no
+hold repair at all. flow/shift_overlay.tcl reads the shift SDC's clock,
+uncertainty and port delays into that session (the delays with
+-add_delay), declares scan_clk physically exclusive with the functional
+clocks and cuts the scan flops' D hold where registers launch and scan_clk
+captures. It is read after the setup repair: in the joined session a
+lockup latch whose D scan_clk launches gives its functional max-delay path
+a borrow from scan_clk's edge (-350.6 ps on port 6, a path of neither
+mode), so setup stays functional.
+
+The first version cut the D hold from the scan_clk clock, which also
+removed the input ports' shift paths. Port 7's first global route then read
+(diagnostic, shift SDC, SS, placement parasitics) shift hold -133.7 ps on
+451 endpoints, rx3_data into the lane aligner, after a repair that had seen
+none. With the cut from registers only (577977c) the joined session shows
+450 violators where the shift SDC shows 451, and the global route was run
+again from the same clock tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - port 7 at its global route
+     - flow (SS and FF, global-route parasitics)
+     - diagnostic (SS, placement parasitics)
+   * - functional setup
+     - +0.2 ps after setup repair (-32.5 before)
+     - +22.3 ps
+   * - functional hold
+     - +2.0 ps (both modes)
+     - +16.5 ps
+   * - shift hold
+     - -102.3 ps before, 684 hold buffers
+     - -26.6 ps on 31 endpoints (rx2_data into the aligner)
+   * - overflow
+     - 0 (M2 55.5%, M3 55.6%, M4 36.3%)
+     -
+
+The two parasitic estimates differ by about 28 ps on the shift input paths;
+sign-off's extraction of the routed port decides.
+
+4 Top: scan_clk trunk and repair
+================================
+
+Top 8's clock tree read setup +0.2 ps and hold +7.9 ps (flow, placement
+parasitics, both modes joined). Shift hold before that repair was
+-192.7 ps, where top 7 had read -803.8 ps with the shift SDC (input ports
+into u_port3 at a scan_clk arrival of 1,320 ps). The repair took 131
+buffers and 94 resizes.
+
+At the first global route the flow read setup -234.6 ps and hold -69.9 ps
+(top 7: -126.0 and -52.3). Repair with every pin held to 320 ps of slew
+inserted 1,011 buffers in 907 nets (top 7: 1,018 in 878), and the setup
+repair then reached 0.0 ps.
+With every pin held to 320 ps the repair still left one net whole that the
+diagnostic read at 86 fF: a BUFx24 beside the request crossbar (x 284 um)
+driving six read-address pins of bank 7 at x 513 to 582 um, 940 ps of slew
+and 415 ps of wire delay at the pins, setup -63.5 ps. The flow's setup
+repair, on the first route's parasitics, had reached 0.0 ps over all paths,
+and top 6's sign-off read this class at -74.5 ps after routing, so the
+flow's estimate is the optimistic one. Repair now buffers each register-file
+input net whose driver stands over 60 um from its pins, beside the pins
+(b667458); on top 8's global-route database that took 66 nets and the path
+read +61.3 ps, and the worst core_clk path moved to bank 3's read address
+(-49.5 ps in the diagnostic, whose clock wires are at the platform's
+resistance rather than M5's, so its clock arrivals are pessimistic). On the
+partition's placement the same rule took 36 nets, PLACE stayed at +9.0 ps
+and check-floorplan passes. Top 8 itself was routed without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - top 8 at its global route
+     - flow (SS and FF, global-route parasitics)
+     - diagnostic (SS, placement parasitics)
+   * - functional setup
+     - -234.6 ps on the first route; 0.0 ps after setup repair on its
+       parasitics; -255.5 ps (both modes joined, not split) on the second
+       route after hold repair
+     - -69.0 ps on 14 endpoints (bank 7's read address)
+   * - functional hold
+     - -6.4 ps after 392 hold buffers (both modes)
+     - -28.2 ps on 10 endpoints (bridge request registers)
+   * - shift hold
+     - in the figure above
+     - -21.9 ps on 41 endpoints (AXI inputs into the slave)
+   * - overflow
+     - 0 after 12 extra rounds (M2 23.3%, M3 18.3%, M4 22.3%)
+     -
+
+5 ECO stage
+===========
+
+The ECO stage's sessions (timing of route.odb at SS and FF, each alone;
+repair; route of the changed nets with every other net held; timing of
+eco.odb; comparison) ran as flow.mk runs them on a copy of port 5's routed
+database, at three threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - figure
+     - route.odb
+     - eco.odb
+   * - setup SS
+     - +18.7 ps
+     - +18.7 ps
+   * - hold SS
+     - -2.0 ps (1 endpoint)
+     - +6.7 ps
+   * - hold FF
+     - -2.7 ps (14 endpoints)
+     - +3.7 ps
+   * - setup FF
+     - +367.3 ps
+     - +367.4 ps
+   * - router markers
+     - 2,007
+     - 2,007 (2,002 standing, 5 where nets were routed again)
+
+226 hold buffers (241 cells), 482 nets routed again (241 new, 241 unwired
+by the resizer), 50,845 nets held; repair 187 s, detailed route 2,862 s.
+The comparison passed, and ECO_LEVELS now names tsi_port (709f507). The
+top's ECO has not been tried.

@@ -310,11 +310,30 @@ if {$eco_step eq "repair"} {
 
   global_route -start_incremental
 
+  # Slew first, every pin held to the standard cells' limit as in the flow
+  # (flow/load.tcl): port 7's sign-off read 64 to 93 pins over 320 ps, worst
+  # the scan enable at the clock-gate clones' SE pins (375 ps at SS)
+  set_max_transition $repair_max_slew_ps [current_design]
+  utl::teeStringBegin
+  repair_design
+  set design_text [utl::teeStringEnd]
+  set output [open $build_dir/eco_design.rpt w]
+  puts $output "# slew and capacitance repair on the routed database, limit $repair_max_slew_ps ps"
+  foreach line [eco_resizer_lines $design_text] {
+    puts $output $line
+  }
+  close $output
+
   utl::teeStringBegin
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
   set setup_text [utl::teeStringEnd]
   eco_report_repair $build_dir/eco_setup.rpt setup $margins [eco_resizer_lines $setup_text] \
     [eco_left_endpoints max $setup_margin_ps]
+
+  # Shift mode joins for hold, as in the flow's stages (flow/shift_overlay.tcl)
+  source flow/shift_overlay.tcl
+  flow_shift_overlay
+  set_propagated_clock [all_clocks]
 
   utl::teeStringBegin
   repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -repair_tns 100 \

@@ -113,11 +113,18 @@ set repair_max_slew_ps 320
 # 985 ps of slew and 435 ps of wire delay at SS (setup -74.8 ps). Repair
 # holds every pin to the standard cells' own limit (their libraries'
 # default_max_transition, 320 ps) for its run.
+#
+# Repair works on estimated parasitics, which read slews low: port 7's
+# sign-off read 64 to 93 pins over 320 ps after extraction (worst 375 ps, the
+# scan enable at clock-gate clones' SE pins) after a global-route repair at
+# the bare limit. Repair therefore aims at 80% of the limit.
+set repair_slew_margin_pct 20
+
 proc flow_repair_design {} {
   set_max_transition $::repair_max_slew_ps [current_design]
-  set options {}
+  set options [list -slew_margin $::repair_slew_margin_pct]
   if {[info exists ::repair_max_wire_um] && $::repair_max_wire_um > 0} {
-    set options [list -max_wire_length $::repair_max_wire_um]
+    lappend options -max_wire_length $::repair_max_wire_um
   }
   repair_design {*}$options
   if {[flow_buffer_macro_inputs] > 0} {

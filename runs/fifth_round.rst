@@ -212,3 +212,84 @@ database, at three threads:
 by the resizer), 50,845 nets held; repair 187 s, detailed route 2,862 s.
 The comparison passed, and ECO_LEVELS now names tsi_port (709f507). The
 top's ECO has not been tried.
+
+6 Partition: detailed route and finish
+======================================
+
+Port 7's first detailed pass (the router's first call, eight threads, next
+to top 8's router at six) took 1 h 47 min and left 23,861 markers; port 6's
+first pass had counted the same at each tenth up to 60% (5,451 at 30%,
+10,981 and 11,236 at 60%). By kind and layer (the router's report; the
+second column counts those with a supply net)::
+
+      5397      0  Lef58EolKeepOut M2
+      3254    679  Metal Spacing M3
+      2440      0  Recheck M2
+      2236    647  Metal Spacing M2
+      1809      0  Recheck M3
+      1254    141  Metal Spacing M4
+      1126      0  Short M2
+       899    112  Short M3
+       887     89  Lef58EolKeepOut M4
+       687      0  Recheck M4
+       678    155  Short M4
+       673      0  Lef58SpacingEndOfLine M2
+
+By layer: M2 11,872, M3 6,681, M4 3,680, M5 502, vias 987. A second call
+of the router could not end within the session and was stopped; the first
+call's database was finished. The finish stage (fill, extraction, SS and
+FF in one session) read setup +24.3 ps and hold -7.1 ps. The layout
+picture is runs/tsi_port7_route.png.
+
+7 Partition sign-off
+====================
+
+``signoff run signoff/tsi_port.toml --only`` on port 7 (lock, size, equiv,
+structure, crossings, placement, macros, grid, routing, antenna, power, ir,
+corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, goals), with build/tsi_port pointing at port 7. Left out this
+round: the function group (bench, coverage and mutants, which CI runs on
+every landing), gatesim and rtl (an hour each at port 5), and drc and lvs,
+which port 7's 23,861 markers decide already. Verdict SIGNOFF FAIL: ir and
+clocks failed only because nothing fails under their pending rows any more
+(the rows are removed); routing, slack and electrical are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 30
+
+   * - check
+     - port 7
+     - port 5 (earlier sign-off)
+   * - ir
+     - pass: VDD 0.762%, VSS 0.782% (at most 1%), worst at
+       clkbuf_leaf_435_clk; 79.8 mW in the workload
+     - 1.63% and 1.48%
+   * - clocks
+     - pass: core_clk mean arrival 278.9 ps at SS, port skew 19.6 ps
+       (at most 50), clock slew 38.7 ps at TT (at most 60); scan_clk
+       mean 385.8 ps at SS, port skew 33.8 ps
+     - 16 pins over 60 ps at TT
+   * - slack
+     - open: setup +24.3 ps (SS); hold +17.0 ps (SS), +7.7 ps (TT),
+       -3.6 ps at FF on 2 endpoints, in both modes (tx buffer 0's write
+       address into its register file); shift setup +4.51 ns
+     - hold -5.7 ps; shift hold -71.4 ps on 180 endpoints
+   * - electrical
+     - open: 93 (SS), 64 (TT), 83 (FF) pins over 320 ps, worst 381 ps at
+       FF on the scan enable at clock-gate clones' SE pins
+     - 33 to 70 pins, worst 341 ps
+   * - routing
+     - open: 4 of 36 items, 12,232 violations as sign-off counts them
+     - 2,007 router markers
+   * - crossings, structure, equiv, sdc, constrained, exceptions, grid,
+       macros, placement, power, corners, parasitics, goals, size, lock
+     - pass (utilisation 59.0%, 47,093 placed cells, 345 mm of wire)
+     -
+
+The shift-mode hold of the partition, -71.4 ps on 180 endpoints at port 5,
+is met: the flow's repair now sees shift mode (section 3). The clock-gate
+clones took the scan enable to 1,141 more SE pins after placement's repair
+had buffered its net, and the global-route repair at the bare limit left
+the slews that extraction reads over it; repair now aims at 80% of the
+limit.

@@ -10,18 +10,17 @@ which every egress port maps clients from any bank back onto its own lanes.
 
 The design is **not signed off**. The first full pass is done (run records "First full pass, second round:
 GDS and sign-off" and "First full pass, third round: top 6 and the top's whole sign-off"): both levels were
-built to GDS and `signoff run` ran whole on each in both modes, tsi_port (port 5) SIGNOFF OPEN and tsi_top
-(top 5) with every failing item on the pending list. Closure has begun (run record "Closure, first round:
-port 6, top 7 and the checks"). The clock trees are now built as structures at both levels (clock gates
-cloned to leaf level, no builder balance across them, each tree node padded by measured arrival after every
-legalisation), which took the partition's core_clk from 492 to 606 ps (port 5, routed) to 303 to 346 ps at
-its clock tree (port 6), and the top's registers to 717 to 749 ps with 32 ps of spread (top 7). The power
-grid follows a breakdown of the drop by layer (`runs/ir_breakdown.rst`): register-file straps, a denser
-upper grid at the top and split partition supply pins. The crossings and structure checks pass at the
-partition and, but for eight bits that the RTL now drops, at the top; shift-mode hold on the scan flops'
-functional inputs is cut with a proof (`make scan-select`). Every miss stands in `signoff/pending` with its
-figure. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); the changes since, each with
-its reason, are the bridge's answer bit 31 (8088f14) and the partitions' scan chain order (f3fdac4).
+built to GDS and `signoff run` ran whole on each in both modes. Closure is in its second round (run records
+"Closure, first round: port 6, top 7 and the checks" and "Closure, second round: port 7, top 8, shift-mode
+repair"). The clock trees are built as structures at both levels (clock gates cloned to leaf level, each
+tree node padded by measured arrival after every legalisation, to the first round's target), the top has a
+scan_clk trunk, and the flow's hold repair sees shift mode beside the functional one. On port 7, routed with
+one detailed pass, sign-off's ir, clocks, crossings, structure, equivalence and constraint checks pass,
+setup is met and shift-mode hold with it; hold at FF misses by 3.6 ps on 2 endpoints, 64 to 93 pins stand
+over the slew limit, and the router's 23,861 markers keep routing, DRC and LVS open. The ECO stage passed
+its own comparison on a copy of port 5 and is on for the partition. Every miss stands in `signoff/pending`
+with its figure. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); the changes since, each
+with its reason, are the bridge's answer bit 31 (8088f14) and the partitions' scan chain order (f3fdac4).
 
 ## Targets and results
 
@@ -42,13 +41,13 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Partition utilization | 52% | 51.9% at the floorplan (scan flops in), 53% placed, 60.0% finished | CI run of 7ad5dd8, placement; sign-off run of port 5 |
 | core_clk WNS at placement, SS, 5% OCV, ideal clocks | >= -50 ps | +9.4 ps (tsi_port), -1.3 ps (tsi_top) | CI run of 7ad5dd8 (tsi_port), tsi_top 2 placement |
 | Middle band routing (design review R10) | no overflow | 0 with a band of 120 um (25,482 at 80 um) | tsi_top global route, runs/top_placement.rst section 8; top 3 of runs/first_pass.rst |
-| core_clk insertion delay and skew | <= 600 ps, <= 100 ps | through the hierarchy 875.4 ps and 193.2 ps at SS, 591.2 ps and 152.5 ps at FF (port 5 and top 6); at the clock-tree stage of port 6 the partition's registers read 303 to 346 ps at SS (42.5 ps), and top 7's registers 717 to 749 ps with the partition pins at 407 to 409 ps, so the hierarchy misses 600 ps (design review R14) | `make clock-tree` on port 5 and top 6; BALANCE and TRUNK lines of port 6's and top 7's clock-tree logs (commit f3fdac4, 4d38580) |
+| core_clk insertion delay and skew | <= 600 ps, <= 100 ps | through the hierarchy 875.4 ps and 193.2 ps at SS, 591.2 ps and 152.5 ps at FF (port 5 and top 6); port 7 alone after routing: core_clk mean arrival 278.9 ps at SS from its pin, port skew 19.6 ps (sign-off clocks); at the clock-tree stage port 7's registers read 296 to 330 ps (33.5 ps), and top 8's registers 713 to 748 ps with the partition pins at 407 to 409 ps, so the hierarchy misses 600 ps (design review R14: the trunk alone needs about 330 ps even on M7) | `make clock-tree` on port 5 and top 6; sign-off clocks of port 7; BALANCE and TRUNK lines of port 7's and top 8's clock-tree logs (commit 8d2829c) |
 | rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | 40 clocks, worst 182.6 ps from the partition pin, 34.8 ps skew, at SS | `make clock-tree` on port 5 and top 6 |
 | Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | 128 buses; worst 140.4 ps to the first stage and 63.2 ps spread at SS, 71.6 and 30.6 ps at FF | `make gray-bus` on port 5 with top 5 and with top 6 (the check's delay now excludes the launch clock's latency: run record "First full pass, third round: top 6 and the top's whole sign-off", section 8) |
-| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 1.63% VDD in the sign-off run's workload (port 5), 0.565% with the register-file straps of f3fdac4; tsi_top 9.34% and 9.71% (top 5), 2.13% and 1.96% with the grid of f3fdac4, 1.29% and 1.04% with the split partition pins of 3e1e4fa, all in the layer breakdown's model of the sign-off workload, not yet in a sign-off run | sign-off ir on port 5 and top 5; `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
+| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.762% VDD and 0.782% VSS in sign-off's ir check (port 7, register-file straps of f3fdac4, split supply pins; port 5: 1.63%); tsi_top 9.34% and 9.71% (top 5), 2.13% and 1.96% with the grid of f3fdac4, 1.29% and 1.04% with the split partition pins of 3e1e4fa, all in the layer breakdown's model of the sign-off workload, not yet in a sign-off run | sign-off ir on port 7 (commit 16c40d4) and top 5; `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
 | Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |
 | Crossbar hop, bank register to egress column (R11) | met at SS | +281.3 ps worst slack | tsi_top placement |
-| core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +18.7 ps and -5.7 ps (port 5); tsi_top -74.5 ps and -62.9 ps (top 6; top 5: -418.0 ps and -33.2 ps) | finish stage of port 5, top 5 and top 6, partition views |
+| core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +24.3 ps and -3.6 ps on 2 endpoints, shift mode met (port 7's sign-off; port 5: +18.7 ps and -5.7 ps, shift hold -71.4 ps); tsi_top -74.5 ps and -62.9 ps (top 6; top 5: -418.0 ps and -33.2 ps) | sign-off slack of port 7 (commit 16c40d4); finish stage of top 5 and top 6, partition views |
 
 Figures that rest on the register files' typical-only timing view are estimates.
 
@@ -56,7 +55,7 @@ Figures that rest on the register files' typical-only timing view are estimates.
 
 | Level | Outline | Macros | Picture |
 |---|---|---|---|
-| tsi_port | 155.088 x 119.880 um die (core 152.928 x 117.720 um at 51.9%) | 10 fakeregfile_64x64 | `runs/tsi_port_place.png`, routed `runs/tsi_port_route.png` (port 5), at the clock tree `runs/tsi_port6_cts.png` (port 6) |
+| tsi_port | 155.088 x 119.880 um die (core 152.928 x 117.720 um at 51.9%) | 10 fakeregfile_64x64 | `runs/tsi_port_place.png`, routed `runs/tsi_port_route.png` (port 5) and `runs/tsi_port7_route.png` (port 7, one detailed pass), at the clock tree `runs/tsi_port6_cts.png` (port 6) |
 | tsi_top | 660.528 x 369.900 um die, band 120 um | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png`, routed `runs/tsi_top_route.png` (top 5) and `runs/tsi_top6_route.png` (top 6) |
 
 ## Tools
@@ -94,22 +93,24 @@ Each own check has a `-case` target that runs it on a bad input and expects it t
 
 Every miss is listed in `signoff/pending` with its figure. The main ones are:
 
-- core_clk through the hierarchy: the trunk reaches the partition pins at about 408 ps at SS and the
-  partition's tree adds 275 to 318 ps, so no balance reaches the 600 ps limit; the trunk and the
-  partition tree need a new budget (design review R14). The balance's rounds after the second made the
-  skew worse again (R15).
-- Shift mode at the top: scan_clk has no tree, since the functional constraints hold it low and repair
-  leaves the net unbuffered (R13); chain hops between partitions miss hold by up to 546 ps at the clock
-  tree of top 7. At the partition the input-port paths and two scan inputs still miss (-71.4 ps, port 5).
-- Detailed routing: port 6 left 24,362 markers after its first pass (port 5 2,007 after two), and the
-  top about 23,000 after one; routing, DRC and LVS carry them. The partition's pass took 2 h 35 min at a
-  machine load of 17 to 20.
-- IR drop: the grid of f3fdac4 with split pins (3e1e4fa) reads 1.29% at the top and 0.565% at the
-  partition in the layer breakdown, but no sign-off ir run has been made on a database with both.
+- core_clk through the hierarchy: the trunk reaches the partition pins at about 408 ps at SS (384 ps with
+  the stage beside the pin now in the flow) and the partition's tree adds about 280 to 330 ps, so no
+  balance reaches the 600 ps limit. Even at M7's resistance the trunk alone needs about 330 ps; the next
+  budget puts the trunk on M7 and asks about 270 ps of the partition (design review R14).
+- Detailed routing: port 7 left 23,861 markers after its one pass of 1 h 47 min (5,397 of them end-of-line
+  keep-out on M2), port 6 24,362 (port 5 2,007 after two passes), and the top about 23,000 after one;
+  routing, DRC and LVS carry them, and a second pass does not fit in a session at this speed.
+- Partition timing (port 7): hold at FF misses by 3.6 ps on 2 endpoints, and 64 to 93 pins stand over the
+  320 ps slew limit, most of them the scan enable at clock-gate clones' SE pins; repair now aims at 80% of
+  the limit, and the ECO stage, which passed its comparison on a copy of port 5, repairs slew first.
+- Shift mode at the top: scan_clk now has a trunk (R13), and the flow's hold repair sees shift mode at both
+  levels; top 8's clock tree read shift hold -192.7 ps before repair where top 7 read -803.8 ps. A sign-off
+  of a routed top with it is still to come.
+- IR drop: the partition passes (0.762%, port 7); the top's grid of f3fdac4 with split pins reads 1.29% in
+  the layer breakdown, with no sign-off ir run on it yet.
 - Crossings at the top: eight from cfg_rdata[31] remain on top 6; the RTL no longer registers that bit,
-  and a top built from it (top 7) must show them gone.
-- The ECO stage (flow/eco.tcl) routes the changed nets and holds the others, but no run has passed its
-  own comparison yet; no level enables it.
+  and a top built from it must show them gone in a sign-off run.
+- The ECO stage of the top has not been tried.
 - The bench runs take 424 s and 441 s against the aim of 40 s; rewriting the clock gates as enables in a
   copy of the RTL gave 122 s, which would be an RTL change against the architecture's clock gating.
 - Four mutants of each draw survive, at both levels, with no margin to the bar; the survivors are listed

@@ -293,3 +293,63 @@ clones took the scan enable to 1,141 more SE pins after placement's repair
 had buffered its net, and the global-route repair at the bare limit left
 the slews that extraction reads over it; repair now aims at 80% of the
 limit.
+
+8 Partition: ECO stage on the routed database
+=============================================
+
+The ECO stage (now with a slew repair at 320 ps first and the shift overlay
+for its hold repair) ran on a copy of port 7's routed database, as flow.mk
+runs it, at four threads. Its own timing sessions of route.odb read the
+same figures as sign-off (setup +24.3 ps at SS, hold +17.0 ps at SS and
+-3.6 ps at FF on 2 endpoints):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - figure
+     - route.odb
+     - eco.odb
+   * - setup SS
+     - +24.3 ps
+     - +24.4 ps
+   * - hold SS
+     - +17.0 ps
+     - +18.1 ps
+   * - hold FF
+     - -3.6 ps (2 endpoints)
+     - +4.0 ps
+   * - setup FF
+     - +375.8 ps
+     - +368.8 ps
+   * - router markers
+     - 23,861
+     - 23,713
+
+81 hold buffers and 5 slew buffers (86 cells), 171 nets routed again;
+repair 238 s, route 1,319 s; the comparison passed. The slew repair found 4
+violations only: on the routed database it has no estimate of its own
+(EST-0027) and falls back to wire-load models, so the 64 to 93 pins that
+sign-off reads over the limit stay. The finished ECO database was not
+signed off this round (build/tsi_port stayed on port 7's routed database,
+which the top's sign-off read at the same time).
+
+9 Top: detailed route and finish
+================================
+
+Top 8's first detailed pass took 2 h 34 min at six threads, beside port
+7's router, and left 30,870 markers (top 6: 23,183 at eight threads)::
+
+      7689      0  Lef58EolKeepOut M2
+      3942    812  Metal Spacing M2
+      3084    871  Metal Spacing M3
+      2722      1  Short M2
+      2122      0  Recheck M2
+      1459      0  Recheck M3
+      1352      0  Lef58SpacingEndOfLine M2
+      1350    106  Short M3
+       637    390  Short M6
+
+By layer: M2 17,827, M3 7,293, M4 2,758, M6 892, M5 670. The finish stage
+(SS and FF in one session, against port 6's early views) read setup
+-179.7 ps and hold -20.4 ps.

@@ -37,6 +37,13 @@ tsi_port 6 (4d38580)           global route  +2.0      0          +3.2   0      
 tsi_top 7 (3e1e4fa)            placement     +2.5      0                                   168,793 um2
 tsi_top 7 (3e1e4fa)            clock tree    +0.5      0          +8.3                     169,758 um2
 tsi_top 7 (3e1e4fa)            global route  -143.6    -4,839.9   -11.6  0                 (repaired)
+tsi_port 7 (8d2829c)           clock tree    -349.2    -1,669.9   +3.8                     10,543 um2, 59%
+tsi_port 7 (577977c)           global route  +0.2      0          +2.0   0                 (functional setup)
+tsi_port 7 (74705b3)           sign-off      +24.3     0          -3.6   0         23,861  8,165 um2 cells, 59.0%
+tsi_port 7, ECO (16c40d4)      ECO timing    +24.4     0          +4.0             23,713  86 cells added
+tsi_top 8 (8d2829c)            clock tree    +0.2      0          +7.9                     170,699 um2, 71%
+tsi_top 8 (8d2829c)            global route  -255.5    -3,602.1   -6.4   0                 (both modes joined)
+tsi_top 8 (74705b3)            finish        -179.7    -2,143.7   -20.4            30,870  (one pass)
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -46,6 +53,13 @@ round of closure (run record "Closure, first round: port 6, top 7 and the
 checks"; top 7 against port 6's early views of its clock tree): SS
 and FF together with propagated clocks and extracted parasitics, hold in
 the Hold column, DRC as the detailed router's markers.
+
+Port 7 and top 8 are the second round of closure (run record "Closure,
+second round: port 7, top 8, shift-mode repair"): port 7's clock-tree setup
+figure is the joined session's lockup-latch borrow (section 3 there), its
+global-route setup the functional one before the shift overlay, and its
+sign-off row signoff's slack check (setup at SS, hold at FF); top 8 against
+port 6's early views.
 
 The CI run is the flow of commit 7ad5dd8 in a clean clone, after the
 demapper fix of record 2.4. The top runs are recorded in top_placement.rst (core_clk figures; the

@@ -353,3 +353,5 @@ Top 8's first detailed pass took 2 h 34 min at six threads, beside port
 By layer: M2 17,827, M3 7,293, M4 2,758, M6 892, M5 670. The finish stage
 (SS and FF in one session, against port 6's early views) read setup
 -179.7 ps and hold -20.4 ps.
+The layout picture is runs/tsi_top8_route.png (the partitions drawn as
+their outlines).

@@ -6,7 +6,7 @@ four 27.95 Gb/s lanes per direction, deskew and descramble the line, and demap u
 their own bank. The top (`tsi_top`) holds the eight banks of 384 words and a 128-bit 8x8 crossbar through
 which every egress port maps clients from any bank back onto its own lanes.
 
-![tsi_top after routing (top 6)](runs/tsi_top6_route.png)
+![tsi_top after one detailed pass (top 8)](runs/tsi_top8_route.png)
 
 The design is **not signed off**. The first full pass is done (run records "First full pass, second round:
 GDS and sign-off" and "First full pass, third round: top 6 and the top's whole sign-off"): both levels were
@@ -56,7 +56,7 @@ Figures that rest on the register files' typical-only timing view are estimates.
 | Level | Outline | Macros | Picture |
 |---|---|---|---|
 | tsi_port | 155.088 x 119.880 um die (core 152.928 x 117.720 um at 51.9%) | 10 fakeregfile_64x64 | `runs/tsi_port_place.png`, routed `runs/tsi_port_route.png` (port 5) and `runs/tsi_port7_route.png` (port 7, one detailed pass), at the clock tree `runs/tsi_port6_cts.png` (port 6) |
-| tsi_top | 660.528 x 369.900 um die, band 120 um | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png`, routed `runs/tsi_top_route.png` (top 5) and `runs/tsi_top6_route.png` (top 6) |
+| tsi_top | 660.528 x 369.900 um die, band 120 um | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png`, routed `runs/tsi_top_route.png` (top 5), `runs/tsi_top6_route.png` (top 6) and `runs/tsi_top8_route.png` (top 8, one detailed pass) |
 
 ## Tools
 

@@ -355,3 +355,43 @@ By layer: M2 17,827, M3 7,293, M4 2,758, M6 892, M5 670. The finish stage
 -179.7 ps and hold -20.4 ps.
 The layout picture is runs/tsi_top8_route.png (the partitions drawn as
 their outlines).
+
+10 Top sign-off
+===============
+
+``signoff run signoff/tsi_top.toml --only`` on top 8 (structure,
+crossings, placement, macros, grid, routing, antenna, power, ir, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+goals), with build/tsi_port on port 7 (routed, before its ECO) and
+build/tsi_top on top 8. Results as they stood when this record was
+written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 72
+
+   * - check
+     - top 8
+   * - crossings
+     - pass but for the pending row: the eight cfg_rdata[31] crossings of
+       top 6 are gone (the row is removed)
+   * - structure, placement, grid, corners, parasitics, power
+     - pass
+   * - macros
+     - fail: top 8 was built against port 6's early LEF and is compared
+       with port 7's final one (14 obstruction sets differ); listed
+   * - slack
+     - open: setup -291.9 ps at SS on 126 endpoints, worst cfg_wdata[19]
+       into u_port7, of which 490 ps lie on one stretch of the bus (a
+       BUFx6f driving 96 fF, 1,063 ps of slew at the next buffer); output
+       setup -36.6 ps (scan_out[3]); hold -18.2 ps at FF on 26 endpoints
+       (bank 2's register-file write data); shift hold -75.8 ps at SS on 70
+       endpoints (AXI inputs into the slave)
+   * - electrical
+     - open: 92 pins over 320 ps at SS, 12 at TT, 13 at FF
+   * - routing, ir, clocks, sdc, constrained, exceptions, goals
+     - still running when this record was written
+
+The configuration bus's unrepeated stretch is the same class as the
+register-file nets of section 4: repair at the global route took its slew
+from an estimate, and the extracted wire reads far over it.

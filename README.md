@@ -103,13 +103,18 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
 - Partition timing (port 7): hold at FF misses by 3.6 ps on 2 endpoints, and 64 to 93 pins stand over the
   320 ps slew limit, most of them the scan enable at clock-gate clones' SE pins; repair now aims at 80% of
   the limit, and the ECO stage, which passed its comparison on a copy of port 5, repairs slew first.
+- Top timing (top 8 after one detailed pass, sign-off against port 7): setup -291.9 ps at SS on 126
+  endpoints, most of it one unrepeated stretch of the configuration write bus to u_port7 (490 ps); hold
+  -18.2 ps at FF on 26 endpoints; 92 pins over the slew limit at SS. Repair now buffers register-file
+  inputs far from their driver and aims at 80% of the slew limit, not yet in a top run.
 - Shift mode at the top: scan_clk now has a trunk (R13), and the flow's hold repair sees shift mode at both
-  levels; top 8's clock tree read shift hold -192.7 ps before repair where top 7 read -803.8 ps. A sign-off
-  of a routed top with it is still to come.
+  levels; top 8's sign-off reads shift hold -75.8 ps on 70 endpoints (AXI inputs), where top 7 read
+  -803.8 ps at its global route.
 - IR drop: the partition passes (0.762%, port 7); the top's grid of f3fdac4 with split pins reads 1.29% in
   the layer breakdown, with no sign-off ir run on it yet.
-- Crossings at the top: eight from cfg_rdata[31] remain on top 6; the RTL no longer registers that bit,
-  and a top built from it must show them gone in a sign-off run.
+- Crossings at the top pass on top 8: the eight from cfg_rdata[31] are gone with the bridge change.
+- Top 8 was built against port 6's early LEF and signed off with port 7's final one, so its macros check
+  fails on the obstructions; in `make signoff` both come from one partition build.
 - The ECO stage of the top has not been tried.
 - The bench runs take 424 s and 441 s against the aim of 40 s; rewriting the clock gates as enables in a
   copy of the RTL gave 122 s, which would be an RTL change against the architecture's clock gating.

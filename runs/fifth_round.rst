@@ -389,7 +389,11 @@ written:
        endpoints (AXI inputs into the slave)
    * - electrical
      - open: 92 pins over 320 ps at SS, 12 at TT, 13 at FF
-   * - routing, ir, clocks, sdc, constrained, exceptions, goals
+   * - ir
+     - pass: VDD 1.40% (9.77 mV), VSS 1.31% (9.18 mV) against the top's
+       1.5% share, fed at the 1,195 and 1,150 bump points of
+       power.sources (top 5: 9.34% and 9.71%); the row is removed
+   * - routing, clocks, sdc, constrained, exceptions, goals
      - still running when this record was written
 
 The configuration bus's unrepeated stretch is the same class as the

@@ -44,7 +44,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | core_clk insertion delay and skew | <= 600 ps, <= 100 ps | through the hierarchy 875.4 ps and 193.2 ps at SS, 591.2 ps and 152.5 ps at FF (port 5 and top 6); port 7 alone after routing: core_clk mean arrival 278.9 ps at SS from its pin, port skew 19.6 ps (sign-off clocks); at the clock-tree stage port 7's registers read 296 to 330 ps (33.5 ps), and top 8's registers 713 to 748 ps with the partition pins at 407 to 409 ps, so the hierarchy misses 600 ps (design review R14: the trunk alone needs about 330 ps even on M7) | `make clock-tree` on port 5 and top 6; sign-off clocks of port 7; BALANCE and TRUNK lines of port 7's and top 8's clock-tree logs (commit 8d2829c) |
 | rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | 40 clocks, worst 182.6 ps from the partition pin, 34.8 ps skew, at SS | `make clock-tree` on port 5 and top 6 |
 | Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | 128 buses; worst 140.4 ps to the first stage and 63.2 ps spread at SS, 71.6 and 30.6 ps at FF | `make gray-bus` on port 5 with top 5 and with top 6 (the check's delay now excludes the launch clock's latency: run record "First full pass, third round: top 6 and the top's whole sign-off", section 8) |
-| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.762% VDD and 0.782% VSS in sign-off's ir check (port 7, register-file straps of f3fdac4, split supply pins; port 5: 1.63%); tsi_top 9.34% and 9.71% (top 5), 2.13% and 1.96% with the grid of f3fdac4, 1.29% and 1.04% with the split partition pins of 3e1e4fa, all in the layer breakdown's model of the sign-off workload, not yet in a sign-off run | sign-off ir on port 7 (commit 16c40d4) and top 5; `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
+| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.762% VDD and 0.782% VSS in sign-off's ir check (port 7, register-file straps of f3fdac4, split supply pins; port 5: 1.63%); tsi_top 1.40% VDD and 1.31% VSS in sign-off's ir check (top 8, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 5: 9.34% and 9.71%) | sign-off ir on port 7 (commit 16c40d4) and top 8 (commit d228ac5); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
 | Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |
 | Crossbar hop, bank register to egress column (R11) | met at SS | +281.3 ps worst slack | tsi_top placement |
 | core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +24.3 ps and -3.6 ps on 2 endpoints, shift mode met (port 7's sign-off; port 5: +18.7 ps and -5.7 ps, shift hold -71.4 ps); tsi_top -74.5 ps and -62.9 ps (top 6; top 5: -418.0 ps and -33.2 ps) | sign-off slack of port 7 (commit 16c40d4); finish stage of top 5 and top 6, partition views |
@@ -110,8 +110,8 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
 - Shift mode at the top: scan_clk now has a trunk (R13), and the flow's hold repair sees shift mode at both
   levels; top 8's sign-off reads shift hold -75.8 ps on 70 endpoints (AXI inputs), where top 7 read
   -803.8 ps at its global route.
-- IR drop: the partition passes (0.762%, port 7); the top's grid of f3fdac4 with split pins reads 1.29% in
-  the layer breakdown, with no sign-off ir run on it yet.
+- IR drop passes sign-off at both levels on the new grids: port 7 0.762% and 0.782%, top 8 1.40% and
+  1.31% against the 1.5% share; the own check of the two added up has not been run on them.
 - Crossings at the top pass on top 8: the eight from cfg_rdata[31] are gone with the bridge change.
 - Top 8 was built against port 6's early LEF and signed off with port 7's final one, so its macros check
   fails on the obstructions; in `make signoff` both come from one partition build.

@@ -17,7 +17,9 @@ tree node padded by measured arrival after every legalisation, to the first roun
 scan_clk trunk, and the flow's hold repair sees shift mode beside the functional one. On port 7, routed with
 one detailed pass, sign-off's ir, clocks, crossings, structure, equivalence and constraint checks pass,
 setup is met and shift-mode hold with it; hold at FF misses by 3.6 ps on 2 endpoints, 64 to 93 pins stand
-over the slew limit, and the router's 23,861 markers keep routing, DRC and LVS open. The ECO stage passed
+over the slew limit, and the router's 23,861 markers keep routing, DRC and LVS open. On top 8, against port
+7, sign-off's ir (1.40%), crossings and structure pass, and setup (-291.9 ps), hold and slew are open. The
+ECO stage passed
 its own comparison on a copy of port 5 and is on for the partition. Every miss stands in `signoff/pending`
 with its figure. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); the changes since, each
 with its reason, are the bridge's answer bit 31 (8088f14) and the partitions' scan chain order (f3fdac4).

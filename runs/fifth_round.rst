@@ -77,7 +77,13 @@ parasitics, clock wires at M5's resistance)::
     port_tap0_1  x  82.5   381.1 ps   ...          port_tap3_1 x 577.8  379.1 ps
     u_port0..7/core_clk    406.7 to 409.4 ps
 
-The scan trunk's buffers stand beside these at the same places. The top's
+The scan trunk's buffers stand beside these at the same places. The trunk
+alone, built on top 8's placement in a diagnostic session, gave these pin
+arrivals (u_port3, SS): 383.2 ps with a BUFx12f beside the pin (now in the
+flow, 04dd0ed); BUFx16f at 110 um 392.1 ps, BUFx24 at 110 or 150 um
+420.1 ps, BUFx12f at 80 um 417.1 ps; with the clock wires at M7's
+resistance 326.4 ps (M6: 345.7 ps). These set the next budget (design
+review R14). The top's
 registers: 122.7 ps of skew before the balance, 43.3, 34.5 and 35.1 ps
 after its three rounds (905 buffers), the taps balanced to 665.4 to
 673.5 ps and ctl_clk's median to 673.9 ps.
@@ -399,3 +405,13 @@ written:
 The configuration bus's unrepeated stretch is the same class as the
 register-file nets of section 4: repair at the global route took its slew
 from an estimate, and the extracted wire reads far over it.
+
+11 Top 9, not judged
+====================
+
+Top 9 (top 7's placement, port 7's clock-tree views, the trunk's pin stage
+and the register-file input buffering) reached its global route on this
+machine: clock tree setup -0.8 ps and hold -10.3 ps; at the global route 65
+register-file input nets buffered, functional setup +0.1 ps after the setup
+repair, and -273.7 ps setup and -25.7 ps hold with both modes joined after
+the hold repair. It was not routed or read further in this round.

@@ -7,25 +7,23 @@ source flow/load.tcl
 
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
 
-# route_detail_iterations lists the last pass of each call of the router (it
-# counts from 0). The database is written after each call, so that a run
-# stopped in a later call keeps what the earlier ones reached; a later call
-# starts from the wires of the one before and runs only while markers are
-# left. Each call writes its markers (route_drc.rpt, and route_drc.rpt-N for
-# each pass, to be read while the run goes on).
-set call 0
-foreach last_pass $route_detail_iterations {
-  incr call
-  if {$call > 1} {
-    set markers [detailed_route_num_drvs]
-    puts "DETAIL call $call: $markers markers left"
-    if {$markers == 0} {
-      break
-    }
-  }
-  detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $last_pass -verbose 1 \
-    -drc_report_iter_step 1
-  check_antennas
-  write_db $build_dir/route.odb
-  puts "DETAIL call $call written: [detailed_route_num_drvs] markers"
+# The router starts from the guides on every call: a call on port 7's routed
+# database assigned tracks for all 459,140 wires again and began pass 0 anew,
+# so a second call repairs nothing that the first one left (runs/
+# sixth_round.rst, section 2). All passes therefore run in one call, and the
+# database is written when it ends. route_detail_iterations is the last pass
+# (the router counts from 0); DETAIL_END_ITER sets another for one run, so
+# that a run bounded by the time at hand still ends and writes its database.
+set last_pass [lindex $route_detail_iterations end]
+if {[info exists ::env(DETAIL_END_ITER)] && $::env(DETAIL_END_ITER) ne ""} {
+  set last_pass $::env(DETAIL_END_ITER)
 }
+puts "DETAIL passes 0 to $last_pass"
+
+# Each pass's markers are written as route_drc.rpt-N, to be read while the
+# run goes on; route_drc.rpt holds the last
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $last_pass -verbose 1 \
+  -drc_report_iter_step 1
+check_antennas
+write_db $build_dir/route.odb
+puts "DETAIL written: [detailed_route_num_drvs] markers"

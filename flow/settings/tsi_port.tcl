@@ -135,9 +135,8 @@ set route_adjustment        0.15
 set route_layer_adjustments {M2 0.6 M3 0.5}
 set route_allow_congestion  0
 set route_repair            1
-# Two calls of the router (flow/detail.tcl): one pass, the database
-# written, then up to 25 more while markers are left. Port 7's first pass
-# reached 80% in 75 minutes at 8 threads, with 14,838 markers. Port 6's first pass
-# took 2 h 35 min at a machine load of 17 to 20, where port 5's took 51
-# minutes.
-set route_detail_iterations {0 24}
+# One call of the router (flow/detail.tcl) to a clean result: port 5 went
+# from 15,408 markers after its first pass to 2,007 after its second (51 and
+# 88 minutes at 8 threads); port 7's first pass took 1 h 47 min beside the
+# top's router and left 23,861.
+set route_detail_iterations 63

@@ -134,7 +134,7 @@ set route_allow_congestion  1
 # repairs on the first route's parasitics and routes again (flow/route.tcl)
 set route_repair            2
 
-# Two calls of the router (flow/detail.tcl): one pass, the database
-# written, then up to 13 more while markers are left. Top 6's first pass
-# took 69 minutes at 8 threads and left 23,183 markers.
-set route_detail_iterations {0 12}
+# One call of the router (flow/detail.tcl) to a clean result. Top 6's first
+# pass took 69 minutes at 8 threads and left 23,183 markers; top 8's took
+# 2 h 34 min at six threads beside the partition's router.
+set route_detail_iterations 63

@@ -438,7 +438,7 @@ if {[llength $partitions]} {
   set balance_clocks {{core_clk ctl_clk}}
   source flow/clock_balance.tcl
 }
-repair_timing -setup -repair_tns 100
+flow_repair_setup
 # Shift mode joins the functional one for hold repair. Setup stays with the
 # functional SDC: with both clocks through the test muxes, a lockup latch
 # whose D scan_clk launches gave its functional max-delay path to the next

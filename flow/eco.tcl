@@ -36,6 +36,15 @@ proc eco_read_figures {path} {
 
 # Router markers, each with the nets that it lies between
 proc eco_read_markers {path} {
+  set markers {}
+  foreach entry [eco_read_marker_entries $path] {
+    lappend markers [lindex $entry 0]
+  }
+  return $markers
+}
+
+# The same, each marker with its text as the router wrote it
+proc eco_read_marker_entries {path} {
   set input [open $path]
   set markers {}
   foreach entry [lrange [split [string map [list "violation type" \x01] [read $input]] \x01] 1 end] {
@@ -43,7 +52,7 @@ proc eco_read_markers {path} {
     foreach {match name} [regexp -all -inline {net:(\S+)} $entry] {
       lappend nets $name
     }
-    lappend markers $nets
+    lappend markers [list $nets "violation type[string trimright $entry]"]
   }
   close $input
   return $markers
@@ -92,7 +101,7 @@ if {$eco_step eq "compare"} {
   }
   puts $output ""
   foreach key {markers_standing markers_route cells_resized buffers_inserted hold_buffers nets_routed_again
-               nets_new access_reroutes route_rounds repair_s route_s} {
+               nets_new nets_in_markers access_reroutes route_rounds repair_s route_s} {
     puts $output [format "%-24s %12s" $key [dict get $repair $key]]
   }
   close $output
@@ -325,7 +334,8 @@ if {$eco_step eq "repair"} {
   close $output
 
   utl::teeStringBegin
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+  # Buffers stay, as in the flow's setup repair (flow/load.tcl)
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal -verbose
   set setup_text [utl::teeStringEnd]
   eco_report_repair $build_dir/eco_setup.rpt setup $margins [eco_resizer_lines $setup_text] \
     [eco_left_endpoints max $setup_margin_ps]
@@ -435,6 +445,43 @@ if {$eco_step eq "repair"} {
       lappend routed_again $name
     }
   }
+  # With eco_route_marker_nets set, every signal net in a marker of the
+  # routed database is routed again as well, against the held nets around
+  # it: the router starts from the guides on every call (flow/detail.tcl),
+  # so this is the one way to repair what a detailed route left without
+  # routing it all again. On a copy of port 5's routed database (2,007
+  # markers, 1,022 signal nets in them, 2,054 nets routed in all) the held
+  # route's first pass took 36 minutes at four threads and left 7,311
+  # markers on the routed nets, its second 43 minutes and 2,384; it was
+  # stopped in its third for memory (21 GB beside a partition's router).
+  # Not yet shown to end below the routed database's count, so it is off.
+  set routed_set [dict create]
+  foreach name $routed_again {
+    dict set routed_set $name 1
+  }
+  set marker_nets 0
+  set marker_list {}
+  if {[info exists eco_route_marker_nets] && $eco_route_marker_nets} {
+    set marker_list [eco_read_markers $build_dir/route_drc.rpt]
+  }
+  foreach nets $marker_list {
+    foreach name $nets {
+      if {[dict exists $routed_set $name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      dict set routed_set $name 1
+      lappend routed_again $name
+      incr marker_nets
+    }
+  }
+  dict set repair_figures nets_in_markers $marker_nets
+  puts "ECO nets in markers of the routed database, unwired to be routed again: $marker_nets"
+
   set vanished 0
   foreach name [dict keys $before_pins] {
     if {[$block findNet $name] eq "NULL"} {
@@ -724,8 +771,12 @@ foreach name $routed_again {
 foreach name $access_reroutes {
   dict set rerouted $name 1
 }
+# The markers of the result, standing and new, are written to eco_markers.rpt
+# in the router's format, so that a further round can start from eco.odb
+set all_markers [open $build_dir/eco_markers.rpt w]
 set standing 0
-foreach nets [eco_read_markers $build_dir/route_drc.rpt] {
+foreach entry [eco_read_marker_entries $build_dir/route_drc.rpt] {
+  lassign $entry nets text
   set kept 1
   foreach name $nets {
     if {[dict exists $rerouted $name]} {
@@ -733,19 +784,25 @@ foreach nets [eco_read_markers $build_dir/route_drc.rpt] {
     }
   }
   incr standing $kept
+  if {$kept} {
+    puts $all_markers $text
+  }
 }
 # A held net's pins are unconnected during the route, so the router also
 # reports its wires against its own pins; only markers that touch a routed
 # net are counted
 set route_new 0
-foreach nets [eco_read_markers $build_dir/eco_drc.rpt] {
+foreach entry [eco_read_marker_entries $build_dir/eco_drc.rpt] {
+  lassign $entry nets text
   foreach name $nets {
     if {[dict exists $rerouted $name]} {
       incr route_new
+      puts $all_markers $text
       break
     }
   }
 }
+close $all_markers
 dict set repair_figures markers_standing $standing
 dict set repair_figures markers_route $route_new
 dict set repair_figures markers_after [expr {$standing + $route_new}]

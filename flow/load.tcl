@@ -132,6 +132,17 @@ proc flow_repair_design {} {
   }
 }
 
+# Setup repair after placement keeps the buffers that repair_design put in.
+# On top 8's global route it removed 95, among them two of the three that
+# repeated cfg_wdata[19] along the band (place21531 and place21532 stood in
+# the clock tree's database and were gone from the global route's): the
+# buffers left at x 139.5 and 405.8 um drove 536 um of wire and 96 fF, and
+# sign-off read 490 ps on that stretch and setup -291.9 ps into u_port7,
+# while the repair's own estimate had read it as met.
+proc flow_repair_setup {} {
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+}
+
 # Register-file inputs whose driver stands far from them get a buffer of
 # their own beside the pins. Repair sized the driver of a net from the top's
 # request crossbar to six read-address pins of bank 7, 230 to 300 um away,

@@ -56,14 +56,14 @@ puts [format "GROUTE hold wns_ps %.1f tns_ps %.1f" [sta::worst_slack -min] [sta:
 if {$route_repair == 1} {
   global_route -start_incremental
   flow_repair_design
-  repair_timing -setup -repair_tns 100
+  flow_repair_setup
   flow_shift_hold
   repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 } elseif {$route_repair == 2} {
   flow_repair_design
-  repair_timing -setup -repair_tns 100
+  flow_repair_setup
   flow_shift_hold
   repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100 -max_buffer_percent 40
   detailed_placement

@@ -140,3 +140,8 @@ set route_repair            1
 # 88 minutes at 8 threads); port 7's first pass took 1 h 47 min beside the
 # top's router and left 23,861.
 set route_detail_iterations 63
+
+# The ECO stage routes again the nets that it changed; with this set, also
+# every net in a marker of the routed database (flow/eco.tcl). Off until a
+# run shows it ending below the routed database's count.
+set eco_route_marker_nets 0

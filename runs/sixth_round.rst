@@ -1,0 +1,126 @@
+.. ============================================================================
+.. sixth_round.rst: closure round three, the detailed route's markers
+.. ============================================================================
+
+=================================================================
+Closure, third round: where the router's markers come from
+=================================================================
+
+1 Runs
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 26
+
+   * - Run
+     - Content
+     - Outcome
+   * - diagnostics
+     - port 7's routed database (23,861 markers after one pass) read
+       outside the flow: markers by net, cell and local density; a
+       detailed-route call on the routed database
+     - sections 2 and 3
+   * - port 8
+     - tsi_port, port 7's global route (build of 8d2829c to b667458),
+       detailed route of 28512c3 in one call, passes 0 to 2
+       (``DETAIL_END_ITER=2``), ten threads
+     - section 4
+   * - ECO on port 5
+     - the ECO stage with the markers' nets routed again, on a copy of
+       port 5's routed database (2,007 markers), four threads
+     - section 5
+
+2 The router starts again on every call
+=======================================
+
+flow/detail.tcl ran the router in calls, writing the database after each,
+so that a later call would go on from the wires of the one before. A call
+on port 7's routed database (a diagnostic session, six threads) read the
+guides, assigned tracks for all 459,140 wires again and began pass 0 anew;
+it was stopped there. A second call therefore repairs nothing that the
+first left, and port 7's second call in the last round had started from
+nothing. The router now runs in one call (28512c3) and writes the database
+when it ends; ``DETAIL_END_ITER`` bounds the passes of a run that has to end
+within the time at hand.
+
+What one call leaves is repaired by the ECO stage, which holds every other
+net as fixed metal and routes only the nets that it names (section 5).
+
+3 Markers of port 7's first pass
+================================
+
+Port 7's single pass left 23,861 markers (runs/fifth_round.rst, section 6).
+Each marker's centre was matched to the cell under it (diagnostic, port 7's
+route.odb):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14
+
+   * - under the marker
+     - markers
+     - cells
+     - per cell
+   * - SDFHx1 (scan flip-flop)
+     - 8,090
+     - 11,497
+     - 0.70
+   * - ICGx5 (clock gate)
+     - 1,726
+     - 1,525
+     - 1.13
+   * - OA22x2
+     - 724
+     - 1,821
+     - 0.40
+   * - AO21x1
+     - 1,167
+     - 6,839
+     - 0.17
+   * - every other cell
+     - 5,599
+     - 37,949
+     - 0.15
+   * - between cells (the padding sites)
+     - 7,828
+     -
+     -
+   * - within 3 um of a register file
+     - 618
+     -
+     -
+
+The scan flip-flop carries its own M2: SDFHx1's view (the platform's LEF)
+has 3.93 um of M2 in pins and obstructions over its 1.35 um width, about
+three of the row's M2 tracks across the whole cell, where DFFHQNx1 has
+1.16 um over 1.08 um. A row of scan flip-flops is a wall on M2, and each of
+their D, SI and CLK pins is an M2 shape that a via from M3 has to land on.
+The clock gate's per-cell rate is the highest; its GCLK and CLK pins are on
+M2 too. The 2,997 nets that drive a register's or a gate's clock pin
+(6% of 49,655 nets) are in 10,064 markers (42%), 57% of those on M3 and M4.
+89% of their DEF segments lie on M1 to M3: the clock's layer range (M4 to
+M6) applies to the tree's inner nets only, and is not the cause.
+
+By local density (5 um bins of cell area over free area, port 7's routed
+database) the markers per bin rise from about 30 at 45 to 55% to 44 to 47
+at 60 to 65% and 64 at 70 to 75%; the bins over 60% are where the clock
+tree's gates, padding and hold buffers landed (after placement 2 bins
+stood at 75% or more, after the tree 25). Even the sparse bins carry about 30
+markers each, so density alone is not the cause either: the flip-flops'
+own M2 is.
+
+4 Top: the configuration bus's long stretch
+===========================================
+
+Top 8's worst setup path at sign-off (-291.9 ps at SS, cfg_wdata[19] into
+u_port7) spends 490 ps on one net: place21533 (BUFx6f, x 139.5 um) drives
+u_port5's pin and place21530 (BUFx3, x 405.8 um), both at y 125.6 um in the
+band, over 536 um of wire (M5 187, M6 164, M4 94, M7 66 um) and 96 fF. The
+flow's repair holds wires to 150 um at the top. Two more buffers of the same
+chain, place21531 and place21532, stand in top 8's clock-tree database and
+are gone from its global-route database: the setup repair at the global
+route removed 95 buffers (RSZ-0059), these among them, on an estimate that
+read the path as met. Setup repair after placement now keeps the buffers
+that repair put in (``-skip_buffer_removal``, flow/load.tcl), at both
+levels and in the ECO stage.

@@ -44,6 +44,8 @@ tsi_port 7, ECO (16c40d4)      ECO timing    +24.4     0          +4.0          
 tsi_top 8 (8d2829c)            clock tree    +0.2      0          +7.9                     170,699 um2, 71%
 tsi_top 8 (8d2829c)            global route  -255.5    -3,602.1   -6.4   0                 (both modes joined)
 tsi_top 8 (74705b3)            finish        -179.7    -2,143.7   -20.4            30,870  (one pass)
+tsi_port 8 (28512c3)           detail                                          4,237   (pass 1, no database)
+tsi_top 10 (45d6732)           global route  -29.2     -270.1     +14.0  0                 (diagnostic, func, SS)
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -60,6 +62,13 @@ figure is the joined session's lockup-latch borrow (section 3 there), its
 global-route setup the functional one before the shift overlay, and its
 sign-off row signoff's slack check (setup at SS, hold at FF); top 8 against
 port 6's early views.
+
+Port 8 and top 10 are the third round of closure (run record "Closure,
+third round: where the router's markers come from"): port 8 is port 7's
+global route routed again in one call, stopped in its third pass; top 10's
+figures are a diagnostic session with the functional SDC at SS on
+placement parasitics (the flow's own functional setup after repair read
++0.1 ps).
 
 The CI run is the flow of commit 7ad5dd8 in a clean clone, after the
 demapper fix of record 2.4. The top runs are recorded in top_placement.rst (core_clk figures; the

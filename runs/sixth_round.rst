@@ -25,7 +25,15 @@ Closure, third round: where the router's markers come from
      - tsi_port, port 7's global route (build of 8d2829c to b667458),
        detailed route of 28512c3 in one call, passes 0 to 2
        (``DETAIL_END_ITER=2``), ten threads
-     - section 4
+     - section 7
+   * - top 10
+     - tsi_top, top 9's clock tree, global route of 45d6732, three threads
+     - section 6
+   * - window routes
+     - a 40 x 30 um window of port 7's global route (everything outside
+       it removed), routed alone, with and without more padding at the
+       scan flip-flops and clock gates
+     - section 8
    * - ECO on port 5
      - the ECO stage with the markers' nets routed again, on a copy of
        port 5's routed database (2,007 markers), four threads
@@ -124,3 +132,93 @@ route removed 95 buffers (RSZ-0059), these among them, on an estimate that
 read the path as met. Setup repair after placement now keeps the buffers
 that repair put in (``-skip_buffer_removal``, flow/load.tcl), at both
 levels and in the ECO stage.
+
+5 ECO stage with the markers' nets
+==================================
+
+The ECO stage can also route again every signal net in a marker of the
+routed database, against the held nets around it (setting
+``eco_route_marker_nets``, flow/eco.tcl); a later call of the router cannot
+do that (section 2). On a copy of port 5's routed database (2,007 markers),
+at four threads beside port 8's router:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - step
+     - figure
+   * - hold buffers of the repair (shift mode joined)
+     - 515
+   * - signal nets in markers, unwired
+     - 1,022
+   * - nets routed in all (new, changed, in markers)
+     - 2,054
+   * - first pass of the held route
+     - 36 min, 7,311 markers on the routed nets
+   * - second pass
+     - 43 min, 2,384 markers on the routed nets
+
+It was stopped in its third pass, at 21 GB, when the machine had 4 GB left
+beside port 8's router (19 GB). Each pass of the held route covers the whole
+die, so a repair of a few thousand nets costs about as much as a pass of the
+whole route. Not yet shown to end below the routed database's count, the
+option is off.
+
+6 Top 10 at its global route
+============================
+
+Top 10 is top 9's clock tree (top 7's placement, port 7's clock-tree views,
+the trunk's pin stage and the register-file input buffering) with the
+global route of 45d6732: setup repair keeps its buffers, and repair aims at
+80% of the slew limit. Three threads, beside port 8's router. The flow's own
+figures (global-route parasitics, SS and FF): 63 register-file input nets
+buffered, functional setup +0.1 ps after the setup repair, and -144.1 ps
+setup and -24.0 ps hold with both modes joined after the hold repair (top 9:
+-273.7 and -25.7 ps; the joined setup includes the lockup latches' borrow
+from scan_clk, a path of neither mode). In a diagnostic session a mode (the
+sign-off SDC, SS, placement parasitics, clock wires at M5's resistance):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - figure
+     - top 10
+     - top 8 at its global route
+   * - functional setup
+     - -29.2 ps on 20 endpoints
+     - -69.0 ps on 14
+   * - functional hold
+     - +14.0 ps
+     - -28.2 ps on 10
+   * - shift hold
+     - +30.0 ps
+     - -21.9 ps on 41
+
+The worst setup path runs from the request crossbar's bank-select register
+(u_request_crossbar.request_bank[13], clock at 700.8 ps) to bank 7's read
+address (the register file's clock at 604.3 ps): the register files' clock
+pins stand about 96 ps before the registers that launch into them. The
+balance pads a register file's clock pin only through the leaf buffer that
+drives it (flow/clock_balance.tcl), and these leaves were left early. The
+limit on core_clk skew counts register-file clock pins too, so the next top
+tree has to bring them to the registers' window. Top 10 was not routed in this round.
+
+7 Port 8: two passes in one call
+================================
+
+Port 8 is port 7's global route, routed again in one call of the router at
+ten threads, with nothing else of that size on the machine for its first
+pass::
+
+    pass 0   1 h 29 min   23,861 markers   (14 h 10 min of processor time)
+    pass 1   2 h 25 min    4,237 markers   (peak 20.3 GB)
+
+Pass 0 reached the same count as port 7's at eight threads. Pass 2 had
+reached 10% after 12 minutes when the run was stopped: at that rate it would
+have ended after the time left for this round, and the router writes its
+database only when the call ends, so port 8 left no database. Port 7's
+routed database (one pass) stays the partition's. Two passes take about
+four hours at ten threads, against 2 h 19 min for port 5 at eight; a route
+to a clean result needs the machine for most of a session from its start.

@@ -10,19 +10,20 @@ which every egress port maps clients from any bank back onto its own lanes.
 
 The design is **not signed off**. The first full pass is done (run records "First full pass, second round:
 GDS and sign-off" and "First full pass, third round: top 6 and the top's whole sign-off"): both levels were
-built to GDS and `signoff run` ran whole on each in both modes. Closure is in its second round (run records
-"Closure, first round: port 6, top 7 and the checks" and "Closure, second round: port 7, top 8, shift-mode
-repair"). The clock trees are built as structures at both levels (clock gates cloned to leaf level, each
-tree node padded by measured arrival after every legalisation, to the first round's target), the top has a
-scan_clk trunk, and the flow's hold repair sees shift mode beside the functional one. On port 7, routed with
-one detailed pass, sign-off's ir, clocks, crossings, structure, equivalence and constraint checks pass,
-setup is met and shift-mode hold with it; hold at FF misses by 3.6 ps on 2 endpoints, 64 to 93 pins stand
-over the slew limit, and the router's 23,861 markers keep routing, DRC and LVS open. On top 8, against port
-7, sign-off's ir (1.40%), crossings and structure pass, and setup (-291.9 ps), hold and slew are open. The
-ECO stage passed
-its own comparison on a copy of port 5 and is on for the partition. Every miss stands in `signoff/pending`
-with its figure. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); the changes since, each
-with its reason, are the bridge's answer bit 31 (8088f14) and the partitions' scan chain order (f3fdac4).
+built to GDS and `signoff run` ran whole on each in both modes. Closure is in its third round (run records
+"Closure, first round: port 6, top 7 and the checks", "Closure, second round: port 7, top 8, shift-mode
+repair" and "Closure, third round: where the router's markers come from"). The clock trees are built as
+structures at both levels (clock gates cloned to leaf level, each tree node padded by measured arrival after
+every legalisation, to the first round's target), the top has a scan_clk trunk, and the flow's hold repair
+sees shift mode beside the functional one. On port 7, routed with one detailed pass, sign-off's ir, clocks,
+crossings, structure, equivalence and constraint checks pass, setup is met and shift-mode hold with it; hold
+at FF misses by 3.6 ps on 2 endpoints, 64 to 93 pins stand over the slew limit, and the router's 23,861
+markers keep routing, DRC and LVS open (a second pass took them to 4,237 in a run that could not end within
+its session). On top 8, against port 7, sign-off's ir (1.40%), crossings and structure pass, and setup
+(-291.9 ps), hold, slew and routing are open. The ECO stage passed its own comparison on a copy of port 5
+and is on for the partition. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at
+commit 6e5afc1 (specification, section 11.5); the changes since, each with its reason, are the bridge's
+answer bit 31 (8088f14) and the partitions' scan chain order (f3fdac4).
 
 ## Targets and results
 
@@ -99,16 +100,23 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
   the stage beside the pin now in the flow) and the partition's tree adds about 280 to 330 ps, so no
   balance reaches the 600 ps limit. Even at M7's resistance the trunk alone needs about 330 ps; the next
   budget puts the trunk on M7 and asks about 270 ps of the partition (design review R14).
-- Detailed routing: port 7 left 23,861 markers after its one pass of 1 h 47 min (5,397 of them end-of-line
-  keep-out on M2), port 6 24,362 (port 5 2,007 after two passes), and the top about 23,000 after one;
-  routing, DRC and LVS carry them, and a second pass does not fit in a session at this speed.
+- Detailed routing: port 7 left 23,861 markers after its one pass (5,397 of them end-of-line keep-out on
+  M2); routed again in one call at ten threads (port 8) it reached 4,237 after its second pass, in about
+  four hours, and was stopped in its third for the session's time (the router writes its database only
+  when its call ends, and a later call starts again from the guides). Top 8 left 30,870 after one pass,
+  19,398 as sign-off counts them. The markers lie at the scan flip-flops (0.70 a cell) and clock gates
+  (1.13 a cell), whose cells carry their own M2 across their width, against 0.15 for the other cells.
+  Routing, DRC and LVS stay open.
 - Partition timing (port 7): hold at FF misses by 3.6 ps on 2 endpoints, and 64 to 93 pins stand over the
   320 ps slew limit, most of them the scan enable at clock-gate clones' SE pins; repair now aims at 80% of
   the limit, and the ECO stage, which passed its comparison on a copy of port 5, repairs slew first.
 - Top timing (top 8 after one detailed pass, sign-off against port 7): setup -291.9 ps at SS on 126
   endpoints, most of it one unrepeated stretch of the configuration write bus to u_port7 (490 ps); hold
-  -18.2 ps at FF on 26 endpoints; 92 pins over the slew limit at SS. Repair now buffers register-file
-  inputs far from their driver and aims at 80% of the slew limit, not yet in a top run.
+  -18.2 ps at FF on 26 endpoints; 92 pins over the slew limit at SS. The unrepeated stretch is two
+  repeaters that setup repair removed at the global route; setup repair now keeps buffers. Top 10 (those
+  fixes, the register-file input buffering and the 80% slew aim) reads setup -29.2 ps on 20 endpoints and
+  hold met at its global route (diagnostic, placement parasitics; not routed), its worst paths into
+  register files whose clock pins stand about 96 ps before the registers that launch into them.
 - Shift mode at the top: scan_clk now has a trunk (R13), and the flow's hold repair sees shift mode at both
   levels; top 8's sign-off reads shift hold -75.8 ps on 70 endpoints (AXI inputs), where top 7 read
   -803.8 ps at its global route.

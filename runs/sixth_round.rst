@@ -222,3 +222,38 @@ database only when the call ends, so port 8 left no database. Port 7's
 routed database (one pass) stays the partition's. Two passes take about
 four hours at ten threads, against 2 h 19 min for port 5 at eight; a route
 to a clean result needs the machine for most of a session from its start.
+
+8 Top 8's sign-off, the rest
+============================
+
+The checks of top 8 that were still running when the last round's record
+was written ran again (``signoff run --only
+routing,clocks,sdc,constrained,exceptions,goals``, with build/tsi_port on
+port 7's routed database; a first start was stopped for memory beside port
+8's router and the ECO copy):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 72
+
+   * - check
+     - top 8
+   * - clocks
+     - pass: clock slew 58.4 ps at TT (at most 60; top 6: 51 pins over,
+       worst 229 ps), port skew 29.2 ps, core_clk mean arrival at the
+       top's registers 686.5 ps at SS, scan_clk 761.3 ps; the row
+       tsi_top:clocks is removed
+   * - constrained
+     - pass: the eight answer registers of cfg_rdata[31] are gone with the
+       bridge change; the row tsi_top:constrained is removed
+   * - sdc, exceptions
+     - pass
+   * - routing
+     - open: 19,398 violations, 36 of 39 items (7,653 M2 end-of-line
+       keep-out, 2,310 M2 shorts, 1,341 M2 end-of-line spacing, 1,103 M3
+       end-of-line keep-out)
+   * - goals
+     - not judged: its figures come from checks left out of this run
+
+The verdict was SIGNOFF FAIL (clocks and constrained failed only on their
+pending rows, now removed; routing open).

@@ -519,11 +519,13 @@ ir_drop.txt      drop of each level and of both per rail, the worst points
 
 The block is not signed off. The misses that matter to the chip are listed
 in the table below with their figures and runs. The pending list of the
-repository's sign-off configuration holds every open item. "Third round"
-stands for the run record "First full pass, third round: top 6 and the
-top's whole sign-off".
+repository's sign-off configuration holds every open item. "Second round"
+stands for the run record "Closure, second round: port 7, top 8, shift-mode
+repair", "third round" for "Closure, third round: where the router's
+markers come from". Top 8 was built against port 6's early views and is
+signed off against port 7's routed ones.
 
-.. list-table:: Known limits of port 5 and top 6
+.. list-table:: Known limits of port 7 and top 8
    :header-rows: 1
    :widths: 22 50 28
 
@@ -531,59 +533,58 @@ top's whole sign-off".
      - Figure
      - Run
    * - core_clk setup at SS
-     - -74.5 ps on 38 endpoints, from the request crossbar into bank 3's
-       register files
-     - top 6 finish and partial sign-off (third round, sections 5 and 9)
+     - top: -291.9 ps on 126 endpoints, led by cfg_wdata[19] into u_port7
+       (a 536 um stretch of the configuration bus whose two repeaters the
+       setup repair removed; the flow keeps them now), output setup
+       -36.6 ps at scan_out[3]. Partition: met, +24.3 ps
+     - top 8 and port 7 sign-off (second round, sections 7 and 10; third
+       round, section 4)
    * - core_clk hold at FF
-     - -70.0 ps on 116 endpoints, led by the bridge's answer registers of
-       port 3 and by ctl_clk registers into core_clk registers, and -5.7 ps
-       inside the partition
-     - top 6 partial sign-off, port 5 finish (third round, sections 5 and
-       9)
-   * - ctl_clk against core_clk
-     - the ctl_clk registers' mean arrival is 617.5 ps against 718.0 ps for
-       core_clk at SS
-     - top 6 partial sign-off (third round, section 9)
+     - top: -18.2 ps on 26 endpoints (bank 2's register-file write data).
+       Partition: -3.6 ps on 2 endpoints (tx buffer 0's write address),
+       +4.0 ps after the ECO stage on a copy, not signed off
+     - top 8 and port 7 sign-off, port 7 ECO copy (second round, sections
+       7, 8 and 10)
    * - Shift-mode hold
-     - -272.5 ps at SS on the slip outputs, -258.5 ps on the tx data
-       outputs and -120.7 ps from the rx data inputs with the present shift
-       SDC, and -221.8 ps in the partial sign-off, made before it. Inside
-       the partition -64.1 ps with the present SDC and -84.5 ps in its whole
-       sign-off run. Not repaired.
-     - make handoff on port 5 and top 6, top 6 partial sign-off and port 5
-       whole sign-off (third round, sections 7, 9 and 10)
+     - top: -75.8 ps at SS on 70 endpoints (AXI inputs into the slave).
+       Partition: met
+     - top 8 and port 7 sign-off (second round, sections 7 and 10)
    * - core_clk insertion and skew
-     - 875.4 ps and 193.2 ps at SS, 591.2 ps and 152.5 ps at FF, against
-       600 ps and 100 ps
-     - flat clock check of port 5 and top 6 (third round, section 9)
+     - the partition's registers at a mean of 278.9 ps at SS behind its
+       pin with 19.6 ps of port skew; the top's trunk reaches the partition
+       pins at about 384 ps, so the whole tree stands near 660 ps against
+       the 600 ps limit. The flat check through the hierarchy was last run
+       on port 5 and top 6: 875.4 ps and 193.2 ps at SS
+     - port 7 and top 8 sign-off (second round, sections 2 and 7; third
+       round, section 8); flat clock check of port 5 and top 6
+   * - ctl_clk against core_clk
+     - at the top's registers ctl_clk's mean arrival is 654.4 ps against
+       686.5 ps for core_clk at SS
+     - top 8 sign-off (third round, section 8)
    * - Clock slew
-     - 51 clock pins over 60 ps at TT, worst 229.5 ps
-     - top 6 partial sign-off (third round, section 9)
+     - met at both levels: 38.7 ps (partition) and 58.4 ps (top) at TT,
+       at most 60 ps
+     - port 7 and top 8 sign-off (second round, section 7; third round,
+       section 8)
    * - Signal slew
-     - 138 pins over 320 ps at SS, worst 409 ps
-     - top 6 partial sign-off (third round, section 9)
+     - top: 92 pins over 320 ps at SS, worst 1,063 ps on the configuration
+       bus's stretch. Partition: 64 to 93 pins by corner, worst 381 ps at
+       FF on the scan enable at the clock-gate clones' SE pins
+     - top 8 and port 7 sign-off (second round, sections 7 and 10)
    * - Static IR drop
-     - top 5.70% on VDD and 5.69% on VSS in the own check against its 1.5%
-       share, and 9.34% and 9.71% in the sign-off workload of top 5. The
-       partition 1.63% in its sign-off workload against 1.0%, and both levels
-       together 6.68% and 6.59% in the own check against 2.5% (section 8.2)
-     - own IR check of top 6 and make reports on port 5 and top 6, whole
-       sign-off runs of top 5 and port 5 (third round, sections 7 and 9)
+     - met in each level's sign-off workload: partition 0.762% VDD and
+       0.782% VSS (at most 1.0%), top 1.40% and 1.31% (at most 1.5%). The
+       own check of both levels added up was not run on these grids
+     - port 7 and top 8 sign-off (second round, sections 7 and 10)
    * - Routing, DRC and LVS
-     - 23,183 detailed-route markers and 1,317 LVS shorts in top 6, and
-       1,769 DRC faults in the sampled windows of top 5
-     - top 6 finish and partial sign-off, top 5 whole sign-off (third
-       round, sections 5, 7 and 9)
-   * - cfg_rdata[31]
-     - the partition drives the bit constant, and the top's eight answer
-       registers of that bit are unconstrained
-     - top 6 partial sign-off (third round, section 9)
+     - partition: 23,861 router markers after one detailed pass (4,237
+       after a second pass in a run that left no database); top: 30,870
+       markers after one pass, 19,398 violations as sign-off counts them.
+       DRC and LVS not run on these builds
+     - port 7 and top 8 finish, port 8 (second round, sections 6 and 9;
+       third round, sections 7 and 8)
    * - Register file views
      - typical timing only, with a 10% derate at every corner, and no
        layout. Every timing and power figure that rests on them is an
        estimate.
      - Bergerac-TSI specification, section 10
-   * - Views of the whole block
-     - the hand-off holds no LEF or Liberty view of tsi_top itself, so the
-       chip reads the block as its netlist, SPEF and SDC
-     - make handoff on port 5 and top 6

@@ -46,6 +46,7 @@ tsi_top 8 (8d2829c)            global route  -255.5    -3,602.1   -6.4   0      
 tsi_top 8 (74705b3)            finish        -179.7    -2,143.7   -20.4            30,870  (one pass)
 tsi_port 8 (28512c3)           detail                                          4,237   (pass 1, no database)
 tsi_top 10 (45d6732)           global route  -29.2     -270.1     +14.0  0                 (diagnostic, func, SS)
+tsi_port 9 (45d6732)           global route  +0.3      0          +3.5   0                 (functional setup)
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6

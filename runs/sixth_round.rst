@@ -33,7 +33,11 @@ Closure, third round: where the router's markers come from
      - a 40 x 30 um window of port 7's global route (everything outside
        it removed), routed alone, with and without more padding at the
        scan flip-flops and clock gates
-     - section 8
+     - section 9
+   * - port 9
+     - tsi_port, port 7's placement, clock tree and global route of
+       45d6732, four threads
+     - section 10
    * - ECO on port 5
      - the ECO stage with the markers' nets routed again, on a copy of
        port 5's routed database (2,007 markers), four threads
@@ -257,3 +261,67 @@ port 7's routed database; a first start was stopped for memory beside port
 
 The verdict was SIGNOFF FAIL (clocks and constrained failed only on their
 pending rows, now removed; routing open).
+
+9 Window routes
+===============
+
+A window of 40 x 30 um of port 7's global route (x 50 to 90 um, y 30 to
+60 um: 3,692 cells, 798 of them scan flip-flops, no register file; 2,506 of
+port 7's 23,861 markers lay in it) was cut out in a diagnostic session,
+everything outside it removed, routed globally again and then routed in
+detail alone, with the flow's layers and reserves. The window carries no
+through traffic, so its counts sit below the whole route's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 18
+
+   * - pass
+     - markers
+     - minutes (8 threads)
+     - with two sites of padding at SDFH and ICG cells (4 threads)
+   * - 0 (optimisation)
+     - 1,748
+     - 6.3
+     - 1,643
+   * - 1 (optimisation)
+     - 300
+     - 5.1
+     - 242
+   * - 2 (optimisation)
+     - 174
+     - 9.4
+     - still running
+   * - 3 (optimisation)
+     - 4
+     - 6.4
+     -
+   * - 4 and 5 (guide tiles)
+     - 1 and 1
+     - 0.9 and 0.0
+     -
+
+The router does converge on this placement: four optimisation passes take
+the window from 1,748 markers to 4, and the passes after them cost under a
+minute. More padding at the scan flip-flops and clock gates lowered the
+first two passes' counts by 6% and 19%. Scaled by the markers (the whole
+route has about 14 times the window's), the four optimisation passes of the
+whole partition take about six hours of an eight-thread machine share;
+port 8's first pass, 1 h 29 min at ten threads, fits that scale, its second
+(2 h 25 min) ran beside the ECO copy and the top's sign-off. A route of
+the partition to a clean result therefore needs the machine to itself from
+the start of a session, at 14 threads.
+
+10 Port 9 at its global route
+=============================
+
+Port 9 is port 7's placement through the clock tree and global route of
+45d6732 (setup repair keeps buffers, repair aims at 80% of the slew limit),
+four threads. Its clock tree repeats port 7's to the figure (1,178 balance
+buffers, setup -349.2 ps in the joined session's lockup-latch borrow, hold
++3.8 ps). At the global route the slew repair found 71 violations (port 7:
+28) and inserted 71 buffers in 49 nets; 34 register-file input nets were
+buffered beside their pins; functional setup +0.3 ps after repair (port 7:
++0.2 ps), hold +3.5 ps with both modes joined (port 7: +2.0 ps), no
+overflow, 446,561 um of global wire, 47,152 cells. It is the partition's
+next detailed route.

@@ -106,6 +106,9 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
   when its call ends, and a later call starts again from the guides). Top 8 left 30,870 after one pass,
   19,398 as sign-off counts them. The markers lie at the scan flip-flops (0.70 a cell) and clock gates
   (1.13 a cell), whose cells carry their own M2 across their width, against 0.15 for the other cells.
+  A 40 x 30 um window of the same placement, routed alone, went from 1,748 markers to 4 in four passes
+  and to 1 after them, so the router converges; scaled up, the whole partition needs most of a session's
+  machine from its start. Port 9 (kept buffers, 80% slew aim) waits at its global route for that run.
   Routing, DRC and LVS stay open.
 - Partition timing (port 7): hold at FF misses by 3.6 ps on 2 endpoints, and 64 to 93 pins stand over the
   320 ps slew limit, most of them the scan enable at clock-gate clones' SE pins; repair now aims at 80% of

@@ -63,8 +63,8 @@ net as fixed metal and routes only the nets that it names (section 5).
 ================================
 
 Port 7's single pass left 23,861 markers (runs/fifth_round.rst, section 6).
-Each marker's centre was matched to the cell under it (diagnostic, port 7's
-route.odb):
+Each marker's centre was matched to the cell under it (scripts/
+markers_by_cell.tcl on port 7's route.odb):
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +267,7 @@ pending rows, now removed; routing open).
 
 A window of 40 x 30 um of port 7's global route (x 50 to 90 um, y 30 to
 60 um: 3,692 cells, 798 of them scan flip-flops, no register file; 2,506 of
-port 7's 23,861 markers lay in it) was cut out in a diagnostic session,
+port 7's 23,861 markers lay in it) was cut out (scripts/route_window.tcl),
 everything outside it removed, routed globally again and then routed in
 detail alone, with the flow's layers and reserves. The window carries no
 through traffic, so its counts sit below the whole route's:

@@ -291,20 +291,22 @@ through traffic, so its counts sit below the whole route's:
    * - 2 (optimisation)
      - 174
      - 9.4
-     - still running
+     - 214
    * - 3 (optimisation)
      - 4
      - 6.4
-     -
+     - 0
    * - 4 and 5 (guide tiles)
      - 1 and 1
      - 0.9 and 0.0
-     -
+     - (ended clean)
 
 The router does converge on this placement: four optimisation passes take
 the window from 1,748 markers to 4, and the passes after them cost under a
 minute. More padding at the scan flip-flops and clock gates lowered the
-first two passes' counts by 6% and 19%. Scaled by the markers (the whole
+first two passes' counts by 6% and 19%, raised the third's by 23%, and
+ended clean after the fourth; in one window that is no more than a hint
+for the placement, and it was not taken into the flow. Scaled by the markers (the whole
 route has about 14 times the window's), the four optimisation passes of the
 whole partition take about six hours of an eight-thread machine share;
 port 8's first pass, 1 h 29 min at ten threads, fits that scale, its second

@@ -26,7 +26,8 @@ foreach {clock latency} $view_clock_latency_ps {
   set_clock_latency $latency [get_clocks $clock]
 }
 
-write_abstract_lef -bloat_occupied_layers $build_dir/$design_top.lef
+source flow/partition_lef.tcl
+write_partition_lef $build_dir/$design_top.lef
 
 set view_file $build_dir/${design_top}_$view_corner.lib
 write_timing_model -library_name ${design_top}_$view_corner -cell_name $design_top $view_file

@@ -145,7 +145,7 @@ $(BUILD_DIR)/final.gds: scripts/gds_merge.py $(BUILD_DIR)/final.odb $(PARTITION_
 	$(PYTHON) scripts/gds_merge.py $(LEVEL) $(BUILD_DIR) $(PARTITION_GDS)
 
 # Final views, each corner in a session of its own
-$(BUILD_DIR)/$(LEVEL).lef: flow/views.tcl $(BUILD_DIR)/final.odb
+$(BUILD_DIR)/$(LEVEL).lef: flow/views.tcl flow/partition_lef.tcl $(BUILD_DIR)/final.odb
 	CORNER=LEF $(OPENROAD) -log $(BUILD_DIR)/views_lef.log -exit flow/views.tcl
 
 $(BUILD_DIR)/$(LEVEL)_%.lib: flow/views.tcl $(BUILD_DIR)/final.odb

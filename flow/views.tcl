@@ -16,8 +16,10 @@ source flow/load.tcl
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $build_dir}]
 file mkdir $view_dir
 
+source flow/partition_lef.tcl
+
 if {$corner eq "LEF"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
+  write_partition_lef $view_dir/$design_top.lef
 } else {
   source flow/view_timing.tcl
 }

@@ -448,9 +448,10 @@ LEVEL.func.sdc,             both        constraints of each mode, written by
 LEVEL.shift.sdc                         OpenSTA with the reference registers named
 tsi_port.lef                tsi_port    abstract of the partition: M1 to M6
                                         and the Vt layers obstructed over the
-                                        whole outline, the supply straps on
-                                        M6 as pins (flow/partition_lef.tcl),
-                                        the same from the clock-tree stage on
+                                        whole outline, each M6 supply strap
+                                        a pin in 14 abutting pieces
+                                        (flow/partition_lef.tcl), the same
+                                        from the clock-tree stage on
 tsi_port_SS.lib,            tsi_port    timing view of the partition at each
 tsi_port_TT.lib,                        corner, each written in its own session
 tsi_port_FF.lib                         from an SDC without set_driving_cell

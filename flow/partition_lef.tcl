@@ -5,10 +5,13 @@
 # The LEF is the same from the clock tree's database as from the final one,
 # so that a top built on the early views holds the final partition: the
 # obstruction on each occupied layer is the whole block, and each supply
-# strap is one rectangle. The abstract of port 7's final database obstructed
-# 1.039 to 154.505 um where its clock-tree database gave 1.08 to 154.008
-# (wires beyond the rows' ends), and cut each M6 strap into 14 abutting
-# pieces; a top built on the early LEF then failed sign-off's macros check.
+# strap is one rectangle cut into supply_pin_pieces abutting pieces along x,
+# at the points where flow/finish.tcl cuts the final database's straps (the
+# top's drop analysis draws the partition's current at each piece). The
+# abstract of port 7's final database obstructed 1.039 to 154.505 um where
+# its clock-tree database gave 1.08 to 154.008 (wires beyond the rows' ends),
+# and only the final one had the pieces; a top built on the early LEF then
+# failed sign-off's macros check against the final LEF.
 proc views_merge_intervals {intervals} {
   set merged {}
   foreach interval [lsort -real -index 0 $intervals] {
@@ -49,13 +52,27 @@ proc views_merge_rects {rects} {
   return [lsort -real -index 1 [lsort -real -index 0 $rects]]
 }
 
-proc views_normalize_lef {path} {
+# A rectangle in microns cut into pieces along x, in database units as
+# flow/finish.tcl cuts it
+proc views_cut_rect {rect pieces units} {
+  lassign [lmap value $rect {expr {round($value * $units)}}] x0 y0 x1 y1
+  set cut {}
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    set left  [expr {$x0 + ($x1 - $x0) * $piece / $pieces}]
+    set right [expr {$x0 + ($x1 - $x0) * ($piece + 1) / $pieces}]
+    lappend cut [lmap value [list $left $y0 $right $y1] {expr {$value / double($units)}}]
+  }
+  return $cut
+}
+
+proc views_normalize_lef {path {pieces 1}} {
   set input [open $path]
   set lines [split [read $input] "\n"]
   close $input
   set out {}
   set width ""
   set height ""
+  set units ""
   set section ""
   set supply 0
   set layer ""
@@ -65,6 +82,9 @@ proc views_normalize_lef {path} {
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
     set key [lindex $words 0]
+    if {$key eq "DATABASE"} {
+      set units [lindex $words 2]
+    }
     if {$key eq "SIZE"} {
       set width [lindex $words 1]
       set height [lindex $words 3]
@@ -87,6 +107,9 @@ proc views_normalize_lef {path} {
       } elseif {$key eq "END"} {
         if {$width eq ""} {
           error "views: no SIZE before the obstructions of $path"
+        }
+        if {$units eq ""} {
+          error "views: no DATABASE MICRONS in $path"
         }
         foreach name $layers {
           lappend out "    LAYER $name ;" "     RECT  0 0 $width $height ;"
@@ -116,9 +139,12 @@ proc views_normalize_lef {path} {
           if {![dict exists $shapes $name]} {
             error "views: a supply pin of $path has a layer $name without rectangles"
           }
-          set rects [lmap rect [views_merge_rects [dict get $shapes $name]] {
-            format "        RECT  %s ;" [join $rect { }]
-          }]
+          set rects {}
+          foreach rect [views_merge_rects [dict get $shapes $name]] {
+            foreach piece [views_cut_rect $rect $pieces $units] {
+              lappend rects [format "        RECT  %s ;" [join $piece { }]]
+            }
+          }
           set out [linsert $out [expr {$index + 1}] {*}$rects]
         }
         set port_layers {}
@@ -139,5 +165,9 @@ proc views_normalize_lef {path} {
 
 proc write_partition_lef {path} {
   write_abstract_lef -bloat_occupied_layers $path
-  views_normalize_lef $path
+  set pieces 1
+  if {[info exists ::supply_pin_pieces] && $::supply_pin_pieces > 1} {
+    set pieces $::supply_pin_pieces
+  }
+  views_normalize_lef $path $pieces
 }

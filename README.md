@@ -127,8 +127,8 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
   1.31% against the 1.5% share; the own check of the two added up has not been run on them.
 - Crossings at the top pass on top 8: the eight from cfg_rdata[31] are gone with the bridge change.
 - Top 8 was built against port 6's early LEF and signed off with port 7's final one, so its macros check
-  fails on the obstructions. The partition's abstract now obstructs the whole outline and joins the
-  supply straps (b50ea4e), so the clock-tree stage's LEF and the final one are the same file (checked on
+  fails on the obstructions. The partition's abstract now obstructs the whole outline and cuts each
+  supply strap into the final database's 14 pieces at every stage, so the clock-tree stage's LEF and the final one are the same file (checked on
   port 9's floorplan and port 7's final database); no top signed off since has shown the check passing.
 - The ECO stage of the top has not been tried.
 - The bench runs take 424 s and 441 s against the aim of 40 s; rewriting the clock gates as enables in a

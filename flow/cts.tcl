@@ -453,6 +453,10 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# Nets into registers on the default rule (flow/clock_leaf_rule.tcl)
+source flow/clock_leaf_rule.tcl
+clock_leaf_default_rule
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

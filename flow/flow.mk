@@ -97,7 +97,7 @@ cts-views: $(BUILD_DIR)/cts.odb
 	    $(OPENROAD) -log $(BUILD_DIR)/cts_views_$$corner.log -exit flow/views.tcl || exit 1 ; \
 	done
 
-$(BUILD_DIR)/cts.odb: flow/cts.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/shift_overlay.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/place.odb $(PARTITION_LIBS)
+$(BUILD_DIR)/cts.odb: flow/cts.tcl flow/clock_leaf_rule.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/shift_overlay.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/place.odb $(PARTITION_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log -exit flow/cts.tcl
 
 $(BUILD_DIR)/grt.odb: flow/route.tcl flow/shift_overlay.tcl $(SETTINGS) $(BUILD_DIR)/cts.odb

@@ -54,6 +54,25 @@ if {[info exists ::env(PAD_MASTERS)] && $::env(PAD_MASTERS) ne ""} {
   detailed_placement
   check_placement
 }
+# Variant: CLEAR_NDR=leaf takes the tree builder's non-default rule off the
+# nets into register clock pins, CLEAR_NDR=all off every net (runs/
+# seventh_round.rst, section 3); ROUTE_ADJ and ROUTE_LAYER_ADJ replace the
+# level's global-route reserves
+if {[info exists ::env(CLEAR_NDR)]} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set regs 0
+    foreach it [$net getITerms] {
+      if {[$it isInputSignal] && [[$it getMTerm] getName] eq "CLK" && [string match {*DF*} [[[$it getInst] getMaster] getName]]} { incr regs }
+    }
+    if {$::env(CLEAR_NDR) eq "all" || $regs > 0} { $net setNonDefaultRule NULL; incr cleared }
+  }
+  puts "WINDOW NDR cleared on $cleared nets ($::env(CLEAR_NDR))"
+}
+if {[info exists ::env(ROUTE_ADJ)]} { set route_adjustment $::env(ROUTE_ADJ) }
+if {[info exists ::env(ROUTE_LAYER_ADJ)]} { set route_layer_adjustments $::env(ROUTE_LAYER_ADJ) }
+puts "WINDOW adjustment $route_adjustment layers $route_layer_adjustments"
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
 flow_layer_adjustments
 global_route -verbose

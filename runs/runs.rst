@@ -44,9 +44,14 @@ tsi_port 7, ECO (16c40d4)      ECO timing    +24.4     0          +4.0          
 tsi_top 8 (8d2829c)            clock tree    +0.2      0          +7.9                     170,699 um2, 71%
 tsi_top 8 (8d2829c)            global route  -255.5    -3,602.1   -6.4   0                 (both modes joined)
 tsi_top 8 (74705b3)            finish        -179.7    -2,143.7   -20.4            30,870  (one pass)
-tsi_port 8 (28512c3)           detail                                          4,237   (pass 1, no database)
+tsi_port 8 (28512c3)           detail                                              4,237   (pass 1, no database)
 tsi_top 10 (45d6732)           global route  -29.2     -270.1     +14.0  0                 (diagnostic, func, SS)
 tsi_port 9 (45d6732)           global route  +0.3      0          +3.5   0                 (functional setup)
+tsi_port 10 (f45e546)          global route  +0.8      0          +3.7   0                 (functional setup)
+tsi_port 10 (f45e546)          detail                                              0       (seven passes, 31 min)
+tsi_port 10 (f45e546)          sign-off      +25.4     0          -1.6             0       (partial run)
+tsi_top 11 (6a47a8d)           global route  +0.2      0          -9.4   0                 (functional setup; hold joined)
+tsi_top 12 (f45e546)           global route  0.0       0          -44.6  0                 (functional setup; hold joined)
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -70,6 +75,14 @@ global route routed again in one call, stopped in its third pass; top 10's
 figures are a diagnostic session with the functional SDC at SS on
 placement parasitics (the flow's own functional setup after repair read
 +0.1 ps).
+
+Port 10, top 11 and top 12 are the fourth round of closure (run record
+"Closure, fourth round: the routing rule of the clock leaf nets"): port 10
+is port 9's clock tree with the clock leaf nets on the default routing
+rule, routed and finished from its routed database (the ECO stage was
+stopped), with sign-off's slack check in its DRC column's row; top 11 and
+top 12 are built on port 9's clock-tree views, top 12 with the leaf rule,
+at one and two threads, and neither is routed.
 
 The CI run is the flow of commit 7ad5dd8 in a clean clone, after the
 demapper fix of record 2.4. The top runs are recorded in top_placement.rst (core_clk figures; the

@@ -8,20 +8,25 @@ which every egress port maps clients from any bank back onto its own lanes.
 
 ![tsi_top after one detailed pass (top 8)](runs/tsi_top8_route.png)
 
+![tsi_port 10 after finish, routed without a marker](runs/tsi_port10_route.png)
+
 The design is **not signed off**. The first full pass is done (run records "First full pass, second round:
 GDS and sign-off" and "First full pass, third round: top 6 and the top's whole sign-off"): both levels were
-built to GDS and `signoff run` ran whole on each in both modes. Closure is in its third round (run records
+built to GDS and `signoff run` ran whole on each in both modes. Closure is in its fourth round (run records
 "Closure, first round: port 6, top 7 and the checks", "Closure, second round: port 7, top 8, shift-mode
-repair" and "Closure, third round: where the router's markers come from"). The clock trees are built as
-structures at both levels (clock gates cloned to leaf level, each tree node padded by measured arrival after
-every legalisation, to the first round's target), the top has a scan_clk trunk, and the flow's hold repair
-sees shift mode beside the functional one. On port 7, routed with one detailed pass, sign-off's ir, clocks,
-crossings, structure, equivalence and constraint checks pass, setup is met and shift-mode hold with it; hold
-at FF misses by 3.6 ps on 2 endpoints, 64 to 93 pins stand over the slew limit, and the router's 23,861
-markers keep routing, DRC and LVS open (a second pass took them to 4,237 in a run that could not end within
-its session). On top 8, against port 7, sign-off's ir (1.40%), crossings and structure pass, and setup
-(-291.9 ps), hold, slew and routing are open. The ECO stage passed its own comparison on a copy of port 5
-and is on for the partition. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at
+repair", "Closure, third round: where the router's markers come from" and "Closure, fourth round: the
+routing rule of the clock leaf nets"). The clock trees are built as structures at both levels (clock gates
+cloned to leaf level, each tree node padded by measured arrival after every legalisation), the top has a
+scan_clk trunk, and the flow's hold repair sees shift mode beside the functional one. The partition's slow,
+unfinished detailed routes came from the tree builder's double-spacing rule on the nets by which clock gates
+drive their registers; with those nets on the default rule (f45e546) port 10 routed to 0 markers in 31
+minutes at 14 threads (port 9: 24,147 and 4,553 markers after two passes in about three hours). On port 10,
+sign-off's routing, DRC (on its sample of windows), LVS, electrical, placement, structure, grid, parasitics
+and corners checks pass (partial run of the fourth round); setup is met (+25.4 ps at SS) and hold at FF
+misses by 1.6 ps on 3 endpoints, because the ECO stage's held route stood at one marker and was stopped.
+Top 11 and top 12 are built to the global route on port 9's clock-tree views, whose abstract is now the
+same file as port 10's final one; the top is not routed in this round. Every miss stands in
+`signoff/pending` with its figure. The RTL is frozen at
 commit 6e5afc1 (specification, section 11.5); the changes since, each with its reason, are the bridge's
 answer bit 31 (8088f14) and the partitions' scan chain order (f3fdac4).
 
@@ -50,7 +55,8 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.762% VDD and 0.782% VSS in sign-off's ir check (port 7, register-file straps of f3fdac4, split supply pins; port 5: 1.63%); tsi_top 1.40% VDD and 1.31% VSS in sign-off's ir check (top 8, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 5: 9.34% and 9.71%) | sign-off ir on port 7 (commit 16c40d4) and top 8 (commit d228ac5); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
 | Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |
 | Crossbar hop, bank register to egress column (R11) | met at SS | +281.3 ps worst slack | tsi_top placement |
-| core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +24.3 ps and -3.6 ps on 2 endpoints, shift mode met (port 7's sign-off; port 5: +18.7 ps and -5.7 ps, shift hold -71.4 ps); tsi_top -74.5 ps and -62.9 ps (top 6; top 5: -418.0 ps and -33.2 ps) | sign-off slack of port 7 (commit 16c40d4); finish stage of top 5 and top 6, partition views |
+| core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +25.4 ps and -1.6 ps on 3 endpoints in both modes (port 10's sign-off; port 7: +24.3 ps and -3.6 ps); tsi_top -74.5 ps and -62.9 ps (top 6; top 5: -418.0 ps and -33.2 ps) | sign-off slack of port 10 (flow of f45e546, partial run of the fourth round); finish stage of top 5 and top 6, partition views |
+| Detailed routing, DRC, LVS (partition) | no marker, deck and LVS clean | 0 router markers; sign-off routing, drc (39 of 192 windows sampled) and lvs pass | port 10 (flow of f45e546), sign-off partial run |
 
 Figures that rest on the register files' typical-only timing view are estimates.
 
@@ -100,19 +106,17 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
   the stage beside the pin now in the flow) and the partition's tree adds about 280 to 330 ps, so no
   balance reaches the 600 ps limit. Even at M7's resistance the trunk alone needs about 330 ps; the next
   budget puts the trunk on M7 and asks about 270 ps of the partition (design review R14).
-- Detailed routing: port 7 left 23,861 markers after its one pass (5,397 of them end-of-line keep-out on
-  M2); routed again in one call at ten threads (port 8) it reached 4,237 after its second pass, in about
-  four hours, and was stopped in its third for the session's time (the router writes its database only
-  when its call ends, and a later call starts again from the guides). Top 8 left 30,870 after one pass,
-  19,398 as sign-off counts them. The markers lie at the scan flip-flops (0.70 a cell) and clock gates
-  (1.13 a cell), whose cells carry their own M2 across their width, against 0.15 for the other cells.
-  A 40 x 30 um window of the same placement, routed alone, went from 1,748 markers to 4 in four passes
-  and to 1 after them, so the router converges; scaled up, the whole partition needs most of a session's
-  machine from its start. Port 9 (kept buffers, 80% slew aim) waits at its global route for that run.
-  Routing, DRC and LVS stay open.
-- Partition timing (port 7): hold at FF misses by 3.6 ps on 2 endpoints, and 64 to 93 pins stand over the
-  320 ps slew limit, most of them the scan enable at clock-gate clones' SE pins; repair now aims at 80% of
-  the limit, and the ECO stage, which passed its comparison on a copy of port 5, repairs slew first.
+- Detailed routing: the partition is routed (port 10: 0 markers after seven passes in 31 minutes at 14
+  threads; sign-off's routing, drc and lvs pass). The cause of the earlier runs' markers and time was the
+  tree builder's double-spacing rule on the 1,446 nets by which clock gates drive their registers (a window
+  of port 9 at one thread: 239, 37, 34 markers in 18.6 minutes with it, 68, 10, 4 in 2.7 minutes without;
+  port 5, whose leaves were the builder's own buffers: 57, 1, 0). The top has not been routed with the
+  change: top 8 left 30,870 markers after one pass, 19,398 as sign-off counts them. The leaf nets' effect
+  on clock slew and crosstalk is reviewed in the design review (R17, R18).
+- Partition timing (port 10): hold at FF misses by 1.6 ps on 3 endpoints (rx lane 0's align register into
+  its buffer's register file); the ECO stage's 90 hold buffers took it to +4.0 ps, but its held route of
+  181 nets stood at one marker for 22 passes and was stopped, so the finish stage took the routed database.
+  Slew now passes sign-off's electrical check (repair aims at 80% of the limit).
 - Top timing (top 8 after one detailed pass, sign-off against port 7): setup -291.9 ps at SS on 126
   endpoints, most of it one unrepeated stretch of the configuration write bus to u_port7 (490 ps); hold
   -18.2 ps at FF on 26 endpoints; 92 pins over the slew limit at SS. The unrepeated stretch is two

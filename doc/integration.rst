@@ -527,10 +527,12 @@ in the table below with their figures and runs. The pending list of the
 repository's sign-off configuration holds every open item. "Second round"
 stands for the run record "Closure, second round: port 7, top 8, shift-mode
 repair", "third round" for "Closure, third round: where the router's
-markers come from". Top 8 was built against port 6's early views and is
-signed off against port 7's routed ones.
+markers come from", "fourth round" for "Closure, fourth round: the routing
+rule of the clock leaf nets". Top 8 was built against port 6's early views
+and is signed off against port 7's routed ones; the partition's figures
+below are port 10's where the fourth round measured them.
 
-.. list-table:: Known limits of port 7 and top 8
+.. list-table:: Known limits of port 10, port 7 and top 8
    :header-rows: 1
    :widths: 22 50 28
 
@@ -546,10 +548,11 @@ signed off against port 7's routed ones.
        round, section 4)
    * - core_clk hold at FF
      - top: -18.2 ps on 26 endpoints (bank 2's register-file write data).
-       Partition: -3.6 ps on 2 endpoints (tx buffer 0's write address),
-       +4.0 ps after the ECO stage on a copy, not signed off
-     - top 8 and port 7 sign-off, port 7 ECO copy (second round, sections
-       7, 8 and 10)
+       Partition: -1.6 ps on 3 endpoints (rx lane 0's align register into
+       its buffer's register-file write data); the ECO stage's hold
+       buffers took it to +4.0 ps, but its held route did not end clean
+     - top 8 sign-off (second round, section 7), port 10 sign-off (fourth
+       round, sections 5 and 7)
    * - Shift-mode hold
      - top: -75.8 ps at SS on 70 endpoints (AXI inputs into the slave).
        Partition: met
@@ -573,21 +576,27 @@ signed off against port 7's routed ones.
        section 8)
    * - Signal slew
      - top: 92 pins over 320 ps at SS, worst 1,063 ps on the configuration
-       bus's stretch. Partition: 64 to 93 pins by corner, worst 381 ps at
-       FF on the scan enable at the clock-gate clones' SE pins
-     - top 8 and port 7 sign-off (second round, sections 7 and 10)
+       bus's stretch. Partition: met (sign-off's electrical check)
+     - top 8 sign-off (second round, section 7), port 10 sign-off (fourth
+       round, section 7)
+   * - Crosstalk
+     - not analysed at either level: sign-off times with extracted
+       coupling capacitance and 5% OCV but no delta delay. The clock
+       tree's inner nets keep double spacing; the nets into registers use
+       the default rule (fourth round, section 3)
+     - none
    * - Static IR drop
      - met in each level's sign-off workload: partition 0.762% VDD and
        0.782% VSS (at most 1.0%), top 1.40% and 1.31% (at most 1.5%). The
        own check of both levels added up was not run on these grids
      - port 7 and top 8 sign-off (second round, sections 7 and 10)
    * - Routing, DRC and LVS
-     - partition: 23,861 router markers after one detailed pass (4,237
-       after a second pass in a run that left no database); top: 30,870
-       markers after one pass, 19,398 violations as sign-off counts them.
-       DRC and LVS not run on these builds
-     - port 7 and top 8 finish, port 8 (second round, sections 6 and 9;
-       third round, sections 7 and 8)
+     - partition: routed without a marker; sign-off's routing, drc (on 39
+       of 192 windows) and lvs pass. Top: 30,870 markers after one pass,
+       19,398 violations as sign-off counts them, built before the leaf
+       rule; DRC and LVS not run on it
+     - port 10 sign-off (fourth round, sections 5 and 7); top 8 finish
+       (second round, section 9; third round, section 8)
    * - Register file views
      - typical timing only, with a 10% derate at every corner, and no
        layout. Every timing and power figure that rests on them is an

@@ -173,3 +173,68 @@ buffers), setup +0.6 ps, hold -16.2 ps; global route: no overflow after the
 router's extra rounds, functional setup +0.2 ps after repair, hold -9.4 ps
 with the shift overlay after repair. Top 12 is top 11's clock tree with the
 rule taken off its 863 leaf nets, routed globally at one thread.
+
+7 Port 10's sign-off checks
+===========================
+
+``signoff run signoff/tsi_port.toml -j 14 --only lock,structure,placement,
+grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,
+constrained,exceptions,ir,drc,lvs`` on port 10's final database (finish from
+route.odb, build/tsi_port pointing at it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 52
+
+   * - check
+     - verdict
+     - figures
+   * - routing
+     - pass
+     - 6 of 7 items; the seventh asks to remove the pending row
+       tsi_port:routing, which is removed
+   * - drc
+     - pass
+     - on 39 of the die's 192 windows (sign-off's own sample); 3 of 4
+       items, the fourth the pending row, removed
+   * - lvs
+     - pass
+     - 7 of 8 items, the eighth the pending row, removed (the kit has no
+       LVS deck: sign-off traces the GDS's metal and vias to the cells'
+       pins)
+   * - electrical
+     - pass
+     - 13 of 14 items, the fourteenth the pending row, removed
+   * - slack
+     - open
+     - 40 of 42 items; hold at FF -1.6 ps in both modes on 3 endpoints
+       (u_rx_path.g_lane[0].u_align.wr_data[5] into its buffer's register
+       file, 3.0 ps in all); setup, hold at SS and TT met
+   * - clocks, sdc, constrained, exceptions
+     - pass
+     - 25, 28, 19 and 3 items
+   * - placement, structure, grid, parasitics, corners, lock
+     - pass
+     - 4, 7, 7, 3, 11 and 2 items
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+
+The ir check was still running (its workload simulation) when this record
+was written; its verdict is in the session's closing note if it ended. The
+function group (bench, coverage, mutants, gatesim, rtl, equiv) and the
+power, size, crossings, macros and goals checks were not part of this run;
+the whole run of the level has not been made on port 10.
+
+8 Open
+======
+
+* Partition: hold at FF (-1.6 ps on 3 endpoints). The ECO stage's held
+  route has to end clean within the session: bound its passes, or route the
+  marker's nets again, and compare as before; then the level's whole run.
+* Top: top 12 is the next detailed route, against port 10's views, whose
+  abstract it already holds. Its joined hold after repair (-44.6 ps against
+  top 11's -9.4 ps, both reporting unrouted pins of new hold buffers) is
+  not yet read.
+* Design review R17 to R19 (clock slew at the top with default-spaced
+  leaves, crosstalk, the rule's clearing criterion).

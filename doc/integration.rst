@@ -570,8 +570,9 @@ below are port 10's where the fourth round measured them.
        686.5 ps for core_clk at SS
      - top 8 sign-off (third round, section 8)
    * - Clock slew
-     - met at both levels: 38.7 ps (partition) and 58.4 ps (top) at TT,
-       at most 60 ps
+     - met at both levels: 44.2 ps (partition, port 10, leaf nets on the
+       default rule; port 7 38.7 ps) and 58.4 ps (top 8) at TT, at most
+       60 ps
      - port 7 and top 8 sign-off (second round, section 7; third round,
        section 8)
    * - Signal slew
@@ -586,8 +587,9 @@ below are port 10's where the fourth round measured them.
        the default rule (fourth round, section 3)
      - none
    * - Static IR drop
-     - met in each level's sign-off workload: partition 0.762% VDD and
-       0.782% VSS (at most 1.0%), top 1.40% and 1.31% (at most 1.5%). The
+     - met in each level's sign-off workload: partition 0.761% VDD and
+       0.785% VSS (port 10; at most 1.0%), top 1.40% and 1.31% (top 8; at
+       most 1.5%). The
        own check of both levels added up was not run on these grids
      - port 7 and top 8 sign-off (second round, sections 7 and 10)
    * - Routing, DRC and LVS

@@ -210,9 +210,18 @@ route.odb, build/tsi_port pointing at it):
      - 40 of 42 items; hold at FF -1.6 ps in both modes on 3 endpoints
        (u_rx_path.g_lane[0].u_align.wr_data[5] into its buffer's register
        file, 3.0 ps in all); setup, hold at SS and TT met
-   * - clocks, sdc, constrained, exceptions
+   * - clocks
      - pass
-     - 25, 28, 19 and 3 items
+     - 25 items; clock slew 44.2 ps at TT (at most 60; port 7, with the
+       rule on the leaves: 38.7 ps), core_clk port skew 18.1 ps at SS (at
+       most 50)
+   * - ir
+     - pass
+     - VDD 0.761% (5.33 mV) and VSS 0.785% (5.49 mV) at a leaf clock
+       buffer, at most 1.0% (port 7: 0.762% and 0.782%)
+   * - sdc, constrained, exceptions
+     - pass
+     - 28, 19 and 3 items
    * - placement, structure, grid, parasitics, corners, lock
      - pass
      - 4, 7, 7, 3, 11 and 2 items
@@ -220,9 +229,9 @@ route.odb, build/tsi_port pointing at it):
      - not applicable
      - the kit has no antenna rules
 
-The ir check was still running (its workload simulation) when this record
-was written; its verdict is in the session's closing note if it ended. The
-function group (bench, coverage, mutants, gatesim, rtl, equiv) and the
+The run ended SIGNOFF FAIL on routing, drc, lvs and electrical only for
+their pending rows, which the run asked to remove and which are removed,
+and OPEN on slack. The function group (bench, coverage, mutants, gatesim, rtl, equiv) and the
 power, size, crossings, macros and goals checks were not part of this run;
 the whole run of the level has not been made on port 10.
 

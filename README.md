@@ -21,8 +21,8 @@ scan_clk trunk, and the flow's hold repair sees shift mode beside the functional
 unfinished detailed routes came from the tree builder's double-spacing rule on the nets by which clock gates
 drive their registers; with those nets on the default rule (f45e546) port 10 routed to 0 markers in 31
 minutes at 14 threads (port 9: 24,147 and 4,553 markers after two passes in about three hours). On port 10,
-sign-off's routing, DRC (on its sample of windows), LVS, electrical, placement, structure, grid, parasitics
-and corners checks pass (partial run of the fourth round); setup is met (+25.4 ps at SS) and hold at FF
+sign-off's routing, DRC (on its sample of windows), LVS, electrical, clocks (slew 44.2 ps at TT), ir (0.785%),
+placement, structure, grid, parasitics, corners and constraint checks pass (partial run of the fourth round); setup is met (+25.4 ps at SS) and hold at FF
 misses by 1.6 ps on 3 endpoints, because the ECO stage's held route stood at one marker and was stopped.
 Top 11 and top 12 are built to the global route on port 9's clock-tree views, whose abstract is now the
 same file as port 10's final one; the top is not routed in this round. Every miss stands in
@@ -127,7 +127,7 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
 - Shift mode at the top: scan_clk now has a trunk (R13), and the flow's hold repair sees shift mode at both
   levels; top 8's sign-off reads shift hold -75.8 ps on 70 endpoints (AXI inputs), where top 7 read
   -803.8 ps at its global route.
-- IR drop passes sign-off at both levels on the new grids: port 7 0.762% and 0.782%, top 8 1.40% and
+- IR drop passes sign-off at both levels on the new grids: port 10 0.761% and 0.785% (port 7 0.762% and 0.782%), top 8 1.40% and
   1.31% against the 1.5% share; the own check of the two added up has not been run on them.
 - Crossings at the top pass on top 8: the eight from cfg_rdata[31] are gone with the bridge change.
 - Top 8 was built against port 6's early LEF and signed off with port 7's final one, so its macros check

@@ -311,6 +311,9 @@ if {$eco_step eq "repair"} {
   }
 
   set setup_margin_ps 0.0
+  if {[info exists eco_hold_margin_ps]} {
+    set hold_margin_ps $eco_hold_margin_ps
+  }
   set margins [dict create \
     setup_margin_ps $setup_margin_ps \
     hold_margin_ps  $hold_margin_ps \
@@ -521,6 +524,55 @@ set repair_figures [eco_read_figures $build_dir/eco_repair.txt]
 set input [open $build_dir/eco_nets.txt]
 set routed_again [split [string trim [read $input]] "\n"]
 close $input
+
+# With eco_route_scope all, every signal net loses its wires and keeps its
+# guides (those of the changed nets come from the repair's incremental
+# global route), and the level's own route (flow/detail.tcl) runs again
+set route_scope held
+if {[info exists eco_route_scope]} {
+  set route_scope $eco_route_scope
+}
+if {$route_scope ni {held all}} {
+  error "eco_route_scope $route_scope is neither held nor all"
+}
+if {$route_scope eq "all"} {
+  set unwired 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided] > 0} {
+    error "ECO route: [llength $unguided] nets without guides, such as [lrange $unguided 0 4]"
+  }
+  set last_pass [lindex $route_detail_iterations end]
+  puts "ECO route of every net: $unwired nets unwired, passes 0 to $last_pass"
+  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $last_pass -verbose 1 \
+    -drc_report_iter_step 1
+  set route_time [clock seconds]
+  set markers [llength [eco_read_markers $build_dir/eco_drc.rpt]]
+  file copy -force $build_dir/eco_drc.rpt $build_dir/eco_markers.rpt
+  dict set repair_figures access_reroutes 0
+  dict set repair_figures route_rounds 1
+  dict set repair_figures markers_standing 0
+  dict set repair_figures markers_route $markers
+  dict set repair_figures markers_after $markers
+  check_antennas
+  write_db $build_dir/eco.odb
+  dict set repair_figures route_s [expr {$route_time - $start_time}]
+  eco_write_figures $build_dir/eco_repair.txt $repair_figures
+  puts "ECO markers [dict get $repair_figures markers_before] before, $markers after;\
+    repair [dict get $repair_figures repair_s] s, detailed route [dict get $repair_figures route_s] s"
+  exit
+}
 
 # The router's first pass rips up and routes again every regular net, wired
 # or not: on tsi_port a tenth of that pass took 11 minutes at four threads.

@@ -97,7 +97,7 @@ cts-views: $(BUILD_DIR)/cts.odb
 	    $(OPENROAD) -log $(BUILD_DIR)/cts_views_$$corner.log -exit flow/views.tcl || exit 1 ; \
 	done
 
-$(BUILD_DIR)/cts.odb: flow/cts.tcl flow/clock_leaf_rule.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/shift_overlay.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/place.odb $(PARTITION_LIBS)
+$(BUILD_DIR)/cts.odb: flow/cts.tcl flow/clock_sink_slew.tcl flow/clock_leaf_rule.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/shift_overlay.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/place.odb $(PARTITION_LIBS)
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log -exit flow/cts.tcl
 
 $(BUILD_DIR)/grt.odb: flow/route.tcl flow/shift_overlay.tcl $(SETTINGS) $(BUILD_DIR)/cts.odb
@@ -109,9 +109,10 @@ $(BUILD_DIR)/route.odb: flow/detail.tcl $(BUILD_DIR)/grt.odb
 # A level named in ECO_LEVELS repairs timing on the routed database, and the
 # finish stage then fills and extracts eco.odb in place of route.odb. The
 # stage times route.odb at each corner in a session of its own, repairs,
-# routes the changed nets again with every other net held, times the result
-# the same way, and fails when a slack or the router's marker count is worse
-# than before; the failed database is kept as eco_failed.odb. On a copy of
+# routes again (the changed nets with every other net held, or with
+# eco_route_scope all every net on its guides), times the result the same
+# way, and fails when a slack or the router's marker count is worse than
+# before; the failed database is kept as eco_failed.odb. On a copy of
 # port 5's routed database these sessions took hold from -2.0 to +6.7 ps (SS)
 # and -2.7 to +3.7 ps (FF) with 226 hold buffers, setup and the router's
 # 2,007 markers unchanged, and the comparison passed (repair 187 s, route

@@ -145,3 +145,16 @@ set route_detail_iterations 63
 # every net in a marker of the routed database (flow/eco.tcl). Off until a
 # run shows it ending below the routed database's count.
 set eco_route_marker_nets 0
+
+# What the ECO stage's detailed route covers: held (the changed nets, every
+# other net held as fixed metal) or all (every signal wire removed, each net
+# keeping its guides, and the level's own route run again). On port 10 the
+# held route of 181 nets stood at one marker for 22 passes and was stopped;
+# the same database's own route had ended at 0 markers in 31 minutes at 14
+# threads from the global route's guides.
+set eco_route_scope         all
+
+# The ECO's hold margin: a new detailed route moves slack by a few ps, and
+# hold inside the partition reads 4 to 6 ps worse in flat timing than alone.
+# Port 10's ECO at 4 ps ended at +4.0 ps after its repair.
+set eco_hold_margin_ps      8

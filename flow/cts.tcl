@@ -419,6 +419,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "CTS clock buffers upsized $clock_upsized"
 
+# Clock nets judged at their sinks (flow/clock_sink_slew.tcl), where a level
+# sets the bar
+source flow/clock_sink_slew.tcl
+if {[info exists cts_sink_slew_bar_ps]} {
+  clock_sink_slew_repair $cts_sink_slew_bar_ps $cts_gate_direct_sinks $cts_gate_span_um
+}
+
 # The trunk's taps drive the top's gates directly, and its own balance step
 # follows
 if {[info exists ::env(CTS_STOP)]} {
@@ -452,6 +459,10 @@ repair_timing -hold -hold_margin $hold_margin_ps -repair_tns 100 -max_buffer_per
 detailed_placement
 check_placement -verbose
 global_connect
+
+if {[info exists cts_sink_slew_bar_ps]} {
+  clock_sink_slew_report $cts_sink_slew_bar_ps "after the balance and repair"
+}
 
 # Nets into registers on the default rule (flow/clock_leaf_rule.tcl)
 source flow/clock_leaf_rule.tcl

@@ -101,6 +101,12 @@ set hold_margin_ps          10
 set cts_no_insertion_delay  1
 set cts_gate_direct_sinks   16
 set cts_gate_span_um        24
+# Clock nets whose worst sink slew at SS, with placement parasitics, is over
+# this are split, their driver moved or upsized (flow/clock_sink_slew.tcl).
+# Top 12's tree read 42 nets over 60 ps at their sinks, up to 151 ps on the
+# nets that feed the register files' clock buffers, against the sign-off bar
+# of 60 ps at the clock pins at TT.
+set cts_sink_slew_bar_ps    60
 
 # core_clk from the partition's pin to its registers at SS (port 6 after its
 # tree: 303 to 346 ps from the port, 28 ps of it the input model's driver)

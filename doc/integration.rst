@@ -528,11 +528,13 @@ repository's sign-off configuration holds every open item. "Second round"
 stands for the run record "Closure, second round: port 7, top 8, shift-mode
 repair", "third round" for "Closure, third round: where the router's
 markers come from", "fourth round" for "Closure, fourth round: the routing
-rule of the clock leaf nets". Top 8 was built against port 6's early views
-and is signed off against port 7's routed ones; the partition's figures
-below are port 10's where the fourth round measured them.
+rule of the clock leaf nets", "fifth round" for "Closure, fifth round: the
+partition's ECO and the top's clock sink slew". The partition is signed off
+(port 11, SIGNOFF PASS in the fifth round's whole run); its figures below
+are port 11's. Top 8 was built against port 6's early views and is signed
+off against port 7's routed ones.
 
-.. list-table:: Known limits of port 10, port 7 and top 8
+.. list-table:: Known limits of port 11, port 7 and top 8
    :header-rows: 1
    :widths: 22 50 28
 
@@ -543,16 +545,16 @@ below are port 10's where the fourth round measured them.
      - top: -291.9 ps on 126 endpoints, led by cfg_wdata[19] into u_port7
        (a 536 um stretch of the configuration bus whose two repeaters the
        setup repair removed; the flow keeps them now), output setup
-       -36.6 ps at scan_out[3]. Partition: met, +24.3 ps
+       -36.6 ps at scan_out[3]. Partition: met, +22.6 ps
      - top 8 and port 7 sign-off (second round, sections 7 and 10; third
        round, section 4)
    * - core_clk hold at FF
-     - top: -18.2 ps on 26 endpoints (bank 2's register-file write data).
-       Partition: -1.6 ps on 3 endpoints (rx lane 0's align register into
-       its buffer's register-file write data); the ECO stage's hold
-       buffers took it to +4.0 ps, but its held route did not end clean
-     - top 8 sign-off (second round, section 7), port 10 sign-off (fourth
-       round, sections 5 and 7)
+     - top: -18.2 ps on 26 endpoints (bank 2's register-file write data);
+       top 13 at its global route -41.7 ps on the same class of endpoint.
+       Partition: met, +5.6 ps after the ECO stage; with the coupling
+       capacitance removed it reads -13.9 ps on 82 register-file pins
+     - top 8 sign-off (second round, section 7), port 11 sign-off (fifth
+       round, sections 3 and 4)
    * - Shift-mode hold
      - top: -75.8 ps at SS on 70 endpoints (AXI inputs into the slave).
        Partition: met
@@ -570,7 +572,7 @@ below are port 10's where the fourth round measured them.
        686.5 ps for core_clk at SS
      - top 8 sign-off (third round, section 8)
    * - Clock slew
-     - met at both levels: 44.2 ps (partition, port 10, leaf nets on the
+     - met at both levels: 38.6 ps (partition, port 11, leaf nets on the
        default rule; port 7 38.7 ps) and 58.4 ps (top 8) at TT, at most
        60 ps
      - port 7 and top 8 sign-off (second round, section 7; third round,
@@ -578,26 +580,29 @@ below are port 10's where the fourth round measured them.
    * - Signal slew
      - top: 92 pins over 320 ps at SS, worst 1,063 ps on the configuration
        bus's stretch. Partition: met (sign-off's electrical check)
-     - top 8 sign-off (second round, section 7), port 10 sign-off (fourth
-       round, section 7)
+     - top 8 sign-off (second round, section 7), port 11 sign-off (fifth
+       round, section 3)
    * - Crosstalk
      - not analysed at either level: sign-off times with extracted
        coupling capacitance and 5% OCV but no delta delay. The clock
        tree's inner nets keep double spacing; the nets into registers use
-       the default rule (fourth round, section 3)
-     - none
+       the default rule (fourth round, section 3). A bound from the
+       partition's own extraction: hold at FF falls from +5.6 to -13.9 ps
+       with every coupling capacitance removed; the setup side is not
+       bounded
+     - scripts/coupling_bound.tcl on port 11 (fifth round, section 4)
    * - Static IR drop
-     - met in each level's sign-off workload: partition 0.761% VDD and
-       0.785% VSS (port 10; at most 1.0%), top 1.40% and 1.31% (top 8; at
+     - met in each level's sign-off workload: partition 0.784% (port 11;
+       at most 1.0%), top 1.40% and 1.31% (top 8; at
        most 1.5%). The
        own check of both levels added up was not run on these grids
      - port 7 and top 8 sign-off (second round, sections 7 and 10)
    * - Routing, DRC and LVS
      - partition: routed without a marker; sign-off's routing, drc (on 39
-       of 192 windows) and lvs pass. Top: 30,870 markers after one pass,
+       of 192 windows) and lvs pass (port 11). Top: 30,870 markers after one pass,
        19,398 violations as sign-off counts them, built before the leaf
        rule; DRC and LVS not run on it
-     - port 10 sign-off (fourth round, sections 5 and 7); top 8 finish
+     - port 11 sign-off (fifth round, section 3); top 8 finish
        (second round, section 9; third round, section 8)
    * - Register file views
      - typical timing only, with a 10% derate at every corner, and no

@@ -52,6 +52,10 @@ tsi_port 10 (f45e546)          detail                                           
 tsi_port 10 (f45e546)          sign-off      +25.4     0          -1.6             0       (partial run)
 tsi_top 11 (6a47a8d)           global route  +0.2      0          -9.4   0                 (functional setup; hold joined)
 tsi_top 12 (f45e546)           global route  0.0       0          -44.6  0                 (functional setup; hold joined)
+tsi_port 11 (5c35a59)          ECO           +22.6     0          +5.6             0       899 cells added
+tsi_port 11 (5c35a59)          sign-off      +22.6     0          +5.6             0       8,264 um2 cells, 59.5%; SIGNOFF PASS
+tsi_top 13 (58868fa)           clock tree    +1.4      0          +5.4                     (both modes joined)
+tsi_top 13 (58868fa)           global route  +0.1      0          -41.7  0                 (functional setup; hold joined)
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -83,6 +87,12 @@ rule, routed and finished from its routed database (the ECO stage was
 stopped), with sign-off's slack check in its DRC column's row; top 11 and
 top 12 are built on port 9's clock-tree views, top 12 with the leaf rule,
 at one and two threads, and neither is routed.
+
+Port 11 and top 13 are the fifth round of closure (run record "Closure,
+fifth round: the partition's ECO and the top's clock sink slew"): port 11
+is port 10's routed database through the ECO stage of 5c35a59 (hold
+repair, every net routed again) and its whole sign-off run; top 13 is top
+11's placement with the clock tree of 58868fa on port 10's final views.
 
 The CI run is the flow of commit 7ad5dd8 in a clean clone, after the
 demapper fix of record 2.4. The top runs are recorded in top_placement.rst (core_clk figures; the

@@ -8,24 +8,25 @@ which every egress port maps clients from any bank back onto its own lanes.
 
 ![tsi_top after one detailed pass (top 8)](runs/tsi_top8_route.png)
 
-![tsi_port 10 after finish, routed without a marker](runs/tsi_port10_route.png)
+![tsi_port 11 after finish, signed off](runs/tsi_port11_route.png)
 
-The design is **not signed off**. The first full pass is done (run records "First full pass, second round:
+The partition `tsi_port` is **signed off**: port 11's whole `signoff run` ended SIGNOFF PASS (28 checks,
+run record "Closure, fifth round: the partition's ECO and the top's clock sink slew"). The top and so the
+design are **not signed off**. The first full pass is done (run records "First full pass, second round:
 GDS and sign-off" and "First full pass, third round: top 6 and the top's whole sign-off"): both levels were
-built to GDS and `signoff run` ran whole on each in both modes. Closure is in its fourth round (run records
+built to GDS and `signoff run` ran whole on each in both modes. Closure is in its fifth round (run records
 "Closure, first round: port 6, top 7 and the checks", "Closure, second round: port 7, top 8, shift-mode
-repair", "Closure, third round: where the router's markers come from" and "Closure, fourth round: the
-routing rule of the clock leaf nets"). The clock trees are built as structures at both levels (clock gates
+repair", "Closure, third round: where the router's markers come from", "Closure, fourth round: the
+routing rule of the clock leaf nets" and "Closure, fifth round"). The clock trees are built as structures at both levels (clock gates
 cloned to leaf level, each tree node padded by measured arrival after every legalisation), the top has a
 scan_clk trunk, and the flow's hold repair sees shift mode beside the functional one. The partition's slow,
 unfinished detailed routes came from the tree builder's double-spacing rule on the nets by which clock gates
 drive their registers; with those nets on the default rule (f45e546) port 10 routed to 0 markers in 31
-minutes at 14 threads (port 9: 24,147 and 4,553 markers after two passes in about three hours). On port 10,
-sign-off's routing, DRC (on its sample of windows), LVS, electrical, clocks (slew 44.2 ps at TT), ir (0.785%),
-placement, structure, grid, parasitics, corners and constraint checks pass (partial run of the fourth round); setup is met (+25.4 ps at SS) and hold at FF
-misses by 1.6 ps on 3 endpoints, because the ECO stage's held route stood at one marker and was stopped.
-Top 11 and top 12 are built to the global route on port 9's clock-tree views, whose abstract is now the
-same file as port 10's final one; the top is not routed in this round. Every miss stands in
+minutes at 14 threads (port 9: 24,147 and 4,553 markers after two passes in about three hours). Port 11 is
+port 10's routed database through the ECO stage, whose hold repair is now followed by a route of every net
+on its guides (0 markers in 32 minutes): setup +22.6 ps at SS, hold +5.6 ps at FF, clock slew 38.6 ps at
+TT, IR drop 0.784%. The top's clock nets are now judged by the slew at their sinks (top 13), since a wire-bound
+leaf net had put bank 3's register-file clocks up to 110 ps behind their registers. Every miss stands in
 `signoff/pending` with its figure. The RTL is frozen at
 commit 6e5afc1 (specification, section 11.5); the changes since, each with its reason, are the bridge's
 answer bit 31 (8088f14) and the partitions' scan chain order (f3fdac4).
@@ -55,8 +56,9 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.762% VDD and 0.782% VSS in sign-off's ir check (port 7, register-file straps of f3fdac4, split supply pins; port 5: 1.63%); tsi_top 1.40% VDD and 1.31% VSS in sign-off's ir check (top 8, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 5: 9.34% and 9.71%) | sign-off ir on port 7 (commit 16c40d4) and top 8 (commit d228ac5); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
 | Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |
 | Crossbar hop, bank register to egress column (R11) | met at SS | +281.3 ps worst slack | tsi_top placement |
-| core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +25.4 ps and -1.6 ps on 3 endpoints in both modes (port 10's sign-off; port 7: +24.3 ps and -3.6 ps); tsi_top -74.5 ps and -62.9 ps (top 6; top 5: -418.0 ps and -33.2 ps) | sign-off slack of port 10 (flow of f45e546, partial run of the fourth round); finish stage of top 5 and top 6, partition views |
-| Detailed routing, DRC, LVS (partition) | no marker, deck and LVS clean | 0 router markers; sign-off routing, drc (39 of 192 windows sampled) and lvs pass | port 10 (flow of f45e546), sign-off partial run |
+| core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +22.6 ps and +5.6 ps in both modes (port 11; port 10: +25.4 ps and -1.6 ps); tsi_top -74.5 ps and -62.9 ps (top 6; top 5: -418.0 ps and -33.2 ps) | sign-off slack of port 11 (ECO stage of 5c35a59, whole run of the fifth round); finish stage of top 5 and top 6, partition views |
+| Detailed routing, DRC, LVS (partition) | no marker, deck and LVS clean | 0 router markers; sign-off routing, drc (39 of 192 windows sampled) and lvs pass | port 11 (ECO stage of 5c35a59), sign-off whole run |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/tsi_port.toml` on port 11, whole run of the fifth round |
 
 Figures that rest on the register files' typical-only timing view are estimates.
 
@@ -85,7 +87,7 @@ counts as signed off.
 | `make abstract-views LEVEL=tsi_port` | early LEF and Liberty at SS, TT and FF (one session each) into `build/early`, to build the top while the partition routes |
 | `make groute LEVEL=tsi_top` | the top through global route, to judge the band |
 | `make cts-views LEVEL=tsi_port` | early LEF and Liberty at SS, TT and FF of the built clock tree (one session each) into `build/early` |
-| `make eco LEVEL=...` | timing repair on the routed database before finish (`flow/eco.tcl`), compared at SS and FF against the routed one; `ECO_LEVELS` names tsi_port, whose stage passed its comparison on a copy of port 5 (run record "Closure, second round", section 5); the top's has not been tried |
+| `make eco LEVEL=...` | timing repair on the routed database before finish (`flow/eco.tcl`), compared at SS and FF against the routed one; `ECO_LEVELS` names tsi_port, whose stage (hold repair, then every net routed again on its guides) made port 11 (run record "Closure, fifth round", section 2); the top's has not been tried |
 | `make handoff`, `make reports` | hand-off folders of both levels with a manifest and read-backs, and the flat timing, crossing, Gray bus, clock and IR report set (`build/handoff`); each has a `-case` target |
 | `make scan-select`, `make ir-breakdown` | proof that every scan flop loads its scan input with scan_en high; IR drop by layer at both levels |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks; fails on any miss not in `signoff/pending` |
@@ -107,16 +109,15 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
   balance reaches the 600 ps limit. Even at M7's resistance the trunk alone needs about 330 ps; the next
   budget puts the trunk on M7 and asks about 270 ps of the partition (design review R14).
 - Detailed routing: the partition is routed (port 10: 0 markers after seven passes in 31 minutes at 14
-  threads; sign-off's routing, drc and lvs pass). The cause of the earlier runs' markers and time was the
+  threads; port 11 after its ECO: 0 markers in 32 minutes; sign-off's routing, drc and lvs pass). The cause of the earlier runs' markers and time was the
   tree builder's double-spacing rule on the 1,446 nets by which clock gates drive their registers (a window
   of port 9 at one thread: 239, 37, 34 markers in 18.6 minutes with it, 68, 10, 4 in 2.7 minutes without;
   port 5, whose leaves were the builder's own buffers: 57, 1, 0). The top has not been routed with the
   change: top 8 left 30,870 markers after one pass, 19,398 as sign-off counts them. The leaf nets' effect
   on clock slew and crosstalk is reviewed in the design review (R17, R18).
-- Partition timing (port 10): hold at FF misses by 1.6 ps on 3 endpoints (rx lane 0's align register into
-  its buffer's register file); the ECO stage's 90 hold buffers took it to +4.0 ps, but its held route of
-  181 nets stood at one marker for 22 passes and was stopped, so the finish stage took the routed database.
-  Slew now passes sign-off's electrical check (repair aims at 80% of the limit).
+- Partition timing (port 11): met, hold +5.6 ps at FF after the ECO stage's 899 hold cells. Nothing
+  analyses crosstalk; with every coupling capacitance removed the same database reads hold -13.9 ps at FF
+  on 82 register-file pins (scripts/coupling_bound.tcl, design review R18).
 - Top timing (top 8 after one detailed pass, sign-off against port 7): setup -291.9 ps at SS on 126
   endpoints, most of it one unrepeated stretch of the configuration write bus to u_port7 (490 ps); hold
   -18.2 ps at FF on 26 endpoints; 92 pins over the slew limit at SS. The unrepeated stretch is two
@@ -127,7 +128,7 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
 - Shift mode at the top: scan_clk now has a trunk (R13), and the flow's hold repair sees shift mode at both
   levels; top 8's sign-off reads shift hold -75.8 ps on 70 endpoints (AXI inputs), where top 7 read
   -803.8 ps at its global route.
-- IR drop passes sign-off at both levels on the new grids: port 10 0.761% and 0.785% (port 7 0.762% and 0.782%), top 8 1.40% and
+- IR drop passes sign-off at both levels on the new grids: port 11 0.784% (port 7 0.762% and 0.782%), top 8 1.40% and
   1.31% against the 1.5% share; the own check of the two added up has not been run on them.
 - Crossings at the top pass on top 8: the eight from cfg_rdata[31] are gone with the bridge change.
 - Top 8 was built against port 6's early LEF and signed off with port 7's final one, so its macros check

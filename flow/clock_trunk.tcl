@@ -92,8 +92,11 @@ proc trunk_run {name input x0 x1 y} {
 # Tree on the spine from a root at the west edge: a node midway between the
 # columns, one for each half and a tap at each column, so that every tap
 # sees the same wire and the same number of stages
-proc trunk_tree {prefix root x_root y {y_pin ""}} {
-  lassign $::trunk_tap_x x0 x1 x2 x3
+proc trunk_tree {prefix root x_root y {y_pin ""} {tap_x ""}} {
+  if {$tap_x eq ""} {
+    set tap_x $::trunk_tap_x
+  }
+  lassign $tap_x x0 x1 x2 x3
   # A stage beside the pin: the pin's own driver, weak in the input model
   # (BUFx4), drove the first 111 um in top 8 (113.6 ps against 47 to 61 ps
   # for the trunk's other stages)
@@ -248,12 +251,27 @@ if {[llength $scan_pins] != 8} {
 foreach iterm $scan_pins {
   $iterm disconnect
 }
-set scan_taps [trunk_tree scan $scan_port_net $root_x $spine_y [lindex [trunk_centre [$::trunk_block findBTerm scan_clk]] 1]]
+# The scan taps stand at the columns' scan_clk pins, which lie 74 um west of
+# the core_clk pins: at the core_clk pins' x each scan tap net ran about
+# 194 um and read 198 ps of slew at SS (top 13), and scan_clk reached the
+# partitions 82 ps after core_clk
+set scan_tap_x {}
+for {set column 0} {$column < 4} {incr column} {
+  set sum 0.0
+  set count 0
+  foreach port [list $column [expr {$column + 4}]] {
+    set sum [expr {$sum + [lindex [trunk_centre [[dict get $trunk_ports $port] findITerm scan_clk]] 0]}]
+    incr count
+  }
+  lappend scan_tap_x [expr {$sum / $count}]
+}
+set scan_taps [trunk_tree scan $scan_port_net $root_x $spine_y [lindex [trunk_centre [$::trunk_block findBTerm scan_clk]] 1] \
+  $scan_tap_x]
 foreach iterm $scan_pins {
   set x [lindex [trunk_centre $iterm] 0]
   set nearest 0
   for {set column 1} {$column < 4} {incr column} {
-    if {abs($x - [lindex $::trunk_tap_x $column]) < abs($x - [lindex $::trunk_tap_x $nearest])} {
+    if {abs($x - [lindex $scan_tap_x $column]) < abs($x - [lindex $scan_tap_x $nearest])} {
       set nearest $column
     }
   }

@@ -38,6 +38,11 @@ Closure, fifth round: the partition's ECO and the top's clock sink slew
      - tsi_top, top 11's placement, clock tree of 58868fa (sink-slew
        repair), global route and detailed route, on port 10's final views
      - section 6
+   * - top 14, top 15
+     - top 11's placement on port 11's final views, clock tree and global
+       route of ee3133e (revised sink-slew repair) and of e160a72 (scan
+       taps at the scan_clk pins, leaf rule of a7082be), two threads
+     - section 8
 
 2 Port 11: the ECO stage's route of every net
 =============================================
@@ -236,7 +241,104 @@ tree of 58868fa, two threads:
   core_clk partition branches 80 to 82 ps); core_clk and ctl_clk over the
   top's 7,780 sinks 669.3 to 695.8 ps (26.5 ps skew, four rounds, 626
   buffers); setup +1.4 ps, hold +5.4 ps (top 11: +0.6 and -16.2 ps);
-* global route: before repair setup -214.0 ps, joined hold -68.0 ps.
+* global route: before repair setup -214.0 ps, joined hold -68.0 ps;
+  after repair (1,102 buffers for slew, 149 hold buffers to +10.0 ps) and
+  the incremental route functional setup +0.1 ps and joined hold -41.7 ps,
+  the worst 8 endpoints bank 2's register-file write data and addresses.
 
-7 Open
+The worst path, at FF with global-route parasitics: the launching register
+g_bank[2].u_bank.g_pair[0].u_left.wdata[34] is clocked at 383.9 ps, the
+capture pin g_bank[2].u_bank.g_pair[2].u_left.u_macro/wclk at 500.3 ps, and
+the capture path runs clkbuf_2_1__f_core_tap2_1_net_plain0_net (BUFx24, 10
+loads) over a long wire to clock_slew_131 (a split buffer with one load,
+87.9 ps) and sram_clk_33; with 35.9 ps of reconvergence credit and the
+macro's 50 ps hold time the slack is -41.65 ps. The split had put a buffer
+at the far end of the wire instead of shortening it (section 7).
+
+The detailed route (flow/detail.tcl, one call, 10 threads, two threads of
+top 14 and top 15 beside it) is the top's first without a marker: 20,747,
+3,206, 2,263, 43, 3, 3 and 0 markers in passes 0 to 6 (top 8: 30,870 after
+its first pass), 2 h 36 min, peak 22.3 GB. The finish stage, on port 11's
+final views, read setup -135.3 ps and hold -40.9 ps (both corners in one
+session). The setup misses are the configuration bus into the partitions:
+cfg_addr[10] leaves its register at 695.1 ps (clock network, SS), passes a
+hold buffer of 109.6 ps and six repeaters, and reaches u_port3/cfg_addr[10]
+at 1,432.1 ps, against a capture edge of 1,339.9 ps at the partition's
+core_clk pin and a setup time of -13.2 ps from the partition's view. The
+top's registers launch about 80 ps after the partitions' registers capture
+(R14 and F6 of the review: the top is balanced to its own latest register,
+692.6 ps, not to the partitions' arrival). The hold misses are bank 2's
+register-file write pins, as at the global route.
+
+7 A review of the sink-slew repair
+==================================
+
+The change of 58868fa was read against the specification, the plan and the
+project's documents while top 13 routed. Its findings are R21 to R25 of the
+design review:
+
+* R21: the register files hang on their tap's plain tree, the registers that
+  write them behind the bank's clock-gate clones, so the two paths part at
+  the tap and the reconvergence credit covers little of them (open);
+* R22: a split before a move added stages, seven clock paths with two split
+  buffers, a buffer for a group of one, tap 0's plain registers 39 ps behind
+  its gated ones; the repair now moves, then upsizes, then splits leaf nets
+  only (ee3133e);
+* R23: the trunk's FIRM cells could be moved; now held (ee3133e);
+* R24: the bar is read on placement parasitics only; the worse edge is read
+  now, a report at the global route is still to come;
+* R25: the scan_clk taps stood at the core_clk pins' x (e160a72 moves them).
+
+R19 of the fourth round is fixed beside them (a7082be): the leaf rule is
+taken off only nets whose every load is a clock pin, which on port 9's and
+top 11's trees clears the same 1,446 and 863 nets as before.
+
+8 Top 14 and top 15
+===================
+
+Both start from top 11's placement with port 11's final views. The table
+compares their clock trees and global routes with top 13's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 18
+
+   * - figure
+     - top 13 (58868fa)
+     - top 14 (ee3133e)
+     - top 15 (e160a72)
+   * - sink repair: moved, upsized, split
+     - 9, 4, 27
+     - 30, 13, 7
+     - 30, 13, 7
+   * - nets over 60 ps after the balance (held)
+     - 27 (26)
+     - 27 (26)
+     - 21 (20)
+   * - taps after the trunk balance (ps)
+     - 628.9 to 635.5
+     - 635.7 to 646.1
+     - 635.7 to 646.1
+   * - top registers after the balance (ps), skew
+     - 669.3 to 695.8, 26.5
+     - 679.5 to 711.0, 31.5
+     - 679.3 to 711.5, 32.2
+   * - scan_clk at the partition pins (ps)
+     - 414.0
+     - 413.9
+     - 335.1
+   * - clock-tree setup, joined hold (ps)
+     - +1.4, +5.4
+     - -2.5, +6.6
+     - -1.7, +8.4
+   * - global route before repair: setup, joined hold (ps)
+     - -214.0, -68.0
+     - -221.0, -25.2
+     - -225.8, -48.8
+   * - after repair: functional setup, joined hold (ps)
+     - +0.1, -41.7
+     - +0.1, -8.7 (785 hold buffers)
+     - 0.0, -10.5 (311 hold buffers)
+
+9 Open
 ======

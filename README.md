@@ -6,7 +6,7 @@ four 27.95 Gb/s lanes per direction, deskew and descramble the line, and demap u
 their own bank. The top (`tsi_top`) holds the eight banks of 384 words and a 128-bit 8x8 crossbar through
 which every egress port maps clients from any bank back onto its own lanes.
 
-![tsi_top after one detailed pass (top 8)](runs/tsi_top8_route.png)
+![tsi_top 13, routed without a marker](runs/tsi_top13_route.png)
 
 ![tsi_port 11 after finish, signed off](runs/tsi_port11_route.png)
 
@@ -25,8 +25,12 @@ drive their registers; with those nets on the default rule (f45e546) port 10 rou
 minutes at 14 threads (port 9: 24,147 and 4,553 markers after two passes in about three hours). Port 11 is
 port 10's routed database through the ECO stage, whose hold repair is now followed by a route of every net
 on its guides (0 markers in 32 minutes): setup +22.6 ps at SS, hold +5.6 ps at FF, clock slew 38.6 ps at
-TT, IR drop 0.784%. The top's clock nets are now judged by the slew at their sinks (top 13), since a wire-bound
-leaf net had put bank 3's register-file clocks up to 110 ps behind their registers. Every miss stands in
+TT, IR drop 0.784%. The top's clock nets are now judged by the slew at their sinks, since a wire-bound
+leaf net had put bank 3's register-file clocks up to 110 ps behind their registers. Top 13 is the top's first
+route without a marker (seven passes, 2 h 36 min at 10 threads); on port 11's views it reads setup -135.3 ps
+(the configuration bus into the partitions, whose registers capture about 80 ps before the top's launch) and
+hold -40.9 ps (bank 2's register files). Tops 14 and 15 carry the review's fixes to the clock tree and reach
+joined hold -8.7 and -10.5 ps at their global routes. Every miss stands in
 `signoff/pending` with its figure. The RTL is frozen at
 commit 6e5afc1 (specification, section 11.5); the changes since, each with its reason, are the bridge's
 answer bit 31 (8088f14) and the partitions' scan chain order (f3fdac4).

@@ -531,10 +531,11 @@ markers come from", "fourth round" for "Closure, fourth round: the routing
 rule of the clock leaf nets", "fifth round" for "Closure, fifth round: the
 partition's ECO and the top's clock sink slew". The partition is signed off
 (port 11, SIGNOFF PASS in the fifth round's whole run); its figures below
-are port 11's. Top 8 was built against port 6's early views and is signed
-off against port 7's routed ones.
+are port 11's. The top's are top 13's (fifth round, section 6), built on
+port 10's final views and signed off against port 11's in a partial run,
+where that run measured them, and top 8's elsewhere.
 
-.. list-table:: Known limits of port 11, port 7 and top 8
+.. list-table:: Known limits of port 11, top 13 and top 8
    :header-rows: 1
    :widths: 22 50 28
 
@@ -542,23 +543,24 @@ off against port 7's routed ones.
      - Figure
      - Run
    * - core_clk setup at SS
-     - top: -291.9 ps on 126 endpoints, led by cfg_wdata[19] into u_port7
-       (a 536 um stretch of the configuration bus whose two repeaters the
-       setup repair removed; the flow keeps them now), output setup
-       -36.6 ps at scan_out[3]. Partition: met, +22.6 ps
-     - top 8 and port 7 sign-off (second round, sections 7 and 10; third
-       round, section 4)
+     - top: -135.3 ps on 128 endpoints, the configuration bus into the
+       partitions (cfg_addr[10] into u_port3), whose registers capture
+       about 80 ps before the top's registers launch; output setup
+       -13.4 ps at scan_out[0]. Partition: met, +22.6 ps
+     - top 13 sign-off (fifth round, section 6), port 11 sign-off (fifth
+       round, section 3)
    * - core_clk hold at FF
-     - top: -18.2 ps on 26 endpoints (bank 2's register-file write data);
-       top 13 at its global route -41.7 ps on the same class of endpoint.
-       Partition: met, +5.6 ps after the ECO stage; with the coupling
-       capacitance removed it reads -13.9 ps on 82 register-file pins
-     - top 8 sign-off (second round, section 7), port 11 sign-off (fifth
+     - top: -40.0 ps on 252 endpoints (bank 2's register-file write
+       data), -17.7 ps at TT on 44. Partition: met, +5.6 ps after the ECO
+       stage; with the coupling capacitance removed it reads -13.9 ps on
+       82 register-file pins
+     - top 13 sign-off (fifth round, section 6), port 11 sign-off (fifth
        round, sections 3 and 4)
    * - Shift-mode hold
-     - top: -75.8 ps at SS on 70 endpoints (AXI inputs into the slave).
+     - top: the functional mode's register-file misses (-40.0 ps at FF
+       on 236 endpoints); top 8 read -75.8 ps at SS at the AXI inputs.
        Partition: met
-     - top 8 and port 7 sign-off (second round, sections 7 and 10)
+     - top 13 sign-off (fifth round, section 6), port 11 sign-off
    * - core_clk insertion and skew
      - the partition's registers at a mean of 278.9 ps at SS behind its
        pin with 19.6 ps of port skew; the top's trunk reaches the partition
@@ -578,9 +580,10 @@ off against port 7's routed ones.
      - port 7 and top 8 sign-off (second round, section 7; third round,
        section 8)
    * - Signal slew
-     - top: 92 pins over 320 ps at SS, worst 1,063 ps on the configuration
-       bus's stretch. Partition: met (sign-off's electrical check)
-     - top 8 sign-off (second round, section 7), port 11 sign-off (fifth
+     - top: 8 pins over 320 ps at SS (1 at TT), worst 433.7 ps (top 8:
+       92 pins, worst 1,063 ps). Partition: met (sign-off's electrical
+       check)
+     - top 13 sign-off (fifth round, section 6), port 11 sign-off (fifth
        round, section 3)
    * - Crosstalk
      - not analysed at either level: sign-off times with extracted
@@ -599,11 +602,10 @@ off against port 7's routed ones.
      - port 7 and top 8 sign-off (second round, sections 7 and 10)
    * - Routing, DRC and LVS
      - partition: routed without a marker; sign-off's routing, drc (on 39
-       of 192 windows) and lvs pass (port 11). Top: 30,870 markers after one pass,
-       19,398 violations as sign-off counts them, built before the leaf
-       rule; DRC and LVS not run on it
-     - port 11 sign-off (fifth round, section 3); top 8 finish
-       (second round, section 9; third round, section 8)
+       of 192 windows) and lvs pass (port 11). Top: routed without a
+       marker (top 13, seven passes), sign-off's lvs passes; DRC not run
+       on it
+     - port 11 and top 13 sign-off (fifth round, sections 3 and 6)
    * - Register file views
      - typical timing only, with a 10% derate at every corner, and no
        layout. Every timing and power figure that rests on them is an

@@ -340,5 +340,57 @@ compares their clock trees and global routes with top 13's.
      - +0.1, -8.7 (785 hold buffers)
      - 0.0, -10.5 (311 hold buffers)
 
-9 Open
-======
+9 Top 13's sign-off checks
+===========================
+
+``signoff run signoff/tsi_top.toml -j 12 --only lock,structure,placement,
+grid,routing,parasitics,corners,slack,clocks,electrical,sdc,constrained,
+exceptions,ir,lvs,macros,levels,crossings,size`` on top 13's final database
+with port 11's final views and GDS (drc and the function group left out, as
+the top's deck run is most of a whole run). The table gives the verdicts
+that the run had reached when this record was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 52
+
+   * - check
+     - verdict
+     - figures
+   * - lvs
+     - pass
+     - 7 of 8 items; the eighth asks to remove the pending row
+       tsi_top:lvs, which is removed (top 6: 1,317 shorts)
+   * - macros
+     - pass
+     - 11 of 12 items; the twelfth asks to remove tsi_top:macros, which is
+       removed: the abstract the top was built on and the final one agree
+   * - slack
+     - open
+     - 34 of 42 items: setup -135.3 ps at SS on 128 endpoints (the
+       configuration bus into the partitions), output setup -13.4 ps
+       (scan_out[0]), hold -40.0 ps at FF on 252 endpoints (bank 2's
+       register files), -17.7 ps at TT on 44 and -13.8 ps at SS on 2, the
+       same in shift mode
+   * - electrical
+     - open
+     - 9 of 13 items: 8 pins over 320 ps at SS (1 at TT), worst 433.7 ps
+       at _26293_/A2 (top 8: 92 pins, worst 1,063 ps)
+   * - lock, size, structure, placement, crossings, grid, parasitics,
+       corners
+     - pass
+     - 2, 2, 7, 4, 4, 7, 3 and 11 items
+
+10 Open
+=======
+
+* Top: hold at the register files (R21) and setup on the configuration bus
+  into the partitions (R14: the top's registers launch after the
+  partitions capture). Top 15, with this round's clock-tree fixes, is in
+  its detailed route on this machine; its global route reads joined hold
+  -10.5 ps after repair. The top's ECO stage is untried.
+* Top: sign-off's drc and the function group were not run on top 13; the
+  routing, ir, clocks, sdc, constrained, exceptions and levels checks of
+  the partial run had not ended when this record was written.
+* Crosstalk: the setup side is not bounded (section 4).
+* The bench's ten runs take 429 s against the aim of 40 s.

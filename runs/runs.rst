@@ -56,6 +56,10 @@ tsi_port 11 (5c35a59)          ECO           +22.6     0          +5.6          
 tsi_port 11 (5c35a59)          sign-off      +22.6     0          +5.6             0       8,264 um2 cells, 59.5%; SIGNOFF PASS
 tsi_top 13 (58868fa)           clock tree    +1.4      0          +5.4                     (both modes joined)
 tsi_top 13 (58868fa)           global route  +0.1      0          -41.7  0                 (functional setup; hold joined)
+tsi_top 13 (58868fa)           detail                                              0       (seven passes, 2 h 36 min)
+tsi_top 13 (58868fa)           sign-off      -135.3    -4,594     -40.0            0       (partial run, port 11's views)
+tsi_top 14 (ee3133e)           global route  +0.1      0          -8.7   0                 (functional setup; hold joined)
+tsi_top 15 (e160a72)           global route  0.0       0          -10.5  0                 (functional setup; hold joined)
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -92,7 +96,10 @@ Port 11 and top 13 are the fifth round of closure (run record "Closure,
 fifth round: the partition's ECO and the top's clock sink slew"): port 11
 is port 10's routed database through the ECO stage of 5c35a59 (hold
 repair, every net routed again) and its whole sign-off run; top 13 is top
-11's placement with the clock tree of 58868fa on port 10's final views.
+11's placement with the clock tree of 58868fa on port 10's final views,
+routed, finished and signed off in part against port 11's; tops 14 and 15
+are the same placement with the clock-tree fixes of ee3133e and e160a72 on
+port 11's views.
 
 The CI run is the flow of commit 7ad5dd8 in a clean clone, after the
 demapper fix of record 2.4. The top runs are recorded in top_placement.rst (core_clk figures; the

@@ -116,29 +116,27 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
   threads; port 11 after its ECO: 0 markers in 32 minutes; sign-off's routing, drc and lvs pass). The cause of the earlier runs' markers and time was the
   tree builder's double-spacing rule on the 1,446 nets by which clock gates drive their registers (a window
   of port 9 at one thread: 239, 37, 34 markers in 18.6 minutes with it, 68, 10, 4 in 2.7 minutes without;
-  port 5, whose leaves were the builder's own buffers: 57, 1, 0). The top has not been routed with the
-  change: top 8 left 30,870 markers after one pass, 19,398 as sign-off counts them. The leaf nets' effect
-  on clock slew and crosstalk is reviewed in the design review (R17, R18).
+  port 5, whose leaves were the builder's own buffers: 57, 1, 0). With the change the top routed too: top
+  13 ended at 0 markers after seven passes in 2 h 36 min at 10 threads (top 8: 30,870 after one pass), and
+  its LVS passes in sign-off; its DRC has not been run. The leaf nets' effect on clock slew and crosstalk
+  is reviewed in the design review (R17, R18).
 - Partition timing (port 11): met, hold +5.6 ps at FF after the ECO stage's 899 hold cells. Nothing
   analyses crosstalk; with every coupling capacitance removed the same database reads hold -13.9 ps at FF
   on 82 register-file pins (scripts/coupling_bound.tcl, design review R18).
-- Top timing (top 8 after one detailed pass, sign-off against port 7): setup -291.9 ps at SS on 126
-  endpoints, most of it one unrepeated stretch of the configuration write bus to u_port7 (490 ps); hold
-  -18.2 ps at FF on 26 endpoints; 92 pins over the slew limit at SS. The unrepeated stretch is two
-  repeaters that setup repair removed at the global route; setup repair now keeps buffers. Top 10 (those
-  fixes, the register-file input buffering and the 80% slew aim) reads setup -29.2 ps on 20 endpoints and
-  hold met at its global route (diagnostic, placement parasitics; not routed), its worst paths into
-  register files whose clock pins stand about 96 ps before the registers that launch into them.
-- Shift mode at the top: scan_clk now has a trunk (R13), and the flow's hold repair sees shift mode at both
-  levels; top 8's sign-off reads shift hold -75.8 ps on 70 endpoints (AXI inputs), where top 7 read
-  -803.8 ps at its global route.
+- Top timing (top 13, routed, sign-off against port 11): setup -135.3 ps at SS on 128 endpoints, the
+  configuration bus into the partitions, whose registers capture about 80 ps before the top's registers
+  launch (the top is balanced to its own latest register, design review R14); hold -40.0 ps at FF on 252
+  endpoints at bank 2's register files (R21), in both modes; 8 pins over the slew limit at SS (top 8: 92).
+  Tops 14 and 15 carry the review's clock-tree fixes and read joined hold -8.7 and -10.5 ps after repair at
+  their global routes; neither is signed off.
+- Shift mode at the top: scan_clk has a trunk (R13) whose taps now stand at the partitions' scan_clk pins
+  (R25, top 15: scan_clk at the pins at 335.1 ps, top 13: 414.0 ps); top 13's shift hold misses are the
+  register-file pins of the functional mode (-40.0 ps at FF), where top 8 read -75.8 ps at the AXI inputs.
 - IR drop passes sign-off at both levels on the new grids: port 11 0.784% (port 7 0.762% and 0.782%), top 8 1.40% and
   1.31% against the 1.5% share; the own check of the two added up has not been run on them.
 - Crossings at the top pass on top 8: the eight from cfg_rdata[31] are gone with the bridge change.
-- Top 8 was built against port 6's early LEF and signed off with port 7's final one, so its macros check
-  fails on the obstructions. The partition's abstract now obstructs the whole outline and cuts each
-  supply strap into the final database's 14 pieces at every stage, so the clock-tree stage's LEF and the final one are the same file (checked on
-  port 9's floorplan and port 7's final database); no top signed off since has shown the check passing.
+- The macros check passes at the top on top 13, which was built on port 10's final abstract and signed off
+  with port 11's (the same file).
 - The ECO stage of the top has not been tried.
 - The bench runs take 424 s and 441 s against the aim of 40 s; rewriting the clock gates as enables in a
   copy of the RTL gave 122 s, which would be an RTL change against the architecture's clock gating.

@@ -596,10 +596,10 @@ where that run measured them, and top 8's elsewhere.
      - scripts/coupling_bound.tcl on port 11 (fifth round, section 4)
    * - Static IR drop
      - met in each level's sign-off workload: partition 0.784% (port 11;
-       at most 1.0%), top 1.40% and 1.31% (top 8; at
+       at most 1.0%), top 1.38% and 1.15% (top 13; at
        most 1.5%). The
        own check of both levels added up was not run on these grids
-     - port 7 and top 8 sign-off (second round, sections 7 and 10)
+     - port 11 and top 13 sign-off (fifth round, sections 3 and 9)
    * - Routing, DRC and LVS
      - partition: routed without a marker; sign-off's routing, drc (on 39
        of 192 windows) and lvs pass (port 11). Top: routed without a

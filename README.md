@@ -57,7 +57,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | core_clk insertion delay and skew | <= 600 ps, <= 100 ps | through the hierarchy 875.4 ps and 193.2 ps at SS, 591.2 ps and 152.5 ps at FF (port 5 and top 6); port 7 alone after routing: core_clk mean arrival 278.9 ps at SS from its pin, port skew 19.6 ps (sign-off clocks); at the clock-tree stage port 7's registers read 296 to 330 ps (33.5 ps), and top 8's registers 713 to 748 ps with the partition pins at 407 to 409 ps, so the hierarchy misses 600 ps (design review R14: the trunk alone needs about 330 ps even on M7) | `make clock-tree` on port 5 and top 6; sign-off clocks of port 7; BALANCE and TRUNK lines of port 7's and top 8's clock-tree logs (commit 8d2829c) |
 | rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | 40 clocks, worst 182.6 ps from the partition pin, 34.8 ps skew, at SS | `make clock-tree` on port 5 and top 6 |
 | Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | 128 buses; worst 140.4 ps to the first stage and 63.2 ps spread at SS, 71.6 and 30.6 ps at FF | `make gray-bus` on port 5 with top 5 and with top 6 (the check's delay now excludes the launch clock's latency: run record "First full pass, third round: top 6 and the top's whole sign-off", section 8) |
-| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.762% VDD and 0.782% VSS in sign-off's ir check (port 7, register-file straps of f3fdac4, split supply pins; port 5: 1.63%); tsi_top 1.40% VDD and 1.31% VSS in sign-off's ir check (top 8, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 5: 9.34% and 9.71%) | sign-off ir on port 7 (commit 16c40d4) and top 8 (commit d228ac5); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
+| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.784% in sign-off's ir check (port 11; port 7 0.762% VDD and 0.782% VSS; port 5: 1.63%); tsi_top 1.38% VDD and 1.15% VSS in sign-off's ir check (top 13, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 8 1.40% and 1.31%; top 5: 9.34% and 9.71%) | sign-off ir on port 11 (whole run, ECO stage of 5c35a59) and top 13 (partial run, flow of 58868fa); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
 | Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |
 | Crossbar hop, bank register to egress column (R11) | met at SS | +281.3 ps worst slack | tsi_top placement |
 | core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +22.6 ps and +5.6 ps in both modes (port 11; port 10: +25.4 ps and -1.6 ps); tsi_top -74.5 ps and -62.9 ps (top 6; top 5: -418.0 ps and -33.2 ps) | sign-off slack of port 11 (ECO stage of 5c35a59, whole run of the fifth round); finish stage of top 5 and top 6, partition views |
@@ -132,8 +132,8 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
 - Shift mode at the top: scan_clk has a trunk (R13) whose taps now stand at the partitions' scan_clk pins
   (R25, top 15: scan_clk at the pins at 335.1 ps, top 13: 414.0 ps); top 13's shift hold misses are the
   register-file pins of the functional mode (-40.0 ps at FF), where top 8 read -75.8 ps at the AXI inputs.
-- IR drop passes sign-off at both levels on the new grids: port 11 0.784% (port 7 0.762% and 0.782%), top 8 1.40% and
-  1.31% against the 1.5% share; the own check of the two added up has not been run on them.
+- IR drop passes sign-off at both levels on the new grids: port 11 0.784% (port 7 0.762% and 0.782%), top 13 1.38% and
+  1.15% against the 1.5% share (top 8: 1.40% and 1.31%); the own check of the two added up has not been run on them.
 - Crossings at the top pass on top 8: the eight from cfg_rdata[31] are gone with the bridge change.
 - The macros check passes at the top on top 13, which was built on port 10's final abstract and signed off
   with port 11's (the same file).

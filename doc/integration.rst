@@ -603,7 +603,7 @@ where that run measured them, and top 8's elsewhere.
    * - Routing, DRC and LVS
      - partition: routed without a marker; sign-off's routing, drc (on 39
        of 192 windows) and lvs pass (port 11). Top: routed without a
-       marker (top 13, seven passes), sign-off's lvs passes; DRC not run
+       marker (top 13, seven passes), sign-off's routing and lvs pass; DRC not run
        on it
      - port 11 and top 13 sign-off (fifth round, sections 3 and 6)
    * - Register file views

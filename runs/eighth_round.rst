@@ -376,6 +376,10 @@ that the run had reached when this record was written.
      - open
      - 9 of 13 items: 8 pins over 320 ps at SS (1 at TT), worst 433.7 ps
        at _26293_/A2 (top 8: 92 pins, worst 1,063 ps)
+   * - routing
+     - pass
+     - 5 of 6 items; the sixth asks to remove the pending row
+       tsi_top:routing, which is removed (top 8: 19,398 violations)
    * - ir
      - pass
      - VDD 1.38% (9.68 mV) and VSS 1.15% (8.08 mV) at the bump sites, at
@@ -394,7 +398,7 @@ that the run had reached when this record was written.
   its detailed route on this machine; its global route reads joined hold
   -10.5 ps after repair. The top's ECO stage is untried.
 * Top: sign-off's drc and the function group were not run on top 13; the
-  routing, clocks, sdc, constrained, exceptions and levels checks of the
-  partial run had not ended when this record was written.
+  clocks, sdc, constrained, exceptions and levels checks of the partial run
+  had not ended when this record was written.
 * Crosstalk: the setup side is not bounded (section 4).
 * The bench's ten runs take 429 s against the aim of 40 s.

@@ -69,7 +69,17 @@ if {$route_repair == 1} {
   detailed_placement
   check_placement -verbose
   global_connect
-  global_route -congestion_iterations 30 -verbose {*}$congestion_option \
+  # The route after repair gives the most critical nets the upper layers
+  # (route_critical_nets_pct): with the default layer assignment top 15's
+  # second route put the configuration bus's long nets on M2 to M4 (M7 at
+  # 4.7% use) and functional setup went from 0.0 ps after repair to
+  # -167.6 ps; the same netlist routed with 10% critical and
+  # resistance-aware assignment read -32.9 ps (top 16)
+  set timing_option {}
+  if {[info exists route_critical_nets_pct] && $route_critical_nets_pct > 0} {
+    set timing_option [list -critical_nets_percentage $route_critical_nets_pct -resistance_aware]
+  }
+  global_route -congestion_iterations 30 -verbose {*}$congestion_option {*}$timing_option \
     -congestion_report_file $build_dir/route_congestion_repair.rpt
 }
 

@@ -139,6 +139,13 @@ set route_allow_congestion  1
 # Repair in an incremental global route stopped with GRT-0228; the top
 # repairs on the first route's parasitics and routes again (flow/route.tcl)
 set route_repair            2
+# Share of nets, by worst slack, that the route after repair treats as
+# critical and assigns to layers by resistance (flow/route.tcl). Top 15's
+# repaired netlist: functional setup -167.6 ps at SS after the default
+# route (the configuration bus on M2 to M4, M7 at 4.7% use), -32.9 ps with
+# 10% (top 16, TNS -4,059.7 to -350.3 ps, hold -10.5 to -13.1 ps, wire
+# 1,396,188 to 1,332,682 um, no overflow)
+set route_critical_nets_pct 10
 
 # One call of the router (flow/detail.tcl) to a clean result. Top 6's first
 # pass took 69 minutes at 8 threads and left 23,183 markers; top 8's took

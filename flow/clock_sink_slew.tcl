@@ -217,8 +217,11 @@ proc sink_slew_list {label over} {
   }
 }
 
-proc clock_sink_slew_report {bar_ps label} {
-  estimate_parasitics -placement
+# The report reads placement parasitics at the clock tree and the global
+# route's after it (design review R24: inner nets read up to 2.1 times as
+# much after global route)
+proc clock_sink_slew_report {bar_ps label {parasitics placement}} {
+  estimate_parasitics -$parasitics
   set over [sink_slew_nets $bar_ps]
   puts [format "CLOCKSLEW %s: %d clock nets over %.0f ps at their sinks, %d of them held" \
     $label [llength $over] $bar_ps [llength [lsearch -all -inline -index 3 $over 1]]]

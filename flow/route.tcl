@@ -87,6 +87,13 @@ estimate_parasitics -global_routing
 puts [format "REPAIRED setup wns_ps %.1f tns_ps %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts [format "REPAIRED hold wns_ps %.1f tns_ps %.1f" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
+# Clock nets at their sinks on the global route's parasitics, against the
+# clock tree's bar (design review R24)
+if {[info exists cts_sink_slew_bar_ps]} {
+  source flow/clock_sink_slew.tcl
+  clock_sink_slew_report $cts_sink_slew_bar_ps "after the global route" global_routing
+}
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------

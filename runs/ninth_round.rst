@@ -104,3 +104,97 @@ partitions' input registers: cfg_wdata[23] into u_port7's
 cfg_wdata_q[23] at -175.9 ps and cfg_addr[10] into u_port3's
 cfg_addr_q[10] at -174.2 ps; section 4 has the partition's share. The
 hold misses are top 13's own (bank 2's register files, design review R21).
+
+4 The partition's input hold cells
+==================================
+
+Top 13 was built on port 10's views and timed against port 11's: its
+global route read setup +0.1 ps, its sign-off -135.3 ps. The views differ
+at the configuration inputs: the setup arc of cfg_addr[10] against core_clk
+is -129.5 ps (rise) in port 10's SS view and -30.0 ps in port 11's, the
+hold arc 160.6 and 67.2 ps. Port 11's final netlist and extraction, timed
+alone at FF (OpenSTA, one corner, each mode's SDC):
+
+* functional: cfg_addr[10] into cfg_addr_q[10] holds +111.1 ps, through
+  hold7765 and hold5654 (both HB4xp67_ASAP7_75t_R, 39.2 and 42.7 ps) and
+  input4273;
+* shift: the same path holds +43.5 ps. The input's minimum delay is 0 ps
+  against scan_clk's mean arrival (216.7 ps at FF, the reference register
+  at 194.2 ps), and cfg_addr_q[10] is clocked at 247.0 ps, so without the
+  two cells hold would read about -38 ps.
+
+hold5654 comes from the partition's global-route repair (it is in port
+10), hold7765 from port 11's ECO stage. At SS the two take 155.4 and
+125.2 ps, 280.6 ps of the top's path in flat timing. The HB4xp67 cells
+serve the fast corner's need at three to four times that delay at the slow
+one, and the configuration bus from the top pays it. This is design review
+R26 (open): the partition is signed off as it stands, and the top meets the
+arcs by its own route (section 5).
+
+5 Top 15's global route again
+=============================
+
+Top 15 (fifth round) repaired setup to 0.0 ps on its first global route,
+put in 311 hold buffers, legalised and routed again from scratch
+(route_repair 2, since an incremental route stopped with GRT-0228 at the
+top). On the new route functional setup read -167.6 ps (TNS -4,059.7 ps)
+at SS and hold -10.5 ps at FF, in a diagnostic session with the
+functional SDC alone and the global route's parasitics: 112 of the worst
+200 endpoints miss, the configuration bus into u_port3 and u_port7 and
+the request crossbar's read addresses into banks 3, 4 and 7. The worst,
+cfg_wdata[3] into u_port3 (launch 712.6 ps, capture 347.7 ps at the pin),
+spends 685 ps from the register's output to the pin on an inverter and
+eight buffers; two of the stages take about 150 ps each, of which about
+90 ps is wire.
+
+Layers of that path's nets, from the global route's guides (um of guide
+box along the route):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 10 10 10 10
+
+   * - route
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - top 15, default assignment
+     - 226
+     - 247
+     - 231
+     - 147
+     - 102
+     - 0
+   * - top 16, 10% critical, resistance-aware
+     - 71
+     - 111
+     - 255
+     - 111
+     - 227
+     - 0
+
+M2 to M4 carry 0.046, 0.036 and 0.020 kOhm per um in the platform's
+extraction rules against 0.012 on M6, so the default assignment left the
+long horizontal runs on the slow layers (M7 is vertical and 4.7% used).
+The same repaired netlist, routed again in one call with
+``-critical_nets_percentage 10 -resistance_aware`` (22 min 28 s at four
+threads, no overflow, 1,332,682 um of wire against 1,396,188 um), reads:
+
+* functional setup -32.9 ps at SS, TNS -350.3 ps, 30 endpoints under 0
+  (u_egress_timing.step_less_den[18] at -32.9 ps, cfg_wdata[23] into
+  u_port3 at -19.0 ps, register-file read addresses of banks 0 and 3 at
+  -14 to -1 ps);
+* hold -13.1 ps at FF (was -10.5 ps).
+
+flow/route.tcl now routes after repair with these options at the top
+(route_critical_nets_pct 10, 13c8fec; design review R27). Top 16's global
+route is this diagnostic session's database: the flow of 13c8fec would
+repair on the first route and route once with the options, where top 16
+was routed twice before; the netlist is the same. The clock nets at their
+sinks on top 16's global route (the report that flow/route.tcl now writes,
+b7939f8, here in a diagnostic session): 4 over 60 ps at SS, 3 of them held
+(the ctl_clk mux output at 81.4 ps, scan_pin_net 75.3 ps, top_ctl_clk
+62.2 ps) and a plain leaf of tap 2 at 74.6 ps.

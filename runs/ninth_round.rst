@@ -105,6 +105,14 @@ cfg_wdata_q[23] at -175.9 ps and cfg_addr[10] into u_port3's
 cfg_addr_q[10] at -174.2 ps; section 4 has the partition's share. The
 hold misses are top 13's own (bank 2's register files, design review R21).
 
+The own IR check of both levels (``make ir-drop`` on port 11's and top
+13's final databases, TT, input activity 0.2) passes: the partition
+0.525% VDD and 0.520% VSS against its 1.0% share (48.10 mW), the top
+1.143% and 0.709% against 1.5% (131.00 mW, 72 sites of each rail on a
+40 um pitch), and the two added up 0.677% at u_port0's pins (VDD) and
+0.643% at u_port7's (VSS) against 2.5%. Top 6 had read 5.70% at the top
+and 6.68% added up; the pending row ir_drop_levels is removed.
+
 4 The partition's input hold cells
 ==================================
 

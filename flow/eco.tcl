@@ -675,8 +675,22 @@ proc eco_hold_net {net copy} {
   $net clearGuides
   $net setSpecial
   # The router crashed writing access points back (dbITerm::setAccessPoint)
-  # for cell pins on special nets, so the pins are left unconnected meanwhile
+  # for cell pins on special nets, so the pins are left unconnected meanwhile.
+  # A dont_touch net or cell refuses that (ODB-0372 on the top's scan_clk), so
+  # the flags are cleared for the route and set again once every net is
+  # released (::eco_untouched)
   set iterms [$net getITerms]
+  if {[$net isDoNotTouch]} {
+    lappend ::eco_untouched $net
+    $net setDoNotTouch 0
+  }
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      lappend ::eco_untouched $inst
+      $inst setDoNotTouch 0
+    }
+  }
   foreach iterm $iterms {
     $iterm disconnect
   }
@@ -752,6 +766,7 @@ foreach name $routed_again {
 }
 
 set held [dict create]
+set ::eco_untouched {}
 set copied 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -807,6 +822,10 @@ while 1 {
 dict for {net entry} $held {
   eco_release_net $net {*}$entry
 }
+foreach object $::eco_untouched {
+  $object setDoNotTouch 1
+}
+puts "ECO dont_touch set again on [llength $::eco_untouched] nets and cells held for the route"
 set route_time [clock seconds]
 dict set repair_figures access_reroutes [llength $access_reroutes]
 dict set repair_figures route_rounds $round

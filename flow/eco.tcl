@@ -795,6 +795,13 @@ puts "ECO nets held for the route [dict size $held], $copied of them copied\
 # route, whose count is set by the time of a whole route: on tsi_port two
 # passes left 11 markers at three places
 set detail_iterations [expr {max([lindex $route_detail_iterations end], 4)}]
+# ECO_END_ITER bounds one run's passes, as DETAIL_END_ITER does the level's
+# route (flow/detail.tcl), so that a held route that stands at a few markers
+# still ends and writes its database
+if {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne ""} {
+  set detail_iterations $::env(ECO_END_ITER)
+}
+puts "ECO held route: passes 0 to $detail_iterations"
 set access_reroutes {}
 set round 0
 while 1 {

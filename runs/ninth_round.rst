@@ -206,3 +206,35 @@ sinks on top 16's global route (the report that flow/route.tcl now writes,
 b7939f8, here in a diagnostic session): 4 over 60 ps at SS, 3 of them held
 (the ctl_clk mux output at 81.4 ps, scan_pin_net 75.3 ps, top_ctl_clk
 62.2 ps) and a plain leaf of tap 2 at 74.6 ps.
+
+6 Top 16: detailed route, finish and sign-off
+=============================================
+
+Top 16's detailed route (flow/detail.tcl, 12 threads, one call) ended with
+no marker: 22,209, 3,695, 2,718, 35, 3, 3 and 0 in seven passes, 1 h 52 min
+(top 13: 20,747 to 0 in 2 h 36 min at 10 threads), at most 21.6 GB. Finish
+on port 11's views, GDS merged with port 11's layout. The partial sign-off
+(``signoff run signoff/tsi_top.toml -j 6 --only ...``, build/signoff/top16
+on this machine):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 30
+
+   * - check
+     - top 16
+     - top 13 (fifth round)
+   * - setup, func, SS
+     - -28.2 ps on 24 endpoints (cfg_wdata[25] into u_port3), TNS
+       -274.7 ps
+     - -135.3 ps on 128
+   * - hold, FF (func; shift)
+     - -10.2 ps on 19 endpoints (bank 3's register-file write data); 109
+       in shift mode
+     - -40.0 ps on 252
+   * - hold, SS
+     - -4.9 ps on 2 (conflict_count[27] into the register block)
+     - -13.8 ps on 2
+   * - slew at SS
+     - 9 pins over 320 ps, worst 449.0 ps at _34397_/Y
+     - 8 pins, 433.7 ps

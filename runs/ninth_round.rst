@@ -135,7 +135,10 @@ hold5654 comes from the partition's global-route repair (it is in port
 10), hold7765 from port 11's ECO stage. At SS the two take 155.4 and
 125.2 ps, 280.6 ps of the top's path in flat timing. The HB4xp67 cells
 serve the fast corner's need at three to four times that delay at the slow
-one, and the configuration bus from the top pays it. This is design review
+one, and the configuration bus from the top pays it. In port 11's
+final netlist 42 of the 46 configuration inputs (cfg_req, cfg_we,
+cfg_addr[11:0], cfg_wdata[31:0]) drive an HB4xp67 cell at the pin, 9 of
+them a chain of two, among the partition's 2,913 HB4xp67 cells. This is design review
 R26 (open): the partition is signed off as it stands, and the top meets the
 arcs by its own route (section 5).
 

@@ -26,11 +26,15 @@ minutes at 14 threads (port 9: 24,147 and 4,553 markers after two passes in abou
 port 10's routed database through the ECO stage, whose hold repair is now followed by a route of every net
 on its guides (0 markers in 32 minutes): setup +22.6 ps at SS, hold +5.6 ps at FF, clock slew 38.6 ps at
 TT, IR drop 0.784%. The top's clock nets are now judged by the slew at their sinks, since a wire-bound
-leaf net had put bank 3's register-file clocks up to 110 ps behind their registers. Top 13 is the top's first
-route without a marker (seven passes, 2 h 36 min at 10 threads); on port 11's views it reads setup -135.3 ps
-(the configuration bus into the partitions, whose registers capture about 80 ps before the top's launch) and
-hold -40.9 ps (bank 2's register files). Tops 14 and 15 carry the review's fixes to the clock tree and reach
-joined hold -8.7 and -10.5 ps at their global routes. Every miss stands in
+leaf net had put bank 3's register-file clocks up to 110 ps behind their registers. In the sixth round
+(run record "Closure, sixth round: layers for the critical nets, and the partition's input hold") the top's
+route after repair gives the most critical tenth of the nets upper layers by resistance (13c8fec): top 15's
+default route had left the configuration bus on M2 to M4 and read setup -167.6 ps, the same netlist routed so
+read -32.9 ps. Top 16, routed so, is the top's second route without a marker (1 h 52 min at 12 threads); its
+partial sign-off reads setup -28.2 ps at SS on 24 endpoints and hold -10.2 ps at FF on 19 (top 13: -135.3
+and -40.0 ps), with placement, grid, parasitics, corners, macros, lvs, ir and routing passing. Flat timing
+of port 11 with top 13 finds the rest of the configuration bus's cost inside the partition: hold cells at 42 of
+the 46 configuration inputs, one or two each at 125 to 155 ps apiece at SS (design review R26). Every miss stands in
 `signoff/pending` with its figure. The RTL is frozen at
 commit 6e5afc1 (specification, section 11.5); the changes since, each with its reason, are the bridge's
 answer bit 31 (8088f14) and the partitions' scan chain order (f3fdac4).
@@ -54,10 +58,10 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Partition utilization | 52% | 51.9% at the floorplan (scan flops in), 53% placed, 60.0% finished | CI run of 7ad5dd8, placement; sign-off run of port 5 |
 | core_clk WNS at placement, SS, 5% OCV, ideal clocks | >= -50 ps | +9.4 ps (tsi_port), -1.3 ps (tsi_top) | CI run of 7ad5dd8 (tsi_port), tsi_top 2 placement |
 | Middle band routing (design review R10) | no overflow | 0 with a band of 120 um (25,482 at 80 um) | tsi_top global route, runs/top_placement.rst section 8; top 3 of runs/first_pass.rst |
-| core_clk insertion delay and skew | <= 600 ps, <= 100 ps | through the hierarchy 875.4 ps and 193.2 ps at SS, 591.2 ps and 152.5 ps at FF (port 5 and top 6); port 7 alone after routing: core_clk mean arrival 278.9 ps at SS from its pin, port skew 19.6 ps (sign-off clocks); at the clock-tree stage port 7's registers read 296 to 330 ps (33.5 ps), and top 8's registers 713 to 748 ps with the partition pins at 407 to 409 ps, so the hierarchy misses 600 ps (design review R14: the trunk alone needs about 330 ps even on M7) | `make clock-tree` on port 5 and top 6; sign-off clocks of port 7; BALANCE and TRUNK lines of port 7's and top 8's clock-tree logs (commit 8d2829c) |
+| core_clk insertion delay and skew | <= 600 ps, <= 100 ps | through the hierarchy 723.5 ps and 94.7 ps at SS, 479.9 ps and 72.1 ps at FF (port 11 and top 13: skew met, insertion over at SS; port 5 and top 6 read 875.4 ps and 193.2 ps at SS); port 7 alone after routing: core_clk mean arrival 278.9 ps at SS from its pin, port skew 19.6 ps (sign-off clocks); at the clock-tree stage port 7's registers read 296 to 330 ps (33.5 ps), and top 8's registers 713 to 748 ps with the partition pins at 407 to 409 ps, so the hierarchy misses 600 ps (design review R14: the trunk alone needs about 330 ps even on M7) | `make clock-tree` on the sign-off folders of port 11 and top 13 (sixth round) and of port 5 and top 6; sign-off clocks of port 7; BALANCE and TRUNK lines of port 7's and top 8's clock-tree logs (commit 8d2829c) |
 | rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | 40 clocks, worst 182.6 ps from the partition pin, 34.8 ps skew, at SS | `make clock-tree` on port 5 and top 6 |
-| Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | 128 buses; worst 140.4 ps to the first stage and 63.2 ps spread at SS, 71.6 and 30.6 ps at FF | `make gray-bus` on port 5 with top 5 and with top 6 (the check's delay now excludes the launch clock's latency: run record "First full pass, third round: top 6 and the top's whole sign-off", section 8) |
-| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.784% in sign-off's ir check (port 11; port 7 0.762% VDD and 0.782% VSS; port 5: 1.63%); tsi_top 1.38% VDD and 1.15% VSS in sign-off's ir check (top 13, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 8 1.40% and 1.31%; top 5: 9.34% and 9.71%) | sign-off ir on port 11 (whole run, ECO stage of 5c35a59) and top 13 (partial run, flow of 58868fa); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
+| Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | 128 buses in all eight instances; worst 140.0 ps to the first stage and 51.8 ps spread at SS, 71.2 and 27.1 ps at FF (port 11 with top 13; port 5 with top 6: 140.4 and 63.2 ps at SS) | `make gray-bus` on the sign-off folders of port 11 and top 13 (sixth round), and on port 5 with top 5 and with top 6 (the check's delay now excludes the launch clock's latency: run record "First full pass, third round: top 6 and the top's whole sign-off", section 8) |
+| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.784% in sign-off's ir check (port 11; port 7 0.762% VDD and 0.782% VSS; port 5: 1.63%); tsi_top 1.38% VDD and 1.15% VSS in sign-off's ir check (top 13, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 8 1.40% and 1.31%; top 5: 9.34% and 9.71%); the two added up 0.677% VDD and 0.643% VSS in the own check (port 11 0.525% and top 13 1.143% at TT, input activity 0.2; top 6: 6.68%) | sign-off ir on port 11 (whole run, ECO stage of 5c35a59) and top 13 (partial run, flow of 58868fa); `make ir-drop` on port 11's and top 13's final databases (sixth round); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
 | Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |
 | Crossbar hop, bank register to egress column (R11) | met at SS | +281.3 ps worst slack | tsi_top placement |
 | core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +22.6 ps and +5.6 ps in both modes (port 11; port 10: +25.4 ps and -1.6 ps); tsi_top -74.5 ps and -62.9 ps (top 6; top 5: -418.0 ps and -33.2 ps) | sign-off slack of port 11 (ECO stage of 5c35a59, whole run of the fifth round); finish stage of top 5 and top 6, partition views |

@@ -241,3 +241,13 @@ on this machine):
    * - slew at SS
      - 9 pins over 320 ps, worst 449.0 ps at _34397_/Y
      - 8 pins, 433.7 ps
+
+Of the 19 checks run, 17 pass: lock, size, structure, placement,
+crossings, grid, parasitics, corners, macros, lvs, ir (1.295% VDD at bank
+0's first register file, 1.310% VSS at sram_clk_65, at most 1.5%),
+routing (0 router markers, 1,213,524 um of wire, 28,048 um of it on M7),
+exceptions, clocks (clock slew 56.9 ps at TT, at most 60; core_clk mean
+arrival 634.2 ps at SS, scan_clk 735.8 ps), sdc, constrained and levels.
+Open: slack and electrical. drc was started on top 16's GDS
+(build/signoff/top16d, six jobs at a lower priority beside the ECO); at
+the top's 496 sampled windows it had finished 113 after an hour.

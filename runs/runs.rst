@@ -60,6 +60,10 @@ tsi_top 13 (58868fa)           detail                                           
 tsi_top 13 (58868fa)           sign-off      -135.3    -4,594     -40.0            0       (partial run, port 11's views)
 tsi_top 14 (ee3133e)           global route  +0.1      0          -8.7   0                 (functional setup; hold joined)
 tsi_top 15 (e160a72)           global route  0.0       0          -10.5  0                 (functional setup; hold joined)
+tsi_top 15 (e160a72)           route again   -167.6    -4,059.7   -10.5  0                 (functional SDC, after the route after repair)
+tsi_top 16 (13c8fec)           global route  -32.9     -350.3     -13.1  0                 (top 15's netlist, critical nets by resistance)
+tsi_top 16 (13c8fec)           detail                                              0       (seven passes, 1 h 52 min)
+tsi_top 16 (13c8fec)           sign-off      -28.2     -274.7     -10.2            0       (partial run, 17 of 19 checks pass)
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -100,6 +104,13 @@ repair, every net routed again) and its whole sign-off run; top 13 is top
 routed, finished and signed off in part against port 11's; tops 14 and 15
 are the same placement with the clock-tree fixes of ee3133e and e160a72 on
 port 11's views.
+
+Tops 15 (its route again) and 16 are the sixth round of closure (run
+record "Closure, sixth round: layers for the critical nets, and the
+partition's input hold"): top 15's repaired netlist timed with the
+functional SDC alone on its second global route, then the same netlist
+routed globally again with 10% critical nets and resistance-aware layers
+(top 16), routed, finished and signed off in part against port 11.
 
 The CI run is the flow of commit 7ad5dd8 in a clean clone, after the
 demapper fix of record 2.4. The top runs are recorded in top_placement.rst (core_clk figures; the

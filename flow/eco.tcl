@@ -464,6 +464,11 @@ if {$eco_step eq "repair"} {
   }
   set marker_nets 0
   set marker_list {}
+  # ECO_ROUTE_MARKER_NETS sets it for one run, such as a second round that
+  # starts from an earlier round's eco.odb and eco_markers.rpt
+  if {[info exists ::env(ECO_ROUTE_MARKER_NETS)] && $::env(ECO_ROUTE_MARKER_NETS) ne ""} {
+    set eco_route_marker_nets $::env(ECO_ROUTE_MARKER_NETS)
+  }
   if {[info exists eco_route_marker_nets] && $eco_route_marker_nets} {
     set marker_list [eco_read_markers $build_dir/route_drc.rpt]
   }

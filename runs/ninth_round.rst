@@ -251,3 +251,45 @@ arrival 634.2 ps at SS, scan_clk 735.8 ps), sdc, constrained and levels.
 Open: slack and electrical. drc was started on top 16's GDS
 (build/signoff/top16d, six jobs at a lower priority beside the ECO); at
 the top's 496 sampled windows it had finished 113 after an hour.
+
+7 Top 17: the top's first ECO
+=============================
+
+The ECO stage of flow.mk (flow/eco.tcl) on a copy of top 16's routed
+database, ten threads (the flow names only tsi_port in ECO_LEVELS, so the
+stage was driven by hand, session for session as its recipe runs):
+
+* timing of route.odb, one corner a session on the flow's extraction:
+  setup -28.2 ps at SS (24 endpoints), hold -4.9 ps at SS and -10.2 ps at
+  FF (19 endpoints);
+* repair, 336 s: slew and capacitance first (7 violations, 4 cells
+  resized, 3 buffers), setup (29 cells resized in all), then hold with the
+  shift overlay: 1,349 endpoints under the 10 ps margin, 1,341 hold
+  buffers; setup +0.4 ps and hold +10.0 ps on the routed parasitics; the
+  incremental global route of the 2,743 changed nets ended without
+  GRT-0228;
+* held route (every other net as fixed metal): the first call stopped at
+  once with ODB-0372, since the held-net conversion disconnects pins and the
+  top's scan_clk net is dont_touch; the conversion now clears dont_touch on
+  held nets and cells and sets it again after release (9cea361). The
+  second call stood at 15 markers from its fourth pass (388, 63, 46, 15,
+  15, ... to the tenth of 63) and was stopped; the third, bounded to passes
+  0 to 5 (ECO_END_ITER, c9d37d9), ended the same way in 47 minutes: 15
+  markers, 10 shorts and 5 end-of-line or spacing faults on M2 (one at a
+  register-file pin on M4), at seven places;
+* timing of eco.odb: setup -5.8 ps at SS on 5 endpoints, hold +18.9 ps at
+  SS and +8.4 ps at FF; the comparison failed on the router's markers (0
+  before, 15 after), every slack being better.
+
+Partial sign-off of top 17 (from a worktree whose build/tsi_top points at
+it, build/signoff/top17): electrical passes (no pin over 320 ps; the row's
+own check reads "nothing fails under the pending row"), corners and
+parasitics pass, slack is open only on setup at SS, -5.8 ps on 5 endpoints
+(cfg_addr[10] into u_port3, the path of R26), with hold met at SS, TT and
+FF in both modes.
+
+A second round on top 17's eco.odb with the nets of its markers routed
+again (ECO_ROUTE_MARKER_NETS, top 18) stopped in its setup repair with
+RSZ-0074: the resizer could not build a tree from the global route of
+cfg_addr[10]'s net, which the first round's incremental route had
+changed.

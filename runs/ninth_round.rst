@@ -272,18 +272,19 @@ stage was driven by hand, session for session as its recipe runs):
   once with ODB-0372, since the held-net conversion disconnects pins and the
   top's scan_clk net is dont_touch; the conversion now clears dont_touch on
   held nets and cells and sets it again after release (9cea361). The
-  second call stood at 15 markers from its fourth pass (388, 63, 46, 15,
-  15, ... to the tenth of 63) and was stopped; the third, bounded to passes
+  second call stood at 15 markers from its fourth pass to its tenth (388,
+  63, 46, then 15 seven times, of passes 0 to 63 allowed) and was stopped; the third, bounded to passes
   0 to 5 (ECO_END_ITER, c9d37d9), ended the same way in 47 minutes: 15
-  markers, 10 shorts and 5 end-of-line or spacing faults on M2 (one at a
-  register-file pin on M4), at seven places;
+  markers (10 shorts, 4 end-of-line keep-outs and 1 spacing fault, 14 on
+  M2 and one at a register-file pin on M4) at eight places;
 * timing of eco.odb: setup -5.8 ps at SS on 5 endpoints, hold +18.9 ps at
   SS and +8.4 ps at FF; the comparison failed on the router's markers (0
   before, 15 after), every slack being better.
 
 Partial sign-off of top 17 (from a worktree whose build/tsi_top points at
-it, build/signoff/top17): electrical passes (no pin over 320 ps; the row's
-own check reads "nothing fails under the pending row"), corners and
+it, build/signoff/top17): electrical passes its 13 items (no pin over 320 ps;
+the check failed only on the pending row tsi_top:electrical, which found
+nothing to fail), corners and
 parasitics pass, slack is open only on setup at SS, -5.8 ps on 5 endpoints
 (cfg_addr[10] into u_port3, the path of R26), with hold met at SS, TT and
 FF in both modes.

@@ -75,7 +75,7 @@ Figures that rest on the register files' typical-only timing view are estimates.
 | Level | Outline | Macros | Picture |
 |---|---|---|---|
 | tsi_port | 155.088 x 119.880 um die (core 152.928 x 117.720 um at 51.9%) | 10 fakeregfile_64x64 | `runs/tsi_port_place.png`, routed `runs/tsi_port_route.png` (port 5) and `runs/tsi_port7_route.png` (port 7, one detailed pass), at the clock tree `runs/tsi_port6_cts.png` (port 6) |
-| tsi_top | 660.528 x 369.900 um die, band 120 um | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png`, routed `runs/tsi_top_route.png` (top 5), `runs/tsi_top6_route.png` (top 6) and `runs/tsi_top8_route.png` (top 8, one detailed pass) |
+| tsi_top | 660.528 x 369.900 um die, band 120 um | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png`, routed `runs/tsi_top_route.png` (top 5), `runs/tsi_top6_route.png` (top 6), `runs/tsi_top8_route.png` (top 8, one detailed pass), `runs/tsi_top13_route.png` (top 13) and `runs/tsi_top16_route.png` (top 16, routed without a marker) |
 
 ## Tools
 

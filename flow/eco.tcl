@@ -322,40 +322,50 @@ if {$eco_step eq "repair"} {
 
   global_route -start_incremental
 
-  # Slew first, every pin held to the standard cells' limit as in the flow
-  # (flow/load.tcl): port 7's sign-off read 64 to 93 pins over 320 ps, worst
-  # the scan enable at the clock-gate clones' SE pins (375 ps at SS)
-  set_max_transition $repair_max_slew_ps [current_design]
-  utl::teeStringBegin
-  repair_design
-  set design_text [utl::teeStringEnd]
-  set output [open $build_dir/eco_design.rpt w]
-  puts $output "# slew and capacitance repair on the routed database, limit $repair_max_slew_ps ps"
-  foreach line [eco_resizer_lines $design_text] {
-    puts $output $line
+  # ECO_ROUTE_ONLY=1 repairs nothing and only routes again the nets in the
+  # markers of the routed database (with eco_route_marker_nets): a second
+  # round on top 17's eco.odb stopped in setup repair with RSZ-0074, the
+  # resizer finding a net's global route joined to one pin of two
+  set route_only [expr {[info exists ::env(ECO_ROUTE_ONLY)] && $::env(ECO_ROUTE_ONLY) eq "1"}]
+  if {$route_only} {
+    dict set repair_figures hold_buffers 0
+    puts "ECO route only: no repair"
+  } else {
+    # Slew first, every pin held to the standard cells' limit as in the flow
+    # (flow/load.tcl): port 7's sign-off read 64 to 93 pins over 320 ps, worst
+    # the scan enable at the clock-gate clones' SE pins (375 ps at SS)
+    set_max_transition $repair_max_slew_ps [current_design]
+    utl::teeStringBegin
+    repair_design
+    set design_text [utl::teeStringEnd]
+    set output [open $build_dir/eco_design.rpt w]
+    puts $output "# slew and capacitance repair on the routed database, limit $repair_max_slew_ps ps"
+    foreach line [eco_resizer_lines $design_text] {
+      puts $output $line
+    }
+    close $output
+
+    utl::teeStringBegin
+    # Buffers stay, as in the flow's setup repair (flow/load.tcl)
+    repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal -verbose
+    set setup_text [utl::teeStringEnd]
+    eco_report_repair $build_dir/eco_setup.rpt setup $margins [eco_resizer_lines $setup_text] \
+      [eco_left_endpoints max $setup_margin_ps]
+
+    # Shift mode joins for hold, as in the flow's stages (flow/shift_overlay.tcl)
+    source flow/shift_overlay.tcl
+    flow_shift_overlay
+    set_propagated_clock [all_clocks]
+
+    utl::teeStringBegin
+    repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -repair_tns 100 \
+      -max_buffer_percent 20 -verbose
+    set hold_text [utl::teeStringEnd]
+    set hold_left [eco_left_endpoints min $hold_margin_ps]
+    eco_report_repair $build_dir/eco_hold.rpt hold $margins [eco_resizer_lines $hold_text] $hold_left
+    dict set repair_figures hold_buffers [rsz::hold_buffer_count]
+    puts "ECO hold endpoints left under the margin [llength $hold_left] (eco_hold.rpt)"
   }
-  close $output
-
-  utl::teeStringBegin
-  # Buffers stay, as in the flow's setup repair (flow/load.tcl)
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal -verbose
-  set setup_text [utl::teeStringEnd]
-  eco_report_repair $build_dir/eco_setup.rpt setup $margins [eco_resizer_lines $setup_text] \
-    [eco_left_endpoints max $setup_margin_ps]
-
-  # Shift mode joins for hold, as in the flow's stages (flow/shift_overlay.tcl)
-  source flow/shift_overlay.tcl
-  flow_shift_overlay
-  set_propagated_clock [all_clocks]
-
-  utl::teeStringBegin
-  repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -repair_tns 100 \
-    -max_buffer_percent 20 -verbose
-  set hold_text [utl::teeStringEnd]
-  set hold_left [eco_left_endpoints min $hold_margin_ps]
-  eco_report_repair $build_dir/eco_hold.rpt hold $margins [eco_resizer_lines $hold_text] $hold_left
-  dict set repair_figures hold_buffers [rsz::hold_buffer_count]
-  puts "ECO hold endpoints left under the margin [llength $hold_left] (eco_hold.rpt)"
 
   puts [format "ECO repaired setup wns_ps %.1f tns_ps %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max]]
   puts [format "ECO repaired hold wns_ps %.1f tns_ps %.1f" [sta::worst_slack -min] [sta::total_negative_slack -min]]

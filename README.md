@@ -6,7 +6,7 @@ four 27.95 Gb/s lanes per direction, deskew and descramble the line, and demap u
 their own bank. The top (`tsi_top`) holds the eight banks of 384 words and a 128-bit 8x8 crossbar through
 which every egress port maps clients from any bank back onto its own lanes.
 
-![tsi_top 13, routed without a marker](runs/tsi_top13_route.png)
+![tsi_top 16, routed without a marker](runs/tsi_top16_route.png)
 
 ![tsi_port 11 after finish, signed off](runs/tsi_port11_route.png)
 

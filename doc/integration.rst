@@ -529,13 +529,16 @@ stands for the run record "Closure, second round: port 7, top 8, shift-mode
 repair", "third round" for "Closure, third round: where the router's
 markers come from", "fourth round" for "Closure, fourth round: the routing
 rule of the clock leaf nets", "fifth round" for "Closure, fifth round: the
-partition's ECO and the top's clock sink slew". The partition is signed off
-(port 11, SIGNOFF PASS in the fifth round's whole run); its figures below
-are port 11's. The top's are top 13's (fifth round, section 6), built on
-port 10's final views and signed off against port 11's in a partial run,
-where that run measured them, and top 8's elsewhere.
+partition's ECO and the top's clock sink slew", "sixth round" for
+"Closure, sixth round: layers for the critical nets, and the partition's
+input hold". The partition is signed off (port 11, SIGNOFF PASS in the
+fifth round's whole run); its figures below are port 11's. The top's are
+top 16's (sixth round, section 6: the flow's route, finished from its
+routed database and signed off in part against port 11's views), with
+top 17 (the ECO stage on top 16, section 7) where it differs, top 13's
+for the flat own checks, and top 8's elsewhere.
 
-.. list-table:: Known limits of port 11, top 13 and top 8
+.. list-table:: Known limits of port 11, tops 16, 17, 13 and 8
    :header-rows: 1
    :widths: 22 50 28
 
@@ -543,47 +546,50 @@ where that run measured them, and top 8's elsewhere.
      - Figure
      - Run
    * - core_clk setup at SS
-     - top: -135.3 ps on 128 endpoints, the configuration bus into the
-       partitions (cfg_addr[10] into u_port3), whose registers capture
-       about 80 ps before the top's registers launch; output setup
-       -13.4 ps at scan_out[0]. Partition: met, +22.6 ps
-     - top 13 sign-off (fifth round, section 6), port 11 sign-off (fifth
-       round, section 3)
+     - top: -28.2 ps on 24 endpoints (top 16), -5.8 ps on 5 after the
+       ECO stage (top 17), the configuration bus into u_port3: the
+       partition's configuration inputs hold one or two HB4xp67 cells of
+       125 to 155 ps each at SS, which its shift-mode input hold needs at
+       FF (design review R26; flat timing of port 11 with top 13 reads
+       -175.9 ps into the input registers). Partition: met, +22.6 ps
+     - top 16 and top 17 sign-off (sixth round, sections 6 and 7), port
+       11 sign-off (fifth round, section 3), port 11 alone (sixth round,
+       section 4)
    * - core_clk hold at FF
-     - top: -40.0 ps on 252 endpoints (bank 2's register-file write
-       data), -17.7 ps at TT on 44. Partition: met, +5.6 ps after the ECO
-       stage; with the coupling capacitance removed it reads -13.9 ps on
-       82 register-file pins
-     - top 13 sign-off (fifth round, section 6), port 11 sign-off (fifth
+     - top: -10.2 ps on 19 endpoints (bank 3's register-file write data,
+       top 16); met after the ECO stage (+8.4 ps, top 17). Partition: met,
+       +5.6 ps after the ECO stage; with the coupling capacitance removed
+       it reads -13.9 ps on 82 register-file pins
+     - top 16 and top 17 sign-off (sixth round), port 11 sign-off (fifth
        round, sections 3 and 4)
    * - Shift-mode hold
-     - top: the functional mode's register-file misses (-40.0 ps at FF
-       on 236 endpoints); top 8 read -75.8 ps at SS at the AXI inputs.
+     - top: -10.2 ps at FF on 109 endpoints (top 16), met after the ECO
+       stage (top 17); top 8 read -75.8 ps at SS at the AXI inputs.
        Partition: met
-     - top 13 sign-off (fifth round, section 6), port 11 sign-off
+     - top 16 and top 17 sign-off (sixth round), port 11 sign-off
    * - core_clk insertion and skew
-     - the partition's registers at a mean of 278.9 ps at SS behind its
-       pin with 19.6 ps of port skew; the top's trunk reaches the partition
-       pins at about 384 ps, so the whole tree stands near 660 ps against
-       the 600 ps limit. The flat check through the hierarchy was last run
-       on port 5 and top 6: 875.4 ps and 193.2 ps at SS
-     - port 7 and top 8 sign-off (second round, sections 2 and 7; third
-       round, section 8); flat clock check of port 5 and top 6
+     - through the hierarchy (top and all eight partitions, own check):
+       723.5 ps insertion and 94.7 ps skew at SS, 479.9 and 72.1 ps at FF
+       (port 11 with top 13), against 600 and 100 ps; the partition's
+       registers stand at a mean of 273.8 ps at SS behind its pin with
+       19.7 ps of port skew (port 11), and the top's registers at a mean
+       of 634.2 ps (top 16)
+     - make clock-tree on port 11 and top 13 (sixth round, section 3);
+       port 11 and top 16 sign-off
    * - ctl_clk against core_clk
      - at the top's registers ctl_clk's mean arrival is 654.4 ps against
        686.5 ps for core_clk at SS
      - top 8 sign-off (third round, section 8)
    * - Clock slew
      - met at both levels: 38.6 ps (partition, port 11, leaf nets on the
-       default rule; port 7 38.7 ps) and 58.4 ps (top 8) at TT, at most
+       default rule) and 56.9 ps (top 16; top 8 58.4 ps) at TT, at most
        60 ps
-     - port 7 and top 8 sign-off (second round, section 7; third round,
-       section 8)
+     - port 11 and top 16 sign-off (fifth and sixth rounds)
    * - Signal slew
-     - top: 8 pins over 320 ps at SS (1 at TT), worst 433.7 ps (top 8:
-       92 pins, worst 1,063 ps). Partition: met (sign-off's electrical
-       check)
-     - top 13 sign-off (fifth round, section 6), port 11 sign-off (fifth
+     - top: 9 pins over 320 ps at SS, worst 449.0 ps (top 16); none after
+       the ECO stage's slew repair (top 17). Partition: met (sign-off's
+       electrical check)
+     - top 16 and top 17 sign-off (sixth round), port 11 sign-off (fifth
        round, section 3)
    * - Crosstalk
      - not analysed at either level: sign-off times with extracted
@@ -596,16 +602,20 @@ where that run measured them, and top 8's elsewhere.
      - scripts/coupling_bound.tcl on port 11 (fifth round, section 4)
    * - Static IR drop
      - met in each level's sign-off workload: partition 0.784% (port 11;
-       at most 1.0%), top 1.38% and 1.15% (top 13; at
-       most 1.5%). The
-       own check of both levels added up was not run on these grids
-     - port 11 and top 13 sign-off (fifth round, sections 3 and 9)
+       at most 1.0%), top 1.295% VDD and 1.310% VSS (top 16; at most
+       1.5%); the own check of both levels added up reads 0.677% VDD and
+       0.643% VSS (port 11 with top 13, TT, input activity 0.2; at most
+       2.5%)
+     - port 11 and top 16 sign-off; make ir-drop on port 11 and top 13
+       (sixth round, section 3)
    * - Routing, DRC and LVS
      - partition: routed without a marker; sign-off's routing, drc (on 39
        of 192 windows) and lvs pass (port 11). Top: routed without a
-       marker (top 13, seven passes), sign-off's routing and lvs pass; DRC not run
-       on it
-     - port 11 and top 13 sign-off (fifth round, sections 3 and 6)
+       marker (top 16, seven passes), sign-off's routing and lvs pass; the
+       ECO stage's held route left 15 markers (top 17). DRC of the top:
+       see the pending list
+     - port 11 sign-off (fifth round, section 3); top 16 and top 17
+       sign-off (sixth round, sections 6 and 7)
    * - Register file views
      - typical timing only, with a 10% derate at every corner, and no
        layout. Every timing and power figure that rests on them is an

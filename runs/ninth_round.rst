@@ -294,3 +294,17 @@ again (ECO_ROUTE_MARKER_NETS, top 18) stopped in its setup repair with
 RSZ-0074: the resizer could not build a tree from the global route of
 cfg_addr[10]'s net, which the first round's incremental route had
 changed.
+
+8 Top 18b: a second ECO round that only routes
+==============================================
+
+The stage gained ECO_ROUTE_ONLY (599aa77): no repair, and with ECO_ROUTE_MARKER_NETS the nets in the
+routed database's markers lose their wires and are routed again against
+every other net held. On top 17's eco.odb and eco_markers.rpt (12 threads):
+22 nets in the 15 markers unwired, 6,260 of 60,673 held nets copied near
+them; the held route (passes 0 to 5) went 81, 23, 18, 1, 1, 1 and ended in
+416 s with one marker standing: an end-of-line keep-out on M4 at bank 0's
+register file g_pair[2].u_right, pin wdata_in[57], against its net
+net16217. The comparison passed (markers 15 to 1, every slack as before:
+setup -5.8 ps at SS on 5 endpoints, hold +18.9 ps at SS and +8.4 ps at
+FF).

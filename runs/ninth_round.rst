@@ -308,3 +308,24 @@ register file g_pair[2].u_right, pin wdata_in[57], against its net
 net16217. The comparison passed (markers 15 to 1, every slack as before:
 setup -5.8 ps at SS on 5 endpoints, hold +18.9 ps at SS and +8.4 ps at
 FF).
+
+9 Open after this round
+=======================
+
+* The top is not signed off. Its best database is top 18b (top 16's
+  route, the ECO stage, and a second round that routed the nets of the
+  first round's markers): setup -5.8 ps at SS on 5 endpoints, the
+  configuration bus into u_port3 through the partition's input hold cells
+  (R26); hold met at every corner; one router marker at a register-file
+  pin. The flow does not yet run these rounds at the top (ECO_LEVELS
+  names tsi_port, and the first round's comparison fails on its markers);
+  the next step is the top's ECO in the flow with its route of every net
+  on its guides (eco_route_scope all, about 2 hours at 12 threads by top
+  16's route) or with the marker round, and setup on the configuration
+  bus, at the partition (R26) or at the top.
+* The top's whole run (function group, gatesim, mutants, power, drc on
+  a final database) has not been made; drc ran on top 16 (section 6).
+* core_clk insertion through the hierarchy, 723.5 ps at SS against 600 ps
+  (R14).
+* Bench run time (429 s and 441 s against 40 s), crosstalk's setup side
+  (R18), and issue 11's release, which needs both levels signed off.

@@ -112,9 +112,10 @@ Each own check has a `-case` target that runs it on a bad input and expects it t
 
 Every miss is listed in `signoff/pending` with its figure. The main ones are:
 
-- core_clk through the hierarchy: the trunk reaches the partition pins at about 408 ps at SS (384 ps with
-  the stage beside the pin now in the flow) and the partition's tree adds about 280 to 330 ps, so no
-  balance reaches the 600 ps limit. Even at M7's resistance the trunk alone needs about 330 ps; the next
+- core_clk through the hierarchy: 723.5 ps insertion and 94.7 ps skew at SS over the top and all eight
+  partitions (port 11 with top 13, own check; 479.9 and 72.1 ps at FF): the skew meets its 100 ps, the
+  insertion misses 600 ps. The trunk reaches the partition pins at about 340 to 380 ps at SS and the
+  partition's tree adds about 270 ps, so no balance reaches the 600 ps limit. Even at M7's resistance the trunk alone needs about 330 ps; the next
   budget puts the trunk on M7 and asks about 270 ps of the partition (design review R14).
 - Detailed routing: the partition is routed (port 10: 0 markers after seven passes in 31 minutes at 14
   threads; port 11 after its ECO: 0 markers in 32 minutes; sign-off's routing, drc and lvs pass). The cause of the earlier runs' markers and time was the
@@ -122,26 +123,29 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
   of port 9 at one thread: 239, 37, 34 markers in 18.6 minutes with it, 68, 10, 4 in 2.7 minutes without;
   port 5, whose leaves were the builder's own buffers: 57, 1, 0). With the change the top routed too: top
   13 ended at 0 markers after seven passes in 2 h 36 min at 10 threads (top 8: 30,870 after one pass), and
-  its routing and LVS checks pass in sign-off; its DRC has not been run. The leaf nets' effect on clock slew and crosstalk
+  its routing and LVS checks pass in sign-off; top 16 routed the same way in 1 h 52 min at 12 threads. The leaf nets' effect on clock slew and crosstalk
   is reviewed in the design review (R17, R18).
 - Partition timing (port 11): met, hold +5.6 ps at FF after the ECO stage's 899 hold cells. Nothing
   analyses crosstalk; with every coupling capacitance removed the same database reads hold -13.9 ps at FF
   on 82 register-file pins (scripts/coupling_bound.tcl, design review R18).
-- Top timing (top 13, routed, sign-off against port 11): setup -135.3 ps at SS on 128 endpoints, the
-  configuration bus into the partitions, whose registers capture about 80 ps before the top's registers
-  launch (the top is balanced to its own latest register, design review R14); hold -40.0 ps at FF on 252
-  endpoints at bank 2's register files (R21), in both modes; 8 pins over the slew limit at SS (top 8: 92).
-  Tops 14 and 15 carry the review's clock-tree fixes and read joined hold -8.7 and -10.5 ps after repair at
-  their global routes; neither is signed off.
+- Top timing (top 16, the flow's route, sign-off against port 11): setup -28.2 ps at SS on 24 endpoints, the
+  configuration bus into u_port3, whose inputs hold one or two HB4xp67 cells of 125 to 155 ps each at SS
+  for the partition's shift-mode input hold (design review R26); hold -10.2 ps at FF on 19 endpoints at bank
+  3's register files (R21); 9 pins over the slew limit at SS. The ECO stage, run on a copy of top 16 outside
+  the flow (top 17, then a second round that only routes, top 18b), meets hold at every corner and the slew
+  limit and leaves setup -5.8 ps on 5 endpoints and one router marker at a register-file pin; its first
+  round's comparison fails on 15 markers, so the flow does not yet run it at the top.
 - Shift mode at the top: scan_clk has a trunk (R13) whose taps now stand at the partitions' scan_clk pins
-  (R25, top 15: scan_clk at the pins at 335.1 ps, top 13: 414.0 ps); top 13's shift hold misses are the
-  register-file pins of the functional mode (-40.0 ps at FF), where top 8 read -75.8 ps at the AXI inputs.
-- IR drop passes sign-off at both levels on the new grids: port 11 0.784% (port 7 0.762% and 0.782%), top 13 1.38% and
-  1.15% against the 1.5% share (top 8: 1.40% and 1.31%); the own check of the two added up has not been run on them.
+  (R25, top 15: scan_clk at the pins at 335.1 ps, top 13: 414.0 ps); top 16's shift hold misses are the
+  register-file pins of the functional mode (-10.2 ps at FF on 109 endpoints), met after the ECO stage.
+- IR drop passes sign-off at both levels on the new grids: port 11 0.784% (port 7 0.762% and 0.782%), top 16 1.295% and
+  1.310% against the 1.5% share (top 13: 1.38% and 1.15%); the own check of the two added up reads 0.677% and 0.643%
+  (port 11 with top 13, at most 2.5%).
 - Crossings at the top pass on top 8: the eight from cfg_rdata[31] are gone with the bridge change.
 - The macros check passes at the top on top 13, which was built on port 10's final abstract and signed off
   with port 11's (the same file).
-- The ECO stage of the top has not been tried.
+- The top's ECO stage ran outside the flow (tops 17 and 18b above); its held route needed dont_touch nets
+  released for the route (9cea361), and a first round stood at 15 markers.
 - The bench runs take 424 s and 441 s against the aim of 40 s; rewriting the clock gates as enables in a
   copy of the RTL gave 122 s, which would be an RTL change against the architecture's clock gating.
 - Four mutants of each draw survive, at both levels, with no margin to the bar; the survivors are listed

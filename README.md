@@ -114,7 +114,7 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
 
 - core_clk through the hierarchy: 723.5 ps insertion and 94.7 ps skew at SS over the top and all eight
   partitions (port 11 with top 13, own check; 479.9 and 72.1 ps at FF): the skew meets its 100 ps, the
-  insertion misses 600 ps. The trunk reaches the partition pins at about 340 to 380 ps at SS and the
+  insertion misses 600 ps. The trunk reaches the partition pins at about 340 to 350 ps at SS and the
   partition's tree adds about 270 ps, so no balance reaches the 600 ps limit. Even at M7's resistance the trunk alone needs about 330 ps; the next
   budget puts the trunk on M7 and asks about 270 ps of the partition (design review R14).
 - Detailed routing: the partition is routed (port 10: 0 markers after seven passes in 31 minutes at 14

@@ -612,8 +612,8 @@ for the flat own checks, and top 8's elsewhere.
      - partition: routed without a marker; sign-off's routing, drc (on 39
        of 192 windows) and lvs pass (port 11). Top: routed without a
        marker (top 16, seven passes), sign-off's routing and lvs pass; the
-       ECO stage's held route left 15 markers (top 17). DRC of the top:
-       see the pending list
+       ECO stage's held route left 15 markers (top 17). The top's drc
+       passes on top 16 (496 of 2,479 windows sampled)
      - port 11 sign-off (fifth round, section 3); top 16 and top 17
        sign-off (sixth round, sections 6 and 7)
    * - Register file views

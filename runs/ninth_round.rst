@@ -248,9 +248,14 @@ crossings, grid, parasitics, corners, macros, lvs, ir (1.295% VDD at bank
 routing (0 router markers, 1,213,524 um of wire, 28,048 um of it on M7),
 exceptions, clocks (clock slew 56.9 ps at TT, at most 60; core_clk mean
 arrival 634.2 ps at SS, scan_clk 735.8 ps), sdc, constrained and levels.
-Open: slack and electrical. drc was started on top 16's GDS
-(build/signoff/top16d, six jobs at a lower priority beside the ECO); at
-the top's 496 sampled windows it had finished 113 after an hour.
+Open: slack and electrical. drc, run on its own on top 16's GDS
+(``--only drc -j 6``, build/signoff/top16d, 2 h 16 min at a lower
+priority beside the ECO runs), passes its deck on 496 of the die's 2,479
+windows: 0 violations judged, 1,349,728 markers in 17 rules that stock
+blocks break too (most of them the supply grid's via arrays under the
+M7 and M8 straps, V7.M8.AUX.2 and V6.M7.AUX.2); the GDS holds every
+wire and cell of the database. It failed only on the stale pending row
+tsi_top:drc (top 5's 1,769 faults), which is removed.
 
 7 Top 17: the top's first ECO
 =============================

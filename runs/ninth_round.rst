@@ -292,7 +292,8 @@ the check failed only on the pending row tsi_top:electrical, which found
 nothing to fail), corners and
 parasitics pass, slack is open only on setup at SS, -5.8 ps on 5 endpoints
 (cfg_addr[10] into u_port3, the path of R26), with hold met at SS, TT and
-FF in both modes.
+FF in both modes; lvs fails on 9 shorts, at the places of the router's
+markers.
 
 A second round on top 17's eco.odb with the nets of its markers routed
 again (ECO_ROUTE_MARKER_NETS, top 18) stopped in its setup repair with

@@ -293,7 +293,9 @@ nothing to fail), corners and
 parasitics pass, slack is open only on setup at SS, -5.8 ps on 5 endpoints
 (cfg_addr[10] into u_port3, the path of R26), with hold met at SS, TT and
 FF in both modes; lvs fails on 9 shorts, at the places of the router's
-markers.
+markers; routing fails on 10 shorts on M2 and on corner spacing, 16
+faults on M2 and 26 on M3, which the held route's marker count had not
+shown (the held nets are special wires to the router during that route).
 
 A second round on top 17's eco.odb with the nets of its markers routed
 again (ECO_ROUTE_MARKER_NETS, top 18) stopped in its setup repair with
@@ -313,7 +315,12 @@ them; the held route (passes 0 to 5) went 81, 23, 18, 1, 1, 1 and ended in
 register file g_pair[2].u_right, pin wdata_in[57], against its net
 net16217. The comparison passed (markers 15 to 1, every slack as before:
 setup -5.8 ps at SS on 5 endpoints, hold +18.9 ps at SS and +8.4 ps at
-FF).
+FF). Its partial sign-off (parasitics, slack, electrical and lvs,
+build/signoff/top18): lvs passes (no short), electrical passes (failing
+only on the pending row, as for top 17), slack is open on setup at SS
+alone, -5.8 ps on 5 endpoints. Its routing check was not run; top 17's
+shows that the held route can leave corner-spacing faults that the
+router's count does not hold.
 
 9 Open after this round
 =======================

@@ -134,8 +134,10 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
   for the partition's shift-mode input hold (design review R26); hold -10.2 ps at FF on 19 endpoints at bank
   3's register files (R21); 9 pins over the slew limit at SS. The ECO stage, run on a copy of top 16 outside
   the flow (top 17, then a second round that only routes, top 18b), meets hold at every corner and the slew
-  limit and leaves setup -5.8 ps on 5 endpoints and one router marker at a register-file pin; its first
-  round's comparison fails on 15 markers, so the flow does not yet run it at the top.
+  limit and leaves setup -5.8 ps on 5 endpoints and one router marker at a register-file pin (LVS passes on
+  top 18b; its routing check was not run, and top 17's found corner-spacing faults on M2 and M3 that the held
+  route had not counted); its first round's comparison fails on 15 markers, so the flow does not yet run it
+  at the top.
 - Shift mode at the top: scan_clk has a trunk (R13) whose taps now stand at the partitions' scan_clk pins
   (R25, top 15: scan_clk at the pins at 335.1 ps, top 13: 414.0 ps); top 16's shift hold misses are the
   register-file pins of the functional mode (-10.2 ps at FF on 109 endpoints), met after the ECO stage.

@@ -14,10 +14,10 @@ The partition `tsi_port` is **signed off**: port 11's whole `signoff run` ended 
 run record "Closure, fifth round: the partition's ECO and the top's clock sink slew"). The top and so the
 design are **not signed off**. The first full pass is done (run records "First full pass, second round:
 GDS and sign-off" and "First full pass, third round: top 6 and the top's whole sign-off"): both levels were
-built to GDS and `signoff run` ran whole on each in both modes. Closure is in its fifth round (run records
+built to GDS and `signoff run` ran whole on each in both modes. Closure is in its sixth round (run records
 "Closure, first round: port 6, top 7 and the checks", "Closure, second round: port 7, top 8, shift-mode
 repair", "Closure, third round: where the router's markers come from", "Closure, fourth round: the
-routing rule of the clock leaf nets" and "Closure, fifth round"). The clock trees are built as structures at both levels (clock gates
+routing rule of the clock leaf nets", "Closure, fifth round" and "Closure, sixth round"). The clock trees are built as structures at both levels (clock gates
 cloned to leaf level, each tree node padded by measured arrival after every legalisation), the top has a
 scan_clk trunk, and the flow's hold repair sees shift mode beside the functional one. The partition's slow,
 unfinished detailed routes came from the tree builder's double-spacing rule on the nets by which clock gates

@@ -310,7 +310,11 @@ if {$eco_step eq "repair"} {
     return $lines
   }
 
+  # eco_setup_margin_ps leaves setup room for the route after the repair
   set setup_margin_ps 0.0
+  if {[info exists eco_setup_margin_ps]} {
+    set setup_margin_ps $eco_setup_margin_ps
+  }
   if {[info exists eco_hold_margin_ps]} {
     set hold_margin_ps $eco_hold_margin_ps
   }

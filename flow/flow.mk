@@ -116,8 +116,10 @@ $(BUILD_DIR)/route.odb: flow/detail.tcl $(BUILD_DIR)/grt.odb
 # port 5's routed database these sessions took hold from -2.0 to +6.7 ps (SS)
 # and -2.7 to +3.7 ps (FF) with 226 hold buffers, setup and the router's
 # 2,007 markers unchanged, and the comparison passed (repair 187 s, route
-# 2,862 s at three threads). The top has not been tried.
-ECO_LEVELS   ?= tsi_port
+# 2,862 s at three threads). At the top (top 17, held route, outside the
+# flow) the repair met hold in both modes with 1,341 buffers and the held
+# route left 15 markers; the top now routes every net again (flow/settings).
+ECO_LEVELS   ?= tsi_port tsi_top
 ECO_CORNERS  := SS FF
 FINISH_INPUT := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
 export FINISH_INPUT

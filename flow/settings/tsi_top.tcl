@@ -151,3 +151,16 @@ set route_critical_nets_pct 10
 # pass took 69 minutes at 8 threads and left 23,183 markers; top 8's took
 # 2 h 34 min at six threads beside the partition's router.
 set route_detail_iterations 63
+
+# ----------------------------------------------------------------------------
+# ECO stage (flow/eco.tcl)
+# ----------------------------------------------------------------------------
+# Every net routed again on its guides, as in the partition: top 17's held
+# route (1,341 hold buffers, passes 0 to 5, 47 minutes) left 15 router
+# markers, and the sign-off routing check found corner spacing faults (16 on
+# M2, 26 on M3) beside held metal that the router had not counted.
+set eco_route_scope         all
+# Setup repair aims above zero by this much, for the new route to spend: top
+# 17's repair ended at +0.4 ps on the routed parasitics and its route read
+# -5.8 ps on the configuration bus into u_port3 (cfg_addr[10]).
+set eco_setup_margin_ps     15

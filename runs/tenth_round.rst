@@ -1,0 +1,141 @@
+.. ============================================================================
+.. tenth_round.rst: closure round seven, the top's ECO stage in the flow
+.. ============================================================================
+
+=================================================
+Closure, seventh round: the top's ECO in the flow
+=================================================
+
+1 Runs
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 26
+
+   * - Run
+     - Content
+     - Outcome
+   * - top 19
+     - the ECO stage of flow.mk at the top (d0de41a: ECO_LEVELS names
+       tsi_top, eco_route_scope all, eco_setup_margin_ps 15) on top 16's
+       routed database (sixth round, flow of 13c8fec), then finish and GDS
+       with port 11's layout; 13 threads for the ECO sessions, eight for
+       finish; the recipes of flow.mk run one by one, with top 16's route
+       timing taken from top 17's sessions on the same route.odb
+     - sections 2 and 3
+   * - top 19 sign-off
+     - ``signoff run signoff/tsi_top.toml -j 13 --record``, the whole run,
+       on top 19's final database against port 11's views and GDS
+     - section 4
+
+2 Top 19: the ECO stage at the top
+==================================
+
+Top 17 (sixth round) had shown the stage's repair meeting hold at the top
+and its held route leaving 15 router markers, with corner-spacing faults
+beside the held metal that the router did not count. The top now runs the
+stage in the flow (d0de41a) as the partition does: every signal net loses its
+wires, keeps its guides, and the level's own detailed route runs again.
+Setup repair aims 15 ps above zero, since top 17's route had spent 6.2 ps
+of its repair's +0.4 ps on the configuration bus.
+
+* timing of route.odb (top 16): setup -28.2 ps at SS on 24 endpoints
+  (TNS -274.7 ps), hold -4.9 ps at SS on 2 and -10.2 ps at FF on 19;
+* repair, 250 s: slew and capacitance (7 violations, 4 cells resized, 3
+  buffers); setup against the 15 ps margin, 49 endpoints under it, 67
+  cells resized (27 up, 40 to a faster threshold voltage), setup +15.2 ps
+  on the routed parasitics; hold with the shift overlay, 1,349 endpoints
+  under the 10 ps margin, 1,341 hold buffers, none held back, hold
+  +10.0 ps; 1,398 cells touched, 2,803 nets to route again, 1,344 of them
+  new;
+* route of every net on its guides (57,892 nets unwired, passes 0 to 63
+  allowed): 17,212, 3,412, 2,432, 59, 3, 3 and 0 markers after seven
+  passes, 6,281 s at 13 threads, peak 23.5 GB (top 16's own route from
+  its global route: 17,456, 3,322, 2,559, 35, 3, 3, 0 in 1 h 52 min at
+  12 threads);
+* timing of eco.odb and the comparison:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22
+
+   * - figure
+     - top 16 (route.odb)
+     - top 19 (eco.odb)
+   * - setup, SS
+     - -28.2 ps on 24 endpoints
+     - +4.5 ps (cfg_wdata[3] into u_port3)
+   * - hold, SS
+     - -4.9 ps on 2
+     - +15.0 ps
+   * - setup, FF
+     - +213.9 ps
+     - +212.2 ps
+   * - hold, FF
+     - -10.2 ps on 19
+     - +8.2 ps
+   * - router markers
+     - 0
+     - 0
+
+The comparison passed: no figure worse than the routed database's.
+
+3 Top 19: finish
+================
+
+Finish on eco.odb (fill, extraction, timing on port 11's views): setup
++4.5 ps and hold +4.3 ps over SS and FF in the functional mode on the finish stage's extraction
+(worst hold at FF, bank 3's register-file write data wdata[36] of
+g_pair[0].u_right), no pin over the slew or capacitance limit (top 16: 9
+pins, worst 449.0 ps). The GDS merge with port 11's layout wrote 219 cells
+without an error. The pending rows tsi_top:slack and tsi_top:electrical
+were removed before the sign-off run (d704db8), on these figures.
+runs/tsi_top19_route.png is the finished layout (scripts/layout_picture.py).
+
+4 Top 19's sign-off
+===================
+
+``signoff run signoff/tsi_top.toml -j 13 --record`` on top 19's final
+database (build/tsi_top pointing at it, build/tsi_port at port 11), the
+top's first whole run since top 6, took 1 h 49 min (its last check, drc,
+ended at 6,510 s) and ended **SIGNOFF PASS**: 29 checks passed, and frozen,
+antenna, rebuilt, faults and record had nothing to judge (record wrote its
+15 figures to runs/signoff.csv). Excerpts are in runs/tenth_round_excerpts.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52
+
+   * - check
+     - top 19
+   * - slack
+     - 42 items; setup +4.5 ps at SS (cfg_addr[3] into u_port3), hold
+       +8.2 ps (hold_slack_ns 0.008172), both modes, SS, TT and FF
+   * - electrical
+     - 0 pins over; worst slew 315.1 ps at place17514/A (at most 320 ps),
+       worst capacitance 12.65 fF (at most 23.04 fF)
+   * - clocks
+     - 7,830 clock pins; clock slew 58.34 ps at TT at
+       g_bank[3].u_bank.table_wptr_q[2] (at most 60 ps); skew and
+       latency items met
+   * - ir
+     - 1.295% VDD at g_bank[0]'s register file, 1.310% VSS (at most 1.5%)
+   * - routing, lvs
+     - 0 violations, 0 shorts, 0 of 61,579 nets open; lvs 7 items, 0
+       shorts, 0 opens
+   * - drc
+     - 258 rules on 496 of the die's 2,479 windows, 0 violations judged;
+       1,349,575 markers in 17 rules that stock blocks break too, not judged
+   * - mutants
+     - 26 of 30 (at least 85%: 86.7%), control 18 of 20 (90%, at least 70%)
+   * - power
+     - 1,023 mW on the workload at TT (each tsi_port counted with the
+       79.8 mW of its own run)
+   * - bench, coverage, gatesim, rtl, equiv
+     - pass; the bench's runs took 370 s in all
+   * - levels
+     - port 11's whole run says PASS
+
+The slack check times the partitions by port 11's Liberty views, not flat
+(the check's own note); section 5 gives the flat timing.

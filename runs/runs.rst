@@ -64,6 +64,8 @@ tsi_top 15 (e160a72)           route again   -167.6    -4,059.7   -10.5  0      
 tsi_top 16 (13c8fec)           global route  -32.9     -350.3     -13.1  0                 (top 15's netlist, critical nets by resistance)
 tsi_top 16 (13c8fec)           detail                                              0       (seven passes, 1 h 52 min)
 tsi_top 16 (13c8fec)           sign-off      -28.2     -274.7     -10.2            0       (partial run, 17 of 19 checks pass)
+tsi_top 19 (d0de41a)           ECO           +4.5      0          +8.2             0       1,344 cells added, every net routed again
+tsi_top 19 (d0de41a)           sign-off      +4.5      0          +8.2             0       7,453 um2 cells; SIGNOFF PASS
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -111,6 +113,13 @@ partition's input hold"): top 15's repaired netlist timed with the
 functional SDC alone on its second global route, then the same netlist
 routed globally again with 10% critical nets and resistance-aware layers
 (top 16), routed, finished and signed off in part against port 11.
+
+Top 19 is the seventh round of closure (run record "Closure, seventh
+round: the top's ECO in the flow"): top 16's routed database through the
+flow's ECO stage at the top (setup repair to a 15 ps margin, hold repair
+in both modes, every net routed again on its guides), finished on port
+11's views and signed off by a whole run; its ECO row gives the stage's
+timing of eco.odb (setup at SS, hold at FF).
 
 The CI run is the flow of commit 7ad5dd8 in a clean clone, after the
 demapper fix of record 2.4. The top runs are recorded in top_placement.rst (core_clk figures; the

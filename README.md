@@ -6,36 +6,27 @@ four 27.95 Gb/s lanes per direction, deskew and descramble the line, and demap u
 their own bank. The top (`tsi_top`) holds the eight banks of 384 words and a 128-bit 8x8 crossbar through
 which every egress port maps clients from any bank back onto its own lanes.
 
-![tsi_top 16, routed without a marker](runs/tsi_top16_route.png)
+![tsi_top 19 after finish, signed off](runs/tsi_top19_route.png)
 
 ![tsi_port 11 after finish, signed off](runs/tsi_port11_route.png)
 
-The partition `tsi_port` is **signed off**: port 11's whole `signoff run` ended SIGNOFF PASS (28 checks,
-run record "Closure, fifth round: the partition's ECO and the top's clock sink slew"). The top and so the
-design are **not signed off**. The first full pass is done (run records "First full pass, second round:
-GDS and sign-off" and "First full pass, third round: top 6 and the top's whole sign-off"): both levels were
-built to GDS and `signoff run` ran whole on each in both modes. Closure is in its sixth round (run records
-"Closure, first round: port 6, top 7 and the checks", "Closure, second round: port 7, top 8, shift-mode
-repair", "Closure, third round: where the router's markers come from", "Closure, fourth round: the
-routing rule of the clock leaf nets", "Closure, fifth round" and "Closure, sixth round"). The clock trees are built as structures at both levels (clock gates
-cloned to leaf level, each tree node padded by measured arrival after every legalisation), the top has a
-scan_clk trunk, and the flow's hold repair sees shift mode beside the functional one. The partition's slow,
-unfinished detailed routes came from the tree builder's double-spacing rule on the nets by which clock gates
-drive their registers; with those nets on the default rule (f45e546) port 10 routed to 0 markers in 31
-minutes at 14 threads (port 9: 24,147 and 4,553 markers after two passes in about three hours). Port 11 is
-port 10's routed database through the ECO stage, whose hold repair is now followed by a route of every net
-on its guides (0 markers in 32 minutes): setup +22.6 ps at SS, hold +5.6 ps at FF, clock slew 38.6 ps at
-TT, IR drop 0.784%. The top's clock nets are now judged by the slew at their sinks, since a wire-bound
-leaf net had put bank 3's register-file clocks up to 110 ps behind their registers. In the sixth round
-(run record "Closure, sixth round: layers for the critical nets, and the partition's input hold") the top's
-route after repair gives the most critical tenth of the nets upper layers by resistance (13c8fec): top 15's
-default route had left the configuration bus on M2 to M4 and read setup -167.6 ps, the same netlist routed so
-read -32.9 ps. Top 16, routed so, is the top's second route without a marker (1 h 52 min at 12 threads); its
-partial sign-off reads setup -28.2 ps at SS on 24 endpoints and hold -10.2 ps at FF on 19 (top 13: -135.3
-and -40.0 ps), with placement, grid, parasitics, corners, macros, lvs, ir and routing passing. Flat timing
-of port 11 with top 13 finds the rest of the configuration bus's cost inside the partition: hold cells at 42 of
-the 46 configuration inputs, one or two each at 125 to 155 ps apiece at SS (design review R26). Every miss stands in
-`signoff/pending` with its figure. The RTL is frozen at
+Both levels are **signed off** by `signoff`: port 11's whole `signoff run` ended SIGNOFF PASS (28 checks,
+run record "Closure, fifth round: the partition's ECO and the top's clock sink slew"), and top 19's whole run
+ended SIGNOFF PASS (29 checks, run record "Closure, seventh round: the top's ECO in the flow"). Top 19 is
+top 16's route (run record "Closure, sixth round") through the flow's ECO stage, which the top now runs as
+the partition does (d0de41a): setup repair to a 15 ps margin, 1,341 hold buffers, and every net routed
+again on its guides to 0 markers in 6,281 s at 13 threads; setup +4.5 ps at SS, hold +8.2 ps at FF, no pin
+over the slew limit, IR drop 1.295% and 1.310%, drc 0 on 496 sampled windows. The design is **not
+released**: `signoff` times the top against the partition's Liberty views, and the project's own flat timing
+of top 19 with port 11 misses setup at SS by 37.1 ps on the configuration bus into u_port7 and u_port3,
+through the partition's input hold cells (design review R26); core_clk through the hierarchy is over its
+insertion limit (R14); the bench takes far longer than its aim. Each miss stands in `signoff/pending` with
+its figure, and the open items below give the rest. Closure is in its seventh round (run records "First full
+pass, second round" and "third round", then "Closure, first round" to "Closure, seventh round"): the clock
+trees are built as structures at both levels, with clock gates cloned to leaf level and each node padded by
+measured arrival after every legalisation, the clock leaf nets on the default routing rule (f45e546), the
+top's critical nets on upper layers by resistance after repair (13c8fec), and shift mode joined to the
+functional one for hold repair. The RTL is frozen at
 commit 6e5afc1 (specification, section 11.5); the changes since, each with its reason, are the bridge's
 answer bit 31 (8088f14) and the partitions' scan chain order (f3fdac4).
 
@@ -50,7 +41,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Words lost in the sustained run (100 ns skew, +-20 ppm) | 0 | 0 | bench workload |
 | Mutants caught (tsi_port draw) | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants on tsi_port |
 | Line and branch coverage | >= 90% at both levels | 100% and 100% (tsi_port 1,020 lines, 379 branches; tsi_top 1,433 and 522) | signoff coverage, both levels |
-| Mutants caught (tsi_top draw) | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants on tsi_top, after the sweep of every port's tables |
+| Mutants caught (tsi_top draw) | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants in top 19's whole run (seventh round) |
 | tsi_port size | about 24,000 cells (limit 48,000 x 1.5) | 40,510 at CLIENTS = 32 | CI run of 7ad5dd8, synthesis |
 | tsi_top own size | about 17,000 cells (limit 34,000 x 1.5) | 28,639 | CI run of 7ad5dd8, synthesis |
 | SLVT share | <= 32% of cells | 7.4% (tsi_port), 8.2% (tsi_top) at synthesis; 2.11% (tsi_port) and 0.96% (tsi_top) of the finished cells | CI run of 7ad5dd8, synthesis; `make slvt-share` on port 5 and top 5 |
@@ -61,12 +52,13 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | core_clk insertion delay and skew | <= 600 ps, <= 100 ps | through the hierarchy 723.5 ps and 94.7 ps at SS, 479.9 ps and 72.1 ps at FF (port 11 and top 13: skew met, insertion over at SS; port 5 and top 6 read 875.4 ps and 193.2 ps at SS); port 7 alone after routing: core_clk mean arrival 278.9 ps at SS from its pin, port skew 19.6 ps (sign-off clocks); at the clock-tree stage port 7's registers read 296 to 330 ps (33.5 ps), and top 8's registers 713 to 748 ps with the partition pins at 407 to 409 ps, so the hierarchy misses 600 ps (design review R14: the trunk alone needs about 330 ps even on M7) | `make clock-tree` on the sign-off folders of port 11 and top 13 (sixth round) and of port 5 and top 6; sign-off clocks of port 7; BALANCE and TRUNK lines of port 7's and top 8's clock-tree logs (commit 8d2829c) |
 | rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | 40 clocks, worst 182.6 ps from the partition pin, 34.8 ps skew, at SS | `make clock-tree` on port 5 and top 6 |
 | Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | 128 buses in all eight instances; worst 140.0 ps to the first stage and 51.8 ps spread at SS, 71.2 and 27.1 ps at FF (port 11 with top 13; port 5 with top 6: 140.4 and 63.2 ps at SS) | `make gray-bus` on the sign-off folders of port 11 and top 13 (sixth round), and on port 5 with top 5 and with top 6 (the check's delay now excludes the launch clock's latency: run record "First full pass, third round: top 6 and the top's whole sign-off", section 8) |
-| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.784% in sign-off's ir check (port 11; port 7 0.762% VDD and 0.782% VSS; port 5: 1.63%); tsi_top 1.38% VDD and 1.15% VSS in sign-off's ir check (top 13, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 8 1.40% and 1.31%; top 5: 9.34% and 9.71%); the two added up 0.677% VDD and 0.643% VSS in the own check (port 11 0.525% and top 13 1.143% at TT, input activity 0.2; top 6: 6.68%) | sign-off ir on port 11 (whole run, ECO stage of 5c35a59) and top 13 (partial run, flow of 58868fa); `make ir-drop` on port 11's and top 13's final databases (sixth round); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
+| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.784% in sign-off's ir check (port 11; port 7 0.762% VDD and 0.782% VSS; port 5: 1.63%); tsi_top 1.295% VDD and 1.310% VSS in sign-off's ir check (top 19, whole run; top 13: 1.38% and 1.15%, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 8 1.40% and 1.31%; top 5: 9.34% and 9.71%); the two added up 0.677% VDD and 0.643% VSS in the own check (port 11 0.525% and top 13 1.143% at TT, input activity 0.2; top 6: 6.68%) | sign-off ir on port 11 (whole run, ECO stage of 5c35a59), top 19 (whole run, ECO stage of d0de41a) and top 13 (partial run, flow of 58868fa); `make ir-drop` on port 11's and top 13's final databases (sixth round); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
 | Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |
 | Crossbar hop, bank register to egress column (R11) | met at SS | +281.3 ps worst slack | tsi_top placement |
-| core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +22.6 ps and +5.6 ps in both modes (port 11; port 10: +25.4 ps and -1.6 ps); tsi_top -74.5 ps and -62.9 ps (top 6; top 5: -418.0 ps and -33.2 ps) | sign-off slack of port 11 (ECO stage of 5c35a59, whole run of the fifth round); finish stage of top 5 and top 6, partition views |
-| Detailed routing, DRC, LVS (partition) | no marker, deck and LVS clean | 0 router markers; sign-off routing, drc (39 of 192 windows sampled) and lvs pass | port 11 (ECO stage of 5c35a59), sign-off whole run |
+| core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +22.6 ps and +5.6 ps in both modes (port 11; port 10: +25.4 ps and -1.6 ps); tsi_top +4.5 ps and +8.2 ps in both modes on port 11's views (top 19; top 16: -28.2 ps and -10.2 ps); flat timing of top 19 with port 11: setup -37.1 ps at SS (configuration bus, R26), hold +6.9 ps at SS and +4.3 ps at FF | sign-off slack of port 11 (ECO stage of 5c35a59, whole run of the fifth round) and of top 19 (ECO stage of d0de41a, whole run of the seventh round); `make flat-timing` on both sign-off folders (seventh round) |
+| Detailed routing, DRC, LVS | no marker, deck and LVS clean | 0 router markers at both levels; sign-off routing, drc (39 of 192 windows sampled at the partition, 496 of 2,479 at the top) and lvs pass | port 11 (ECO stage of 5c35a59) and top 19 (ECO stage of d0de41a), sign-off whole runs |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/tsi_port.toml` on port 11, whole run of the fifth round |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the partitions timed by port 11's views) | `signoff run signoff/tsi_top.toml -j 13 --record` on top 19, whole run of the seventh round |
 
 Figures that rest on the register files' typical-only timing view are estimates.
 
@@ -95,7 +87,7 @@ counts as signed off.
 | `make abstract-views LEVEL=tsi_port` | early LEF and Liberty at SS, TT and FF (one session each) into `build/early`, to build the top while the partition routes |
 | `make groute LEVEL=tsi_top` | the top through global route, to judge the band |
 | `make cts-views LEVEL=tsi_port` | early LEF and Liberty at SS, TT and FF of the built clock tree (one session each) into `build/early` |
-| `make eco LEVEL=...` | timing repair on the routed database before finish (`flow/eco.tcl`), compared at SS and FF against the routed one; `ECO_LEVELS` names tsi_port, whose stage (hold repair, then every net routed again on its guides) made port 11 (run record "Closure, fifth round", section 2); the top's has not been tried |
+| `make eco LEVEL=...` | timing repair on the routed database before finish (`flow/eco.tcl`), compared at SS and FF against the routed one; `ECO_LEVELS` names both levels, whose stage (setup and hold repair, then every net routed again on its guides) made port 11 (run record "Closure, fifth round", section 2) and top 19 ("Closure, seventh round", section 2) |
 | `make handoff`, `make reports` | hand-off folders of both levels with a manifest and read-backs, and the flat timing, crossing, Gray bus, clock and IR report set (`build/handoff`); each has a `-case` target |
 | `make scan-select`, `make ir-breakdown` | proof that every scan flop loads its scan input with scan_en high; IR drop by layer at both levels |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks; fails on any miss not in `signoff/pending` |
@@ -129,15 +121,13 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
 - Partition timing (port 11): met, hold +5.6 ps at FF after the ECO stage's 899 hold cells. Nothing
   analyses crosstalk; with every coupling capacitance removed the same database reads hold -13.9 ps at FF
   on 82 register-file pins (scripts/coupling_bound.tcl, design review R18).
-- Top timing (top 16, the flow's route, sign-off against port 11): setup -28.2 ps at SS on 24 endpoints, the
-  configuration bus into u_port3, whose inputs hold one or two HB4xp67 cells of 125 to 155 ps each at SS
-  for the partition's shift-mode input hold (design review R26); hold -10.2 ps at FF on 19 endpoints at bank
-  3's register files (R21); 9 pins over the slew limit at SS. The ECO stage, run on a copy of top 16 outside
-  the flow (top 17, then a second round that only routes, top 18b), meets hold at every corner and the slew
-  limit and leaves setup -5.8 ps on 5 endpoints and one router marker at a register-file pin (LVS passes on
-  top 18b; its routing check was not run, and top 17's found corner-spacing faults on M2 and M3 that the held
-  route had not counted); its first round's comparison fails on 15 markers, so the flow does not yet run it
-  at the top.
+- Top timing (top 19, signed off against port 11's views): setup +4.5 ps at SS and hold +8.2 ps at FF in
+  both modes, after the flow's ECO stage (setup repair to a 15 ps margin, 1,341 hold buffers, every net
+  routed again). Flat timing of top 19 with port 11 (own check) misses setup at SS by 37.1 ps (TNS -633.1 ps):
+  the configuration bus into u_port7 and u_port3, whose inputs hold one or two HB4xp67 cells of 125 to 177 ps
+  each at SS for the partition's shift-mode input hold (design review R26); on the views the worst path reads
+  +4.5 ps, so the flat timing reads these at least 41.6 ps worse. Flat hold is met in both modes at both corners (functional +6.9 ps at
+  SS and +4.3 ps at FF, shift +10.9 ps and +5.6 ps), and so is setup at FF and in shift mode.
 - Shift mode at the top: scan_clk has a trunk (R13) whose taps now stand at the partitions' scan_clk pins
   (R25, top 15: scan_clk at the pins at 335.1 ps, top 13: 414.0 ps); top 16's shift hold misses are the
   register-file pins of the functional mode (-10.2 ps at FF on 109 endpoints), met after the ECO stage.
@@ -147,8 +137,9 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
 - Crossings at the top pass on top 8: the eight from cfg_rdata[31] are gone with the bridge change.
 - The macros check passes at the top on top 13, which was built on port 10's final abstract and signed off
   with port 11's (the same file).
-- The top's ECO stage ran outside the flow (tops 17 and 18b above); its held route needed dont_touch nets
-  released for the route (9cea361), and a first round stood at 15 markers.
+- The top's ECO stage runs in the flow since d0de41a (top 19); the held route that tops 17 and 18b used
+  outside it left markers and corner-spacing faults beside the held metal; it stays in the stage
+  (eco_route_scope held), and neither level uses it.
 - The bench runs take 424 s and 441 s against the aim of 40 s; rewriting the clock gates as enables in a
   copy of the RTL gave 122 s, which would be an RTL change against the architecture's clock gating.
 - Four mutants of each draw survive, at both levels, with no margin to the bar; the survivors are listed

@@ -522,8 +522,11 @@ ir_drop.txt      drop of each level and of both per rail, the worst points
 11 Known limits
 ===============
 
-The block is not signed off. The misses that matter to the chip are listed
-in the table below with their figures and runs. The pending list of the
+Both levels are signed off by the sign-off command: port 11 (SIGNOFF PASS
+in the fifth round's whole run) and top 19 (SIGNOFF PASS in the seventh
+round's whole run, the partitions timed by port 11's views). The block is
+not released: the misses that matter to the chip are listed in the table
+below with their figures and runs, and the pending list of the
 repository's sign-off configuration holds every open item. "Second round"
 stands for the run record "Closure, second round: port 7, top 8, shift-mode
 repair", "third round" for "Closure, third round: where the router's
@@ -531,14 +534,13 @@ markers come from", "fourth round" for "Closure, fourth round: the routing
 rule of the clock leaf nets", "fifth round" for "Closure, fifth round: the
 partition's ECO and the top's clock sink slew", "sixth round" for
 "Closure, sixth round: layers for the critical nets, and the partition's
-input hold". The partition is signed off (port 11, SIGNOFF PASS in the
-fifth round's whole run); its figures below are port 11's. The top's are
-top 16's (sixth round, section 6: the flow's route, finished from its
-routed database and signed off in part against port 11's views), with
-top 17 (the ECO stage on top 16, section 7) where it differs, top 13's
-for the flat own checks, and top 8's elsewhere.
+input hold", "seventh round" for "Closure, seventh round: the top's ECO in
+the flow". The partition's figures below are port 11's, the top's top
+19's (top 16's route through the flow's ECO stage, finished and signed off
+against port 11's views), with the flat own checks on port 11 with top 19
+and top 8's figures where no later run measured.
 
-.. list-table:: Known limits of port 11, tops 16, 17, 13 and 8
+.. list-table:: Known limits of port 11, top 19 and top 8
    :header-rows: 1
    :widths: 22 50 28
 
@@ -546,51 +548,49 @@ for the flat own checks, and top 8's elsewhere.
      - Figure
      - Run
    * - core_clk setup at SS
-     - top: -28.2 ps on 24 endpoints (top 16), -5.8 ps on 5 after the
-       ECO stage (top 17), the configuration bus into u_port3: the
-       partition's configuration inputs hold one or two HB4xp67 cells of
-       125 to 155 ps each at SS, which its shift-mode input hold needs at
-       FF (design review R26; flat timing of port 11 with top 13 reads
-       -175.9 ps into the input registers). Partition: met, +22.6 ps
-     - top 16 and top 17 sign-off (sixth round, sections 6 and 7), port
-       11 sign-off (fifth round, section 3), port 11 alone (sixth round,
-       section 4)
+     - top: +4.5 ps on the partition views after the ECO stage's setup
+       repair (top 19); flat timing of port 11 with top 19 reads -37.1 ps
+       (TNS -633.1 ps) on the configuration bus into u_port7 and u_port3,
+       whose inputs hold one or two HB4xp67 cells of 125 to 177 ps each at
+       SS for the partition's shift-mode input hold (design review R26).
+       Partition: met, +22.6 ps
+     - top 19 sign-off and make flat-timing (seventh round, sections 4 and
+       5), port 11 sign-off (fifth round, section 3)
    * - core_clk hold at FF
-     - top: -10.2 ps on 19 endpoints (bank 3's register-file write data,
-       top 16); met after the ECO stage (+8.4 ps, top 17). Partition: met,
-       +5.6 ps after the ECO stage; with the coupling capacitance removed
-       it reads -13.9 ps on 82 register-file pins
-     - top 16 and top 17 sign-off (sixth round), port 11 sign-off (fifth
-       round, sections 3 and 4)
+     - top: +8.2 ps on the views (top 19), +4.3 ps in flat timing.
+       Partition: met, +5.6 ps after the ECO stage; with the coupling
+       capacitance removed it reads -13.9 ps on 82 register-file pins
+     - top 19 sign-off and make flat-timing (seventh round), port 11
+       sign-off (fifth round, sections 3 and 4)
    * - Shift-mode hold
-     - top: -10.2 ps at FF on 109 endpoints (top 16), met after the ECO
-       stage (top 17); top 8 read -75.8 ps at SS at the AXI inputs.
-       Partition: met
-     - top 16 and top 17 sign-off (sixth round), port 11 sign-off
+     - met at both levels; flat timing of port 11 with top 19: +10.9 ps at
+       SS and +5.6 ps at FF
+     - top 19 sign-off and make flat-timing (seventh round), port 11
+       sign-off
    * - core_clk insertion and skew
      - through the hierarchy (top and all eight partitions, own check):
-       723.5 ps insertion and 94.7 ps skew at SS, 479.9 and 72.1 ps at FF
-       (port 11 with top 13), against 600 and 100 ps; the partition's
-       registers stand at a mean of 273.8 ps at SS behind its pin with
-       19.7 ps of port skew (port 11), and the top's registers at a mean
-       of 634.2 ps (top 16)
-     - make clock-tree on port 11 and top 13 (sixth round, section 3);
-       port 11 and top 16 sign-off
+       691.4 ps insertion and 109.3 ps skew at SS, 446.7 and 77.1 ps at FF
+       (port 11 with top 19), against 600 and 100 ps; the top's registers
+       stand at 642.1 to 691.4 ps at SS and the partitions' from 582.1 ps;
+       the partition's registers stand at a mean of 273.8 ps at SS behind
+       its pin with 19.7 ps of port skew (port 11)
+     - make clock-tree on port 11 and top 19 (seventh round, section 5);
+       port 11 sign-off
    * - ctl_clk against core_clk
      - at the top's registers ctl_clk's mean arrival is 654.4 ps against
        686.5 ps for core_clk at SS
      - top 8 sign-off (third round, section 8)
    * - Clock slew
      - met at both levels: 38.6 ps (partition, port 11, leaf nets on the
-       default rule) and 56.9 ps (top 16; top 8 58.4 ps) at TT, at most
+       default rule) and 58.3 ps (top 19; top 16 56.9 ps) at TT, at most
        60 ps
-     - port 11 and top 16 sign-off (fifth and sixth rounds)
+     - port 11 and top 19 sign-off (fifth and seventh rounds)
    * - Signal slew
-     - top: 9 pins over 320 ps at SS, worst 449.0 ps (top 16); none after
-       the ECO stage's slew repair (top 17). Partition: met (sign-off's
-       electrical check)
-     - top 16 and top 17 sign-off (sixth round), port 11 sign-off (fifth
-       round, section 3)
+     - met at both levels: top worst 315.1 ps at SS after the ECO stage's
+       slew repair (top 19; top 16: 9 pins over 320 ps, worst 449.0 ps);
+       partition met (sign-off's electrical check)
+     - top 19 sign-off (seventh round), port 11 sign-off (fifth round,
+       section 3)
    * - Crosstalk
      - not analysed at either level: sign-off times with extracted
        coupling capacitance and 5% OCV but no delta delay. The clock
@@ -602,20 +602,19 @@ for the flat own checks, and top 8's elsewhere.
      - scripts/coupling_bound.tcl on port 11 (fifth round, section 4)
    * - Static IR drop
      - met in each level's sign-off workload: partition 0.784% (port 11;
-       at most 1.0%), top 1.295% VDD and 1.310% VSS (top 16; at most
+       at most 1.0%), top 1.295% VDD and 1.310% VSS (top 19; at most
        1.5%); the own check of both levels added up reads 0.677% VDD and
-       0.643% VSS (port 11 with top 13, TT, input activity 0.2; at most
+       0.643% VSS (port 11 with top 19, TT, input activity 0.2; at most
        2.5%)
-     - port 11 and top 16 sign-off; make ir-drop on port 11 and top 13
-       (sixth round, section 3)
+     - port 11 and top 19 sign-off; make ir-drop on port 11 and top 19
+       (seventh round, section 5)
    * - Routing, DRC and LVS
      - partition: routed without a marker; sign-off's routing, drc (on 39
-       of 192 windows) and lvs pass (port 11). Top: routed without a
-       marker (top 16, seven passes), sign-off's routing and lvs pass; the
-       ECO stage's held route left 15 markers (top 17). The top's drc
-       passes on top 16 (496 of 2,479 windows sampled)
-     - port 11 sign-off (fifth round, section 3); top 16 and top 17
-       sign-off (sixth round, sections 6 and 7)
+       of 192 windows) and lvs pass (port 11). Top: routed again without
+       a marker by the ECO stage (top 19, seven passes); sign-off's
+       routing, drc (on 496 of 2,479 windows) and lvs pass
+     - port 11 sign-off (fifth round, section 3); top 19 sign-off
+       (seventh round, section 4)
    * - Register file views
      - typical timing only, with a 10% derate at every corner, and no
        layout. Every timing and power figure that rests on them is an

@@ -139,3 +139,92 @@ antenna, rebuilt, faults and record had nothing to judge (record wrote its
 
 The slack check times the partitions by port 11's Liberty views, not flat
 (the check's own note); section 5 gives the flat timing.
+
+5 Own checks on port 11 with top 19
+===================================
+
+``make flat-timing``, ``make gray-bus`` and ``make clock-tree`` with
+FLAT_PORT_OUT=build/signoff/port11 (port 11's whole run) and the default
+FLAT_TOP_OUT (top 19's whole run), and ``make ir-drop`` on port 11's and
+top 19's final databases, three and four threads beside each other after
+the sign-off run's timing checks had ended. A first flat run read the
+default FLAT_PORT_OUT, build/signoff/tsi_port, which on this machine holds
+an earlier partition build's whole run (verdict OPEN, not port 11): it
+read flat hold -61.3 ps at SS (functional) and -74.6 ps at FF (shift), and
+was discarded; the figures below are the second run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 30
+
+   * - check
+     - port 11 with top 19
+     - port 11 with top 13 (sixth round)
+   * - setup, func, SS
+     - -37.1 ps, TNS -633.1 ps (cfg_addr[10] into u_port7's
+       cfg_addr_q[10])
+     - -175.9 ps, TNS -5,981.3 ps
+   * - hold, func, SS and FF
+     - +6.9 ps and +4.3 ps
+     - -13.8 ps and -40.0 ps
+   * - setup, func, FF; shift SS and FF
+     - +183.1 ps; +99.8 ps and +369.1 ps
+     - +192.5 ps; +131.1 ps and +370.7 ps
+   * - hold, shift, SS and FF
+     - +10.9 ps and +5.6 ps
+     - -13.8 ps and -40.0 ps
+   * - Gray buses (128, in all eight instances)
+     - pass: 140.0 ps to the first stage and 51.8 ps spread at SS, 71.2
+       and 27.1 ps at FF
+     - the same
+   * - core_clk through the hierarchy, SS
+     - insertion 691.4 ps over 85,481 registers (fails, at most 600),
+       skew 109.3 ps (fails, at most 100): the top's registers stand at
+       642.1 to 691.4 ps, the partitions' from 582.1 ps
+     - 723.5 ps and 94.7 ps
+   * - core_clk through the hierarchy, FF
+     - 446.7 ps and 77.1 ps (pass)
+     - 479.9 ps and 72.1 ps
+   * - lane clocks, SS and FF
+     - 40 clocks, worst 161.7 ps insertion and 23.5 ps skew at SS, 97.0
+       and 14.4 ps at FF (pass)
+     - 161.6 ps and 23.5 ps at SS
+   * - static IR drop, TT, input activity 0.2
+     - partition 0.525% VDD and 0.520% VSS (share 1.0%), top 0.962% and
+       0.744% (share 1.5%), added up 0.677% VDD at u_port0's pins and
+       0.643% VSS at u_port7's (at most 2.5%): pass
+     - top 1.143%; added up 0.677% and 0.643%
+
+The flat setup miss is the configuration bus of design review R26:
+cfg_addr[10] launched at 666.4 ps at the top, 505 ps of repeated wire to
+u_port7's pin, then hold7765 (177.4 ps) and hold5654 (125.3 ps), against
+the capture register's early clock of 549.6 ps. On the views the worst
+path of the same bus reads +4.5 ps, so the flat timing reads these paths
+at least 41.6 ps worse than the views. The difference was not split into
+its causes in this round. Two things to measure first: the views'
+constraint arcs are scalar, with no table over the input slew (the slew
+at u_port3's cfg_addr[10] read 59 ps in top 18b's timing), and whether
+the views carry the partition's 5% derates on the inner clock and data
+paths has not been read from them.
+
+Flat hold is met in both modes at both corners: the ECO stage's repair on
+the views (1,341 hold buffers) holds in flat timing too, and the register
+files' hold of R21 reads +4.3 ps at FF.
+
+6 Open after this round
+=======================
+
+* Release: the design is not released. Both levels are signed off by the
+  sign-off command (port 11 and top 19), but the project's own flat timing
+  misses setup at SS by 37.1 ps on the configuration bus (R26), and core_clk
+  through the hierarchy misses its insertion limit (691.4 ps at SS against
+  600) and now its skew limit (109.3 ps against 100) at SS (R14). The next
+  step for the bus is at the partition: input hold cells whose slow-corner
+  delay stays near the fast one, or a shift-mode input budget from the
+  top's scan timing, then the partition's ECO and sign-off and the top
+  against its new views; or a setup margin at the top's ECO that covers
+  the views' error.
+* The bench runs take about 370 s at the top against the aim of 40 s.
+* Crosstalk's setup side (R18) is not bounded.
+* Issue 11's release (make signoff from a clean clone and signoff run
+  --release on each level) needs the items above closed first.

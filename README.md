@@ -49,10 +49,10 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Partition utilization | 52% | 51.9% at the floorplan (scan flops in), 53% placed, 60.0% finished | CI run of 7ad5dd8, placement; sign-off run of port 5 |
 | core_clk WNS at placement, SS, 5% OCV, ideal clocks | >= -50 ps | +9.4 ps (tsi_port), -1.3 ps (tsi_top) | CI run of 7ad5dd8 (tsi_port), tsi_top 2 placement |
 | Middle band routing (design review R10) | no overflow | 0 with a band of 120 um (25,482 at 80 um) | tsi_top global route, runs/top_placement.rst section 8; top 3 of runs/first_pass.rst |
-| core_clk insertion delay and skew | <= 600 ps, <= 100 ps | through the hierarchy 723.5 ps and 94.7 ps at SS, 479.9 ps and 72.1 ps at FF (port 11 and top 13: skew met, insertion over at SS; port 5 and top 6 read 875.4 ps and 193.2 ps at SS); port 7 alone after routing: core_clk mean arrival 278.9 ps at SS from its pin, port skew 19.6 ps (sign-off clocks); at the clock-tree stage port 7's registers read 296 to 330 ps (33.5 ps), and top 8's registers 713 to 748 ps with the partition pins at 407 to 409 ps, so the hierarchy misses 600 ps (design review R14: the trunk alone needs about 330 ps even on M7) | `make clock-tree` on the sign-off folders of port 11 and top 13 (sixth round) and of port 5 and top 6; sign-off clocks of port 7; BALANCE and TRUNK lines of port 7's and top 8's clock-tree logs (commit 8d2829c) |
+| core_clk insertion delay and skew | <= 600 ps, <= 100 ps | through the hierarchy 691.4 ps and 109.3 ps at SS, 446.7 ps and 77.1 ps at FF (port 11 and top 19: both over at SS, met at FF; port 11 and top 13 read 723.5 ps and 94.7 ps, port 5 and top 6 875.4 ps and 193.2 ps at SS); port 7 alone after routing: core_clk mean arrival 278.9 ps at SS from its pin, port skew 19.6 ps (sign-off clocks); at the clock-tree stage port 7's registers read 296 to 330 ps (33.5 ps), and top 8's registers 713 to 748 ps with the partition pins at 407 to 409 ps, so the hierarchy misses 600 ps (design review R14: the trunk alone needs about 330 ps even on M7) | `make clock-tree` on the sign-off folders of port 11 and top 19 (seventh round), port 11 and top 13 (sixth round) and port 5 and top 6; sign-off clocks of port 7; BALANCE and TRUNK lines of port 7's and top 8's clock-tree logs (commit 8d2829c) |
 | rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | 40 clocks, worst 182.6 ps from the partition pin, 34.8 ps skew, at SS | `make clock-tree` on port 5 and top 6 |
-| Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | 128 buses in all eight instances; worst 140.0 ps to the first stage and 51.8 ps spread at SS, 71.2 and 27.1 ps at FF (port 11 with top 13; port 5 with top 6: 140.4 and 63.2 ps at SS) | `make gray-bus` on the sign-off folders of port 11 and top 13 (sixth round), and on port 5 with top 5 and with top 6 (the check's delay now excludes the launch clock's latency: run record "First full pass, third round: top 6 and the top's whole sign-off", section 8) |
-| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.784% in sign-off's ir check (port 11; port 7 0.762% VDD and 0.782% VSS; port 5: 1.63%); tsi_top 1.295% VDD and 1.310% VSS in sign-off's ir check (top 19, whole run; top 13: 1.38% and 1.15%, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 8 1.40% and 1.31%; top 5: 9.34% and 9.71%); the two added up 0.677% VDD and 0.643% VSS in the own check (port 11 0.525% and top 13 1.143% at TT, input activity 0.2; top 6: 6.68%) | sign-off ir on port 11 (whole run, ECO stage of 5c35a59), top 19 (whole run, ECO stage of d0de41a) and top 13 (partial run, flow of 58868fa); `make ir-drop` on port 11's and top 13's final databases (sixth round); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
+| Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | 128 buses in all eight instances; worst 140.0 ps to the first stage and 51.8 ps spread at SS, 71.2 and 27.1 ps at FF (port 11 with top 19, the same with top 13; port 5 with top 6: 140.4 and 63.2 ps at SS) | `make gray-bus` on the sign-off folders of port 11 and top 19 (seventh round) and top 13 (sixth round), and on port 5 with top 5 and with top 6 (the check's delay now excludes the launch clock's latency: run record "First full pass, third round: top 6 and the top's whole sign-off", section 8) |
+| Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.784% in sign-off's ir check (port 11; port 7 0.762% VDD and 0.782% VSS; port 5: 1.63%); tsi_top 1.295% VDD and 1.310% VSS in sign-off's ir check (top 19, whole run; top 13: 1.38% and 1.15%, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 8 1.40% and 1.31%; top 5: 9.34% and 9.71%); the two added up 0.677% VDD and 0.643% VSS in the own check (port 11 0.525% and top 19 0.962% at TT, input activity 0.2; top 13 1.143%, top 6: 6.68%) | sign-off ir on port 11 (whole run, ECO stage of 5c35a59), top 19 (whole run, ECO stage of d0de41a) and top 13 (partial run, flow of 58868fa); `make ir-drop` on port 11's and top 19's final databases (seventh round) and top 13's (sixth round); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
 | Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |
 | Crossbar hop, bank register to egress column (R11) | met at SS | +281.3 ps worst slack | tsi_top placement |
 | core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +22.6 ps and +5.6 ps in both modes (port 11; port 10: +25.4 ps and -1.6 ps); tsi_top +4.5 ps and +8.2 ps in both modes on port 11's views (top 19; top 16: -28.2 ps and -10.2 ps); flat timing of top 19 with port 11: setup -37.1 ps at SS (configuration bus, R26), hold +6.9 ps at SS and +4.3 ps at FF | sign-off slack of port 11 (ECO stage of 5c35a59, whole run of the fifth round) and of top 19 (ECO stage of d0de41a, whole run of the seventh round); `make flat-timing` on both sign-off folders (seventh round) |
@@ -67,7 +67,7 @@ Figures that rest on the register files' typical-only timing view are estimates.
 | Level | Outline | Macros | Picture |
 |---|---|---|---|
 | tsi_port | 155.088 x 119.880 um die (core 152.928 x 117.720 um at 51.9%) | 10 fakeregfile_64x64 | `runs/tsi_port_place.png`, routed `runs/tsi_port_route.png` (port 5) and `runs/tsi_port7_route.png` (port 7, one detailed pass), at the clock tree `runs/tsi_port6_cts.png` (port 6) |
-| tsi_top | 660.528 x 369.900 um die, band 120 um | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png`, routed `runs/tsi_top_route.png` (top 5), `runs/tsi_top6_route.png` (top 6), `runs/tsi_top8_route.png` (top 8, one detailed pass), `runs/tsi_top13_route.png` (top 13) and `runs/tsi_top16_route.png` (top 16, routed without a marker) |
+| tsi_top | 660.528 x 369.900 um die, band 120 um | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png`, routed `runs/tsi_top_route.png` (top 5), `runs/tsi_top6_route.png` (top 6), `runs/tsi_top8_route.png` (top 8, one detailed pass), `runs/tsi_top13_route.png` (top 13), `runs/tsi_top16_route.png` (top 16, routed without a marker) and `runs/tsi_top19_route.png` (top 19, signed off) |
 
 ## Tools
 
@@ -104,11 +104,13 @@ Each own check has a `-case` target that runs it on a bad input and expects it t
 
 Every miss is listed in `signoff/pending` with its figure. The main ones are:
 
-- core_clk through the hierarchy: 723.5 ps insertion and 94.7 ps skew at SS over the top and all eight
-  partitions (port 11 with top 13, own check; 479.9 and 72.1 ps at FF): the skew meets its 100 ps, the
-  insertion misses 600 ps. The trunk reaches the partition pins at about 340 to 350 ps at SS and the
-  partition's tree adds about 270 ps, so no balance reaches the 600 ps limit. Even at M7's resistance the trunk alone needs about 330 ps; the next
-  budget puts the trunk on M7 and asks about 270 ps of the partition (design review R14).
+- core_clk through the hierarchy: 691.4 ps insertion and 109.3 ps skew at SS over the top and all eight
+  partitions (port 11 with top 19, own check; 446.7 and 77.1 ps at FF, which pass): both miss at SS, the
+  insertion its 600 ps and the skew its 100 ps, since the top's registers stand at 642.1 to 691.4 ps and the
+  partitions' from 582.1 ps (port 11 with top 13: 723.5 and 94.7 ps). The trunk reaches the partition pins at
+  about 340 to 350 ps at SS and the partition's tree adds about 270 ps; even at M7's resistance the trunk alone
+  needs about 330 ps, so the next budget puts the trunk on M7 and asks about 270 ps of the partition (design
+  review R14).
 - Detailed routing: the partition is routed (port 10: 0 markers after seven passes in 31 minutes at 14
   threads; port 11 after its ECO: 0 markers in 32 minutes; sign-off's routing, drc and lvs pass). The cause of the earlier runs' markers and time was the
   tree builder's double-spacing rule on the 1,446 nets by which clock gates drive their registers (a window
@@ -128,12 +130,11 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
   each at SS for the partition's shift-mode input hold (design review R26); on the views the worst path reads
   +4.5 ps, so the flat timing reads these at least 41.6 ps worse. Flat hold is met in both modes at both corners (functional +6.9 ps at
   SS and +4.3 ps at FF, shift +10.9 ps and +5.6 ps), and so is setup at FF and in shift mode.
-- Shift mode at the top: scan_clk has a trunk (R13) whose taps now stand at the partitions' scan_clk pins
-  (R25, top 15: scan_clk at the pins at 335.1 ps, top 13: 414.0 ps); top 16's shift hold misses are the
-  register-file pins of the functional mode (-10.2 ps at FF on 109 endpoints), met after the ECO stage.
-- IR drop passes sign-off at both levels on the new grids: port 11 0.784% (port 7 0.762% and 0.782%), top 16 1.295% and
+- Shift mode at the top: scan_clk has a trunk (R13) whose taps stand at the partitions' scan_clk pins (R25);
+  shift hold is met in sign-off (top 19) and in flat timing (+10.9 ps at SS, +5.6 ps at FF).
+- IR drop passes sign-off at both levels on the new grids: port 11 0.784% (port 7 0.762% and 0.782%), top 19 1.295% and
   1.310% against the 1.5% share (top 13: 1.38% and 1.15%); the own check of the two added up reads 0.677% and 0.643%
-  (port 11 with top 13, at most 2.5%).
+  (port 11 with top 19, at most 2.5%).
 - Crossings at the top pass on top 8: the eight from cfg_rdata[31] are gone with the bridge change.
 - The macros check passes at the top on top 13, which was built on port 10's final abstract and signed off
   with port 11's (the same file).

@@ -28,6 +28,15 @@ Closure, seventh round: the top's ECO in the flow
      - ``signoff run signoff/tsi_top.toml -j 13 --record``, the whole run,
        on top 19's final database against port 11's views and GDS
      - section 4
+   * - own checks, port 11 with top 19
+     - ``make flat-timing``, ``make gray-bus``, ``make clock-tree`` on the
+       sign-off folders of port 11 and top 19, ``make ir-drop`` on their
+       final databases
+     - section 5
+   * - port 11 alone
+     - port 11's sign-off netlist and extraction timed in OpenSTA at SS
+       with its functional SDC, through cfg_addr_q[10] and rr_data_q[93]
+     - section 5
 
 2 Top 19: the ECO stage at the top
 ==================================
@@ -200,12 +209,19 @@ cfg_addr[10] launched at 666.4 ps at the top, 505 ps of repeated wire to
 u_port7's pin, then hold7765 (177.4 ps) and hold5654 (125.3 ps), against
 the capture register's early clock of 549.6 ps. On the views the worst
 path of the same bus reads +4.5 ps, so the flat timing reads these paths
-at least 41.6 ps worse than the views. The difference was not split into
-its causes in this round. Two things to measure first: the views'
-constraint arcs are scalar, with no table over the input slew (the slew
-at u_port3's cfg_addr[10] read 59 ps in top 18b's timing), and whether
-the views carry the partition's 5% derates on the inner clock and data
-paths has not been read from them.
+at least 41.6 ps worse than the views. Port 11 timed alone at SS
+(OpenSTA on its sign-off netlist and extraction, its own SDC) puts the
+same input through hold7765 in 117.2 ps and hold5654 in 125.2 ps, with its
+BUFx2 driving cell at the pin, and reads a setup need of +24.3 ps at the
+pin for a falling edge (clock uncertainty aside), against +13.2 ps in the
+view's arc. The views are
+written with every driving cell of the SDC removed (flow/view_timing.tcl,
+to keep the clock pins' driver out of the arcs), so the data inputs are
+characterised at no input transition, and their constraint arcs are
+scalar; behind the top's long configuration net the first hold cell takes
+60 ps more than in the partition's own timing. This is design review R28;
+its fix changes the partition's views, and so the top's timing, and was
+not made in this round.
 
 Flat hold is met in both modes at both corners: the ECO stage's repair on
 the views (1,341 hold buffers) holds in flat timing too, and the register
@@ -219,11 +235,10 @@ files' hold of R21 reads +4.3 ps at FF.
   misses setup at SS by 37.1 ps on the configuration bus (R26), and core_clk
   through the hierarchy misses its insertion limit (691.4 ps at SS against
   600) and now its skew limit (109.3 ps against 100) at SS (R14). The next
-  step for the bus is at the partition: input hold cells whose slow-corner
-  delay stays near the fast one, or a shift-mode input budget from the
-  top's scan timing, then the partition's ECO and sign-off and the top
-  against its new views; or a setup margin at the top's ECO that covers
-  the views' error.
+  step for the bus: views whose data inputs see a slew (R28), checked
+  against flat timing, then the top timed and repaired against them; at
+  the partition, input hold cells whose slow-corner delay stays near the
+  fast one, or a shift-mode input budget from the top's scan timing (R26).
 * The bench runs take about 370 s at the top against the aim of 40 s.
 * Crosstalk's setup side (R18) is not bounded.
 * Issue 11's release (make signoff from a clean clone and signoff run

@@ -221,7 +221,14 @@ characterised at no input transition, and their constraint arcs are
 scalar; behind the top's long configuration net the first hold cell takes
 60 ps more than in the partition's own timing. This is design review R28;
 its fix changes the partition's views, and so the top's timing, and was
-not made in this round.
+not made in this round. A diagnostic view of port 11 at SS written with
+the SDC's BUFx2 driving cell kept at the data inputs (the clock pins at
+no transition; a copy of flow/views.tcl and flow/view_timing.tcl outside
+the repository, not committed) reads the setup arc at cfg_addr[10] at
+-48.9 ps rising and -9.3 ps falling, against -30.0 ps and +13.2 ps in
+port 11's view: the driver's own delay is left out of the arc, so a
+driving cell does not stand for the top's slew; an input transition at
+the top's slew, or flat timing of the top, is the next thing to try.
 
 Flat hold is met in both modes at both corners: the ECO stage's repair on
 the views (1,341 hold buffers) holds in flat timing too, and the register

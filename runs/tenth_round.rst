@@ -226,9 +226,10 @@ the SDC's BUFx2 driving cell kept at the data inputs (the clock pins at
 no transition; a copy of flow/views.tcl and flow/view_timing.tcl outside
 the repository, not committed) reads the setup arc at cfg_addr[10] at
 -48.9 ps rising and -9.3 ps falling, against -30.0 ps and +13.2 ps in
-port 11's view: the driver's own delay is left out of the arc, so a
-driving cell does not stand for the top's slew; an input transition at
-the top's slew, or flat timing of the top, is the next thing to try.
+port 11's view: lower, not higher, so a driving cell does not stand for
+the top's slew in these arcs (why it lowers them was not traced); an
+input transition at the top's slew, or flat timing of the top, is the
+next thing to try.
 
 Flat hold is met in both modes at both corners: the ECO stage's repair on
 the views (1,341 hold buffers) holds in flat timing too, and the register

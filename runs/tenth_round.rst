@@ -229,7 +229,12 @@ the repository, not committed) reads the setup arc at cfg_addr[10] at
 port 11's view: lower, not higher, so a driving cell does not stand for
 the top's slew in these arcs (why it lowers them was not traced); an
 input transition at the top's slew, or flat timing of the top, is the
-next thing to try.
+next thing to try. A second diagnostic view, with an input transition of
+80 ps at every data input and none at the clock pins, reads that arc at
+-0.6 ps rising and +37.9 ps falling, 25 to 29 ps stricter than port 11's
+view, which is most of the at least 41.6 ps by which the flat timing
+reads the bus worse; the slew that the top delivers at each pin was not
+measured.
 
 Flat hold is met in both modes at both corners: the ECO stage's repair on
 the views (1,341 hold buffers) holds in flat timing too, and the register

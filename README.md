@@ -128,7 +128,9 @@ Every miss is listed in `signoff/pending` with its figure. The main ones are:
   routed again). Flat timing of top 19 with port 11 (own check) misses setup at SS by 37.1 ps (TNS -633.1 ps):
   the configuration bus into u_port7 and u_port3, whose inputs hold one or two HB4xp67 cells of 125 to 177 ps
   each at SS for the partition's shift-mode input hold (design review R26); on the views the worst path reads
-  +4.5 ps, so the flat timing reads these at least 41.6 ps worse. Flat hold is met in both modes at both corners (functional +6.9 ps at
+  +4.5 ps, so the flat timing reads these at least 41.6 ps worse: the partition's views characterise their data
+  inputs at no input transition with scalar arcs, and the hold cells are slow behind the top's long nets (design
+  review R28; a diagnostic view at 80 ps of input transition reads the arc 25 to 29 ps stricter). Flat hold is met in both modes at both corners (functional +6.9 ps at
   SS and +4.3 ps at FF, shift +10.9 ps and +5.6 ps), and so is setup at FF and in shift mode.
 - Shift mode at the top: scan_clk has a trunk (R13) whose taps stand at the partitions' scan_clk pins (R25);
   shift hold is met in sign-off (top 19) and in flat timing (+10.9 ps at SS, +5.6 ps at FF).

@@ -18,11 +18,30 @@ straight outside its partition. AXI4-Lite, core_clk, ctl_clk, the core and
 control resets and the scan ports enter on the west edge. The block routes
 its signals on M1 to M7 and carries its supply mesh on M8 and M9.
 
-The block is not signed off. The figures in these notes come from the
-final databases of the partition (port 5) and the top built against it
-(top 6), and each names the run that gave it. The register files
-have a typical-only timing view, so every timing and power figure that
-rests on them is an estimate. Section 11 lists the known limits.
+Both levels are signed off. Port 11, the partition's final database, and
+top 19, the top's final database built on port 11's views and layout, each
+ended SIGNOFF PASS in a whole run of the sign-off command. The block is not
+released, and section 11 lists its known limits. Every figure in these
+notes is that of port 11 and top 19 unless its table names another run.
+The register files have a typical-only timing view, so every timing and
+power figure that rests on them is an estimate.
+
+The run records are cited by round, as given in the table below.
+
+=================  ==========================================================
+Cited as           Run record
+=================  ==========================================================
+fourth round       "Closure, fourth round: the routing rule of the clock leaf
+                   nets"
+fifth round        "Closure, fifth round: the partition's ECO and the top's
+                   clock sink slew" (port 11 and its sign-off)
+sixth round        "Closure, sixth round: layers for the critical nets, and
+                   the partition's input hold" (top 16, own checks of port
+                   11)
+seventh round      "Closure, seventh round: the top's ECO in the flow" (top
+                   19, its sign-off and the own checks of port 11 with top
+                   19)
+=================  ==========================================================
 
 The partition instances are placed as given in the table below. Origins are
 the lower left corner of the instance's outline in block coordinates.
@@ -133,32 +152,46 @@ synchronous. The rx clocks are asynchronous to every other clock.
 ----------------------------
 
 The clock trees of the block start at its pins. The table below gives the
-delay from each pin to the block's registers with propagated clocks and
-extracted parasitics, in ps. The core_clk and lane figures come from the
-flat clock check of port 5 and top 6 (run record "First full pass, third
-round", section 9), which make reports on the hand-off repeated to the
-same figures. That check counts every register of the top and of the
-eight partitions. The mean arrivals come from the partial sign-off run of
-top 6 in the same section, which counts the top's own registers.
+arrival of each clock at the block's registers with propagated clocks and
+extracted parasitics, in ps. The own check is make clock-tree on the
+sign-off folders of port 11 and top 19 (seventh round, section 5), which
+reads the latest arrival at every register of the top and of the eight
+partitions. The mean arrivals come from the clocks check of the sign-off
+runs of top 19 (seventh round, section 4), port 11 (fifth round, section 3)
+and top 16 (sixth round, section 6), which takes each register midway
+between its early and late arrival and counts the registers of its own
+level. The run records give them at SS alone. Top 19 is top 16 after the
+ECO stage, and its record gives no scan_clk arrival.
 
-===================================  ============  ============  ============
-Clock and measure                    SS            FF            Skew, SS
-===================================  ============  ============  ============
-core_clk, latest register            875.4         591.2         193.2
-core_clk, mean at the top            718.0         453.0
-ctl_clk, mean at the top             617.5         366.0
-pP_rxL_clk and pP_tx_clk, latest     182.6         103.9         34.8
+===================================  ==============  ======  ==================
+Clock and measure                    SS              FF      Run
+===================================  ==============  ======  ==================
+core_clk, latest register of the     691.4           446.7   own check
+top and the partitions
+core_clk, skew over the top and the  109.3           77.1    own check
+partitions
+core_clk, latest at the top's own    642.1 to 691.4          own check
+registers
+core_clk, mean at the top            634.2                   top 19 sign-off
+ctl_clk, mean at the top             640.6                   top 19 sign-off
+core_clk, mean in a partition from   273.8                   port 11 sign-off
+its pin
+pP_rxL_clk and pP_tx_clk, latest     161.7           97.0    own check
 register from the partition pin
-scan_clk in shift, mean at the top   810.6         505.5
-===================================  ============  ============  ============
+pP_rxL_clk and pP_tx_clk, skew       23.5            14.4    own check
+scan_clk in shift, mean at the top   735.8                   top 16 sign-off
+===================================  ==============  ======  ==================
 
-The core_clk skew at FF is 152.5 ps and that of the lane and tx clocks
-22.3 ps. The boundary constraints count from the mean arrival of each
-clock at the block's registers (section 6), so the chip's interface
-registers on core_clk and ctl_clk must be clocked at that mean arrival.
-The ctl_clk registers of the top see their clock about 100 ps before the
-core_clk registers, and the core_clk insertion and skew miss their targets
-of 600 ps and 100 ps (section 11).
+The boundary constraints count from the mean arrival of each clock at the
+top's own registers (section 6), and the SDC of the hand-off names the
+register that stands for it. The chip's AXI registers must therefore be
+clocked at the mean ctl_clk arrival and its scan registers at the mean
+core_clk arrival in the functional mode and the mean scan_clk arrival in
+the shift mode. The tree builder balances core_clk and ctl_clk together at
+the top, so their mean arrivals there are nearly equal, and one clock
+point of the chip can serve both. The core_clk insertion and skew
+through the hierarchy miss their targets of 600 ps and 100 ps at SS
+(section 11).
 
 4 Resets
 ========
@@ -270,31 +303,76 @@ functional clocks are held at 0. Every data input and output, the scan
 ports included, then has 2.0 ns max and 0 ns min against the mean scan_clk
 arrival. The raw resets keep their 0.8 ns bound.
 
-6.3 Slack at the boundary
--------------------------
+6.3 Slack
+---------
 
-The worst slack of each interface of top 6 is given in the table below, in
-ps, as OpenSTA read it from the hand-off netlist, parasitics and SDC
-(make handoff on port 5 and top 6, the read-back of section 10).
+Top 19's sign-off slack check times the top, with the partitions on port
+11's views, against the constraints of sections 6.1 and 6.2 in both modes
+at SS, TT and FF, and all 42 of its items pass (seventh round, section 4).
+Every interface of the block therefore meets its constraints in both
+modes. The run records give no slack for each interface. The worst slacks
+of each analysis are given in the table below, in ps, with the flat own
+check of port 11 with top 19 (make flat-timing, seventh round, section 5)
+and the partition's own sign-off (fifth round, section 3).
 
-===========  =====  ===============  ===============  ===============  ================
-Interface    Ports  func setup       func hold        shift setup      shift hold
-                    SS / FF          SS / FF          SS / FF          SS / FF
-===========  =====  ===============  ===============  ===============  ================
-pP_rxL_data  2,048  1237.0 / 1220.9  905.7 / 954.3    7116.2 / 7298.0  -120.7 / -65.4
-pP_rxL_slip  32     998.8 / 1139.1   1166.6 / 1048.1  7496.0 / 7614.0  -272.5 / -233.8
-pP_txL_data  2,048  915.5 / 1102.2   1177.0 / 1054.1  7414.5 / 7579.3  -258.5 / -224.2
-AXI inputs   73     428.7 / 642.4    1052.4 / 1064.8  7129.0 / 7350.2  61.4 / 81.2
-AXI outputs  42     521.4 / 672.2    1208.2 / 1150.0  7523.5 / 7676.1  -18.3 / -74.6
-scan_in      4      145.6 / 302.3    74.3 / 48.3      7031.3 / 7253.5  330.3 / 237.0
-scan_out     4      157.1 / 309.9    202.8 / 111.2    7392.3 / 7531.7  261.4 / 134.4
-===========  =====  ===============  ===============  ===============  ================
+.. list-table:: Worst slacks of port 11 and top 19
+   :header-rows: 1
+   :widths: 24 18 12 12 34
 
-Every functional interface has margin at both corners. In the shift mode
-the lane data inputs and the lane and AXI outputs miss hold against the
-0 ns minimum (section 11). During shift the chip must therefore hold the
-lane data inputs constant and need not sample the functional outputs. The
-scan ports meet their constraints in both modes.
+   * - Analysis
+     - Mode and corner
+     - Setup
+     - Hold
+     - Worst setup path
+   * - top 19 sign-off
+     - func, SS
+     - +4.5
+     - +15.0
+     - cfg_addr[3] into u_port3
+   * - top 19 sign-off, outputs
+     - func, SS
+     - +33.3
+     -
+     - bank_data[852] to scan_out[0]
+   * - top 19 sign-off
+     - both, FF
+     -
+     - +8.2
+     -
+   * - flat own check
+     - func, SS
+     - -37.1
+     - +6.9
+     - cfg_addr[10] into u_port7 (TNS -633.1)
+   * - flat own check
+     - func, FF
+     - +183.1
+     - +4.3
+     -
+   * - flat own check
+     - shift, SS
+     - +99.8
+     - +10.9
+     -
+   * - flat own check
+     - shift, FF
+     - +369.1
+     - +5.6
+     -
+   * - port 11 sign-off
+     - func, SS
+     - +22.6
+     -
+     -
+   * - port 11 sign-off
+     - both, FF
+     -
+     - +5.6
+     -
+
+The flat setup miss lies on the configuration bus inside the block, and
+section 11 gives its cause. The sign-off check of the top reads the same
+bus at its worst setup slack.
 
 7 Floorplan
 ===========
@@ -303,8 +381,16 @@ A 40 x 40 um keep-out at the middle of the east edge of the block holds
 the chip's process monitor. It spans x = 620.528 to 660.528 um and
 y = 164.970 to 204.970 um, and the block has a placement blockage and
 routing blockages on M1 to M7 there, so the monitor's wires must enter it
-from the east. The block's M8 and M9 straps cross it (four of each), so the
-monitor must not use M8 or M9.
+from the east. The block's M8 and M9 mesh (section 8.1) runs on across it,
+so the monitor must not use M8 or M9. Eight M8 straps of each rail cross
+the keep-out, with centre lines at y = 167.68 to 205.48 um (VDD) and
+165.08 to 202.88 um (VSS), the outermost of each only in part. Seven M9
+straps of each rail cross it, with centre lines at x = 621.28 to 653.68 um
+(VDD) and 624.08 to 656.48 um (VSS), and a VDD strap narrowed to
+x = 658.28 to 659.448 um ends the mesh at the core's east edge. The VSS bump
+site at x = 630.264 um, y = 184.950 um lies wholly inside the keep-out, and
+the signed-off drop counts it as fed, so the chip's bump or grid must
+feed that site above the monitor.
 
 The partitions route on M1 to M6 and the top on M1 to M7. The top's M8
 and M9 mesh covers the whole die, so chip routing must not cross the
@@ -318,16 +404,25 @@ chip treat them as black boxes, as the block's own runs do.
 --------
 
 The block has one supply pair, VDD and VSS, at 0.70 V typical (0.63 V at
-SS, 0.77 V at FF). Its mesh is fed at bump sites on a 40 um pitch, 16
-columns by 9 rows centred on the die (first site at x = 30.264 um,
-y = 24.950 um), VDD and VSS on alternate sites. A site feeds a rail only
-where that rail's M9 strap runs under it, which leaves 63 VDD and 63 VSS
-sites of the 144 (own IR check of top 6, run record "First full pass,
-third round", section 9). The same sites, as points on the M9 straps, are
-the feed of the block's sign-off (signoff/tsi_top.power.toml, written by
-make bump-sources). The chip's bumps or its grid must connect at every one
-of them. At the sign-off workload's 1.41 A per rail (section 8.2), each of
-the 63 sites of a rail carries about 22 mA.
+SS, 0.77 V at FF). The top's grid lands M7 straps at a 2.7 um pitch on the
+partitions' M6 supply pins and carries an M8 and M9 mesh over the whole
+die, with straps 1.6 um wide at a 5.4 um pitch and 1.0 um between the VDD
+and VSS straps of a pair (M8 horizontal, M9 vertical). The mesh is fed at
+bump sites on a 40 um pitch, 16 columns by 9 rows centred on the die, with
+the first site at x = 30.264 um, y = 24.950 um. VDD and VSS alternate, and
+a site is VDD where its column and row numbers, counted from 0 at the
+south-west site, add up to an even number.
+
+Every site has three or four M9 straps of its rail under its 16 um pad, so
+all 72 VDD and all 72 VSS sites feed the mesh. The block's sign-off takes
+these sites as its feed, with a point every 4 um along each M9 strap under
+each pad, which gives 1,195 points on VDD and 1,150 on VSS, 15 or 20 at a
+site (the power sources of the sign-off configuration, written by make
+bump-sources from the top's grid). The chip's bumps or its grid must
+connect to the block's M9 straps at every one of the 144 sites, over the
+whole pad, because the signed-off drop of section 8.2 assumes all of them
+fed. At the sign-off workload's current a site carries about 20 mA on
+average.
 
 8.2 Current and drop
 --------------------
@@ -335,45 +430,65 @@ the 63 sites of a rail carries about 22 mA.
 The power and the current per rail that follows from it are given in the
 table below.
 
-==============================================  ===========  ===============
-Source                                          Power        Current per
-                                                             rail at 0.70 V
-==============================================  ===========  ===============
-sign-off workload, tsi_top with its eight       990.1 mW     1.41 A
-partitions (top 5), of which the register
-files and partitions 970.2 mW
-sign-off workload, one partition (port 5)       76.2 mW      109 mA
-own IR check, activity 0.2: top's own cells     130.0 mW     186 mA
-and register files (top 6)
-own IR check, activity 0.2: one partition       46.9 mW      67 mA
-(port 5)
-==============================================  ===========  ===============
+.. list-table:: Power and current of port 11 and top 19
+   :header-rows: 1
+   :widths: 40 12 14 34
 
-The sign-off figures come from the whole sign-off runs of top 5 and port 5
-(run record "First full pass, third round", section 7), and the own check's
-from section 9 of the same record.
+   * - Load and level
+     - Power
+     - Current per rail at 0.70 V
+     - Run
+   * - sign-off workload at TT, tsi_top with its eight partitions, each
+       partition counted with its own sign-off figure
+     - 1,023 mW
+     - 1.46 A
+     - top 19 sign-off (seventh round, section 4)
+   * - sign-off workload at TT, one partition, of which 58.2 mW in the
+       register files and 10.7 mW in the clock
+     - 79.8 mW
+     - 114 mA
+     - port 11 sign-off (fifth round, section 3)
+   * - own IR check, TT, input activity 0.2, one partition
+     - 48.1 mW
+     - 69 mA
+     - make ir-drop on port 11 (sixth round, section 3)
 
 The static IR drop is limited to 2.5% of the supply per rail, shared as
 1.0% in the partition and 1.5% in the top, because the partition's drop adds
 to the top's drop at its pins. The drops measured are given in the table
 below, in percent of the supply.
 
-==============================================  ======  ======  =====
-Level and source                                VDD     VSS     Share
-==============================================  ======  ======  =====
-tsi_port, own check, activity 0.2 (port 5)      0.989   0.897   1.0
-tsi_top, own check, fed at the bump sites       5.696   5.690   1.5
-(top 6)
-both, top at u_port5's pins plus the            6.684   6.587   2.5
-partition's worst
-tsi_port, sign-off workload (port 5)            1.63    1.48    1.0
-tsi_top, sign-off workload (top 5)              9.34    9.71    1.5
-==============================================  ======  ======  =====
+.. list-table:: Static IR drop of port 11 and top 19
+   :header-rows: 1
+   :widths: 36 18 8 38
 
-The own check's figures come from make reports on the hand-off of port 5
-and top 6, which gave the same per-level drops as the own check of the
-third round (section 9 of that record), and the sign-off figures from the
-whole sign-off runs (section 7). The top misses its share (section 11).
+   * - Level and load
+     - Drop
+     - Share
+     - Run
+   * - tsi_port, sign-off workload
+     - 0.784, the worse rail
+     - 1.0
+     - port 11 sign-off (fifth round, section 3)
+   * - tsi_top, sign-off workload, fed at all 144 sites
+     - 1.295 VDD, 1.310 VSS
+     - 1.5
+     - top 19 sign-off (seventh round, section 4)
+   * - tsi_port, own check, TT, input activity 0.2
+     - 0.525 VDD, 0.520 VSS
+     - 1.0
+     - make ir-drop on port 11 and top 19 (seventh round, section 5)
+   * - tsi_top, own check, TT, input activity 0.2
+     - 0.962 VDD, 0.744 VSS
+     - 1.5
+     - as above
+   * - both, the top's drop at a partition's pins plus the partition's
+       worst
+     - 0.677 VDD, 0.643 VSS
+     - 2.5
+     - as above
+
+Every level meets its share.
 
 9 Software rules
 ================
@@ -493,12 +608,13 @@ GDS                      KLayout                                one top cell of 
 
 The commit of each database is given to make handoff as COMMIT_tsi_port
 and COMMIT_tsi_top, and the MANIFEST lists the commits since the database
-that touch its flow, RTL or constraints. On port 5 (commit 5ed8fd8) and
-top 6 (commit 3fc2308) make handoff took 12 min 56 s on one thread, and
-every read-back passed. At SS and FF the worst slacks of the hand-off
-matched the source SDC's to 0.00 ps in both modes, and the flow's final
-reports to 0.00 ps in the func mode. The block's own LEF and Liberty views are not part of the hand-off
-yet (section 11).
+that touch its flow, RTL or constraints. No run record holds make handoff
+on port 11 and top 19. Its last recorded run, on port 5 (commit 5ed8fd8)
+and top 6 (commit 3fc2308), took 12 min 56 s on one thread and passed
+every read-back, with the worst slacks of the hand-off equal to the source
+SDC's to 0.00 ps in both modes at SS and FF, and to the flow's final
+reports in the func mode. The block's own LEF and Liberty views, for the
+chip's placement and timing, are not part of the hand-off.
 
 make reports then times the whole block flat from the hand-off netlists
 and parasitics, with the partition's SPEF read under each of the eight
@@ -522,101 +638,57 @@ ir_drop.txt      drop of each level and of both per rail, the worst points
 11 Known limits
 ===============
 
-Both levels are signed off by the sign-off command: port 11 (SIGNOFF PASS
-in the fifth round's whole run) and top 19 (SIGNOFF PASS in the seventh
-round's whole run, the partitions timed by port 11's views). The block is
-not released: the misses that matter to the chip are listed in the table
-below with their figures and runs, and the pending list of the
-repository's sign-off configuration holds every open item. "Second round"
-stands for the run record "Closure, second round: port 7, top 8, shift-mode
-repair", "third round" for "Closure, third round: where the router's
-markers come from", "fourth round" for "Closure, fourth round: the routing
-rule of the clock leaf nets", "fifth round" for "Closure, fifth round: the
-partition's ECO and the top's clock sink slew", "sixth round" for
-"Closure, sixth round: layers for the critical nets, and the partition's
-input hold", "seventh round" for "Closure, seventh round: the top's ECO in
-the flow". The partition's figures below are port 11's, the top's top
-19's (top 16's route through the flow's ECO stage, finished and signed off
-against port 11's views), with the flat own checks on port 11 with top 19
-and top 8's figures where no later run measured.
+The block is not released. The limits that matter to the chip are listed
+in the table below, each with the section or run that gives its figures,
+and the pending list of the repository's sign-off configuration holds
+every open item.
 
-.. list-table:: Known limits of port 11, top 19 and top 8
+.. list-table:: Known limits of port 11 and top 19
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 20 52 28
 
    * - Item
-     - Figure
-     - Run
-   * - core_clk setup at SS
-     - top: +4.5 ps on the partition views after the ECO stage's setup
-       repair (top 19); flat timing of port 11 with top 19 reads -37.1 ps
-       (TNS -633.1 ps) on the configuration bus into u_port7 and u_port3,
-       whose inputs hold one or two HB4xp67 cells of 125 to 177 ps each at
-       SS for the partition's shift-mode input hold (design review R26).
-       Partition: met, +22.6 ps
-     - top 19 sign-off and make flat-timing (seventh round, sections 4 and
-       5), port 11 sign-off (fifth round, section 3)
-   * - core_clk hold at FF
-     - top: +8.2 ps on the views (top 19), +4.3 ps in flat timing.
-       Partition: met, +5.6 ps after the ECO stage; with the coupling
-       capacitance removed it reads -13.9 ps on 82 register-file pins
-     - top 19 sign-off and make flat-timing (seventh round), port 11
-       sign-off (fifth round, sections 3 and 4)
-   * - Shift-mode hold
-     - met at both levels; flat timing of port 11 with top 19: +10.9 ps at
-       SS and +5.6 ps at FF
-     - top 19 sign-off and make flat-timing (seventh round), port 11
-       sign-off
+     - Limit
+     - Figures
+   * - core_clk setup on the configuration bus
+     - Flat timing misses setup at SS on the configuration bus into
+       u_port7 and u_port3. The partition's configuration inputs hold one
+       or two HB4xp67 cells of 125 to 177 ps each at SS for its shift-mode
+       input hold (design review R26). The partition's views characterise
+       their data inputs at no input transition, so the top's sign-off
+       reads these paths better than flat timing does (design review R28).
+     - section 6.3; seventh round, section 5
    * - core_clk insertion and skew
-     - through the hierarchy (top and all eight partitions, own check):
-       691.4 ps insertion and 109.3 ps skew at SS, 446.7 and 77.1 ps at FF
-       (port 11 with top 19), against 600 and 100 ps; the top's registers
-       stand at 642.1 to 691.4 ps at SS and the partitions' from 582.1 ps;
-       the partition's registers stand at a mean of 273.8 ps at SS behind
-       its pin with 19.7 ps of port skew (port 11)
-     - make clock-tree on port 11 and top 19 (seventh round, section 5);
-       port 11 sign-off
-   * - ctl_clk against core_clk
-     - at the top's registers ctl_clk's mean arrival is 654.4 ps against
-       686.5 ps for core_clk at SS
-     - top 8 sign-off (third round, section 8)
-   * - Clock slew
-     - met at both levels: 38.6 ps (partition, port 11, leaf nets on the
-       default rule) and 58.3 ps (top 19; top 16 56.9 ps) at TT, at most
-       60 ps
-     - port 11 and top 19 sign-off (fifth and seventh rounds)
-   * - Signal slew
-     - met at both levels: top worst 315.1 ps at SS after the ECO stage's
-       slew repair (top 19; top 16: 9 pins over 320 ps, worst 449.0 ps);
-       partition met (sign-off's electrical check)
-     - top 19 sign-off (seventh round), port 11 sign-off (fifth round,
-       section 3)
+     - Through the hierarchy both exceed their targets of 600 ps and 100 ps
+       at SS and meet them at FF, because the trunk to the partition pins
+       and the partition's own tree together need more than 600 ps (design
+       review R14).
+     - section 3.2
    * - Crosstalk
-     - not analysed at either level: sign-off times with extracted
+     - Not analysed at either level. Sign-off times with extracted
        coupling capacitance and 5% OCV but no delta delay. The clock
-       tree's inner nets keep double spacing; the nets into registers use
-       the default rule (fourth round, section 3). A bound from the
-       partition's own extraction: hold at FF falls from +5.6 to -13.9 ps
-       with every coupling capacitance removed; the setup side is not
-       bounded
+       tree's inner nets keep double spacing, and the nets into registers
+       use the default rule (fourth round, section 3). With every coupling
+       capacitance of the partition removed, its hold at FF reads -13.9 ps
+       on 82 register-file pins. The setup side is not bounded.
      - scripts/coupling_bound.tcl on port 11 (fifth round, section 4)
-   * - Static IR drop
-     - met in each level's sign-off workload: partition 0.784% (port 11;
-       at most 1.0%), top 1.295% VDD and 1.310% VSS (top 19; at most
-       1.5%); the own check of both levels added up reads 0.677% VDD and
-       0.643% VSS (port 11 with top 19, TT, input activity 0.2; at most
-       2.5%)
-     - port 11 and top 19 sign-off; make ir-drop on port 11 and top 19
-       (seventh round, section 5)
+   * - Clock slew
+     - Met at both levels, 38.6 ps in the partition and 58.3 ps at the top
+       at TT, against at most 60 ps.
+     - port 11 and top 19 sign-off (fifth round, section 3, and seventh
+       round, section 4)
+   * - Signal slew
+     - Met at both levels. The top's worst pin reads 315.1 ps at SS
+       against at most 320 ps.
+     - top 19 sign-off (seventh round, section 4)
    * - Routing, DRC and LVS
-     - partition: routed without a marker; sign-off's routing, drc (on 39
-       of 192 windows) and lvs pass (port 11). Top: routed again without
-       a marker by the ECO stage (top 19, seven passes); sign-off's
-       routing, drc (on 496 of 2,479 windows) and lvs pass
-     - port 11 sign-off (fifth round, section 3); top 19 sign-off
-       (seventh round, section 4)
+     - Both levels routed without a marker. Sign-off's routing, drc and lvs
+       checks pass, drc on 39 of 192 windows of the partition and on 496
+       of 2,479 windows of the top.
+     - port 11 and top 19 sign-off (fifth round, section 3, and seventh
+       round, section 4)
    * - Register file views
-     - typical timing only, with a 10% derate at every corner, and no
+     - Typical timing only, with a 10% derate at every corner, and no
        layout. Every timing and power figure that rests on them is an
        estimate.
      - Bergerac-TSI specification, section 10

@@ -50,7 +50,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | core_clk WNS at placement, SS, 5% OCV, ideal clocks | >= -50 ps | +9.4 ps (tsi_port), -1.3 ps (tsi_top) | CI run of 7ad5dd8 (tsi_port), tsi_top 2 placement |
 | Middle band routing (design review R10) | no overflow | 0 with a band of 120 um (25,482 at 80 um) | tsi_top global route, runs/top_placement.rst section 8; top 3 of runs/first_pass.rst |
 | core_clk insertion delay and skew | <= 600 ps, <= 100 ps | through the hierarchy 691.4 ps and 109.3 ps at SS, 446.7 ps and 77.1 ps at FF (port 11 and top 19: both over at SS, met at FF; port 11 and top 13 read 723.5 ps and 94.7 ps, port 5 and top 6 875.4 ps and 193.2 ps at SS); port 7 alone after routing: core_clk mean arrival 278.9 ps at SS from its pin, port skew 19.6 ps (sign-off clocks); at the clock-tree stage port 7's registers read 296 to 330 ps (33.5 ps), and top 8's registers 713 to 748 ps with the partition pins at 407 to 409 ps, so the hierarchy misses 600 ps (design review R14: the trunk alone needs about 330 ps even on M7) | `make clock-tree` on the sign-off folders of port 11 and top 19 (seventh round), port 11 and top 13 (sixth round) and port 5 and top 6; sign-off clocks of port 7; BALANCE and TRUNK lines of port 7's and top 8's clock-tree logs (commit 8d2829c) |
-| rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | 40 clocks, worst 182.6 ps from the partition pin, 34.8 ps skew, at SS | `make clock-tree` on port 5 and top 6 |
+| rx_clk and tx_clk insertion delay and skew | <= 350 ps, <= 80 ps | 40 clocks, worst 161.7 ps from the partition pin and 23.5 ps skew at SS, 97.0 and 14.4 ps at FF (port 11 with top 19) | `make clock-tree` on the sign-off folders of port 11 and top 19 (seventh round) |
 | Gray pointer buses (128), flat timing | <= 800 ps, <= 150 ps spread | 128 buses in all eight instances; worst 140.0 ps to the first stage and 51.8 ps spread at SS, 71.2 and 27.1 ps at FF (port 11 with top 19, the same with top 13; port 5 with top 6: 140.4 and 63.2 ps at SS) | `make gray-bus` on the sign-off folders of port 11 and top 19 (seventh round) and top 13 (sixth round), and on port 5 with top 5 and with top 6 (the check's delay now excludes the launch clock's latency: run record "First full pass, third round: top 6 and the top's whole sign-off", section 8) |
 | Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.784% in sign-off's ir check (port 11; port 7 0.762% VDD and 0.782% VSS; port 5: 1.63%); tsi_top 1.295% VDD and 1.310% VSS in sign-off's ir check (top 19, whole run; top 13: 1.38% and 1.15%, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 8 1.40% and 1.31%; top 5: 9.34% and 9.71%); the two added up 0.677% VDD and 0.643% VSS in the own check (port 11 0.525% and top 19 0.962% at TT, input activity 0.2; top 13 1.143%, top 6: 6.68%) | sign-off ir on port 11 (whole run, ECO stage of 5c35a59), top 19 (whole run, ECO stage of d0de41a) and top 13 (partial run, flow of 58868fa); `make ir-drop` on port 11's and top 19's final databases (seventh round) and top 13's (sixth round); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
 | Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |

@@ -194,7 +194,17 @@ rq_valid                               rr_valid in cycle t + 4
 bw_valid                               word and pointer written at the end of
                                        cycle t + 1
 cfg_req                                cfg_ack in cycle t + 3
+core_rst_n falls                       bw_valid, rq_valid and cfg_ack are 0
+                                       from cycle t + 1 while the reset lasts
+core_rst_n rises                       cfg_req in cycles t and t + 1 is
+                                       ignored, and cfg_req from cycle t + 2
+                                       on is answered
 =====================================  =======================================
+
+core_rst_n is asynchronous. For a change of it, cycle t is the cycle that
+ends with the first rising edge of core_clk at which the partition's
+registers take the change, and for a change near a clock edge that can be
+either of two cycles.
 
 The return of a request made in cycle t reflects every bank write
 presented up to cycle t - 1 and none from cycle t on. The pointer read
@@ -216,12 +226,16 @@ Offset                         Name          Access    Fields and reset value
 0x000                          ID            RO        32'h7451_0001
 0x004                          CTRL          RW        [0] ingress_enable, [1]
                                                        egress_enable, both 1 after reset
-0x008                          STATUS        RO        [3:0] lane in frame, [4] deskew
-                                                       locked, [5] MF aligned, [6]
-                                                       ingress page, [7] eg_tx_run
+0x008                          STATUS        RO        [3:0] lane in frame, bit L for
+                                                       rx lane L (pins rxL_clk and
+                                                       rxL_data), [4] deskew locked,
+                                                       [5] MF aligned, [6] ingress
+                                                       page, [7] eg_tx_run
 0x00C                          IRQ_STATUS    W1C       [0] loss of frame, [1] Cm CRC
                                                        error, [2] region fill out of
-                                                       range, [3] tx buffer error
+                                                       range, [3] tx buffer error, a
+                                                       word dropped because a tx
+                                                       buffer was full
 0x010                          IRQ_ENABLE    RW        same bits, 0 after reset
 0x014                          CNT_CM_CRC    RC        Cm CRC errors
 0x018                          CNT_CND_CRC   RC        ΣCnD CRC errors
@@ -244,6 +258,9 @@ Offset                         Name          Access    Fields and reset value
 0xC00 + c x 4                  ICM           RO        [13:0] Cm received for ingress
                                                        client c, [14] valid
 =============================  ============  ========  ===================================
+
+An underrun of a tx buffer and the words dropped during a tx reset do not
+set IRQ_STATUS[3].
 
 RC counters hold 16 bits in [15:0], saturate and clear when read. The port
 irq is asserted while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
@@ -333,6 +350,11 @@ address or resource, or states that the order is free.
      - The write takes effect at once. Every lookup after cfg_ack uses the
        new value, and a lookup between cfg_req and cfg_ack may use either.
        Software changes only entries that no active page refers to.
+   * - Config write to CTRL (ingress_enable, egress_enable) during traffic
+     - The write takes effect as a calendar write does. Every lookup after
+       cfg_ack uses the new value, and a lookup between cfg_req and cfg_ack
+       may use either. Clearing ingress_enable also drops the words still
+       in the ingress pipeline (Bergerac-TSI specification, section 5.2).
    * - Config write to PACE_NUM, PACE_DEN or TRIM during traffic
      - The new value is in use by the time the write response is given,
        and the pace accumulator and the trim keep their values.

@@ -289,7 +289,11 @@ Each payload word is looked up in the ingress page in use by its sub-slot.
 A word whose entry is valid goes to the demapper, and a data word is
 written to the bank at base + offset of the client's region, after which
 the write pointer advances. The offset counts 0 to size - 1, and the lap
-bit toggles at each wrap.
+bit toggles at each wrap. A client's write pointer starts at 0 after a
+core reset and otherwise continues from its last value, also across a loss
+of alignment, a lane reset and an ingress disable. The words that are
+still in the demapper when the ingress stops are dropped and do not
+advance it.
 
 5.3 Sigma-delta loop
 --------------------

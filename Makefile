@@ -49,7 +49,7 @@ scan-sim-case:
 SLVT_DB ?= $(BUILD_DIR)/place.odb
 
 four-state:
-	scripts/four_state_reset.sh
+	scripts/check_run.sh $(CHECKS_DIR)/four_state.log scripts/four_state_reset.sh
 
 # An output register without reset must fail
 four-state-case:
@@ -102,7 +102,7 @@ bump-sources: $(BUILD_ROOT)/tsi_top/pdn.odb
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-port signoff-top own-checks slvt-share-final
+.PHONY: signoff signoff-port signoff-top own-checks own-checks-case slvt-share-final
 
 # Whole runs write to build/signoff/NAME, where the top's levels check finds
 # the partition's verdict
@@ -114,15 +114,25 @@ signoff-top:
 	$(MAKE) gds LEVEL=tsi_top
 	$(SIGNOFF) run signoff/tsi_top.toml -j $(JOBS)
 
-# A failing own check passes only while signoff/pending lists it
+# A failed item passes only while signoff/pending lists it as NAME:ITEM
 OWN_CHECKS += four_state=four-state slvt_share=slvt-share-final
 
 own-checks:
-	scripts/own_checks.sh $(OWN_CHECKS)
+	OWN_CHECKS_DIR=$(CHECKS_DIR)/own scripts/own_checks.sh $(OWN_CHECKS)
 
+# Stand-in checks with known verdicts, and flat timing without its inputs
+own-checks-case:
+	tests/cases/own_checks_case.sh
+
+# A missing database fails here, where slvt-share would build it
 slvt-share-final:
-	$(MAKE) slvt-share LEVEL=tsi_port SLVT_DB=$(BUILD_ROOT)/tsi_port/final.odb
-	$(MAKE) slvt-share LEVEL=tsi_top SLVT_DB=$(BUILD_ROOT)/tsi_top/final.odb
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for level in tsi_port tsi_top; do \
+	  LEVEL=$$level DB=$(BUILD_ROOT)/$$level/final.odb \
+	    scripts/check_run.sh $(CHECKS_DIR)/slvt_share_$$level.log $(OPENROAD) -exit scripts/slvt_share.tcl || status=1; \
+	done; \
+	exit $$status
 
 signoff:
 	status=0 ; \

@@ -14,30 +14,83 @@ its own netlist, and tsi_top with the partition as a Liberty view. Several
 targets of the specification span both levels or are not measured there:
 flat timing, the Gray pointer buses, clock insertion and skew through the
 hierarchy, the IR drop of both levels together, the partition utilization
-and the top channels. The scripts below measure them. Each prints one PASS
-or FAIL line per item, ends with a count, and exits non-zero on any
-failure. A missing input, a tool error or a report that cannot be read also
-fails the check.
+and the top channels. The scripts below measure them. The checks, their
+scripts and make targets are listed in the table below.
 
-The checks, their scripts and make targets are listed in the table below.
-
-==================  ==========================  ================  ==============================
-Check               Script                      Make target       Runs on
-==================  ==========================  ================  ==============================
-Flat timing         scripts/flat_timing.tcl     flat-timing       func and shift, SS and FF
-Gray pointer buses  scripts/gray_bus.tcl        gray-bus          func, SS and FF
-Clock trees         scripts/clock_tree.tcl      clock-tree        func, SS and FF
-IR drop             scripts/ir_drop.tcl         ir-drop           partition, then top, at TT
-Utilization and     scripts/check_channels.tcl  check-channels    placed or final databases
+==================  ===========================  ================  ===============================
+Check               Script                       Make target       Runs on
+==================  ===========================  ================  ===============================
+Flat timing         scripts/flat_timing.tcl      flat-timing       func and shift, SS and FF
+Gray pointer buses  scripts/gray_bus.tcl         gray-bus          func, SS and FF
+Clock trees         scripts/clock_tree.tcl       clock-tree        func, SS and FF
+IR drop             scripts/ir_drop.tcl          ir-drop           partition, then top, at TT
+Utilization and     scripts/check_channels.tcl   check-channels    placed databases of both levels
 channels
-Crossing bounds     scripts/flat_crossings.tcl  report-crossings  func, SS and FF
-Hand-off read-back  scripts/handoff.sh          handoff           both levels' hand-off views
-Scan select         scripts/scan_select.sh      scan-select       final netlists of both levels
-==================  ==========================  ================  ==============================
+Scan select         scripts/scan_select.sh       scan-select       final netlists of both levels
+Four-state reset    scripts/four_state_reset.sh  four-state        tsi_top RTL, in Icarus
+SLVT share          scripts/slvt_share.tcl       slvt-share-final  final databases of both levels
+Crossing bounds     scripts/flat_crossings.tcl   report-crossings  func, SS and FF
+Hand-off read-back  scripts/handoff.sh           handoff           both levels' hand-off views
+==================  ===========================  ================  ===============================
 
-make own-checks runs the five checks listed in OWN_CHECKS. Every target has a twin named with -case,
-which runs the check on a deliberately bad input and passes only if the
-check fails on the expected item (section 8).
+make signoff runs make own-checks after the sign-off runs of both levels,
+and fails when it fails. make own-checks runs the eight checks of OWN_CHECKS,
+from flat timing to the SLVT share. Every check has a make target named
+with -case, which runs it on a deliberately bad input and passes only if it
+fails on the expected item (section 8).
+
+1.1 Verdicts
+------------
+
+Each run of a script prints one line per item that it judges, in the form
+below, followed by its count (N passed, M failed). It exits non-zero when an
+item fails. The same run also prints each item as PASS or FAIL with its
+detail for the reader.
+
+.. code-block:: text
+
+   VERDICT setup_func_SS FAIL WNS -37.1 ps, TNS -633.1 ps
+
+The make targets run each script through scripts/check_run.sh, which keeps
+the run's log in CHECKS_DIR and prints its VERDICT lines. A run adds a
+failed item run_LOG (for example run_flat_timing_func_SS) when it ends
+without its count, which is the case for a missing input, a report section
+that cannot be read and a tool error, or when the count or its exit status
+disagrees with its VERDICT lines. An item name is unique within a target,
+so items that a target judges once per mode, corner or level carry them in
+the name.
+
+1.2 Pending list
+----------------
+
+scripts/own_checks.sh runs the targets of OWN_CHECKS, each given as
+NAME=TARGET, and judges their VERDICT lines against signoff/pending. The key
+of an item is NAME:ITEM (for example clock_tree:core_clk_skew_SS). A failed
+item passes as PENDING only while its key stands as the first word of a
+row. Rows without a colon, such as bench_run_time, belong to neither the
+sign-off command nor these checks. The rules are given in the table below.
+
+=============================================  ===============================
+Case                                           Result
+=============================================  ===============================
+item passes                                    PASS
+item fails, key in the pending list            PENDING
+item fails, key not in the pending list        FAIL
+item run_* or input* fails                     FAIL, whatever the list says
+status other than PASS or FAIL                 FAIL
+item judged twice by one target                FAIL
+target prints no VERDICT line                  FAIL
+target exits non-zero with every item passed   FAIL
+row NAME of a check run, without an item       FAIL
+row NAME:ITEM of an item that passes           FAIL, the row must be removed
+row NAME:ITEM of an item that no run judged    FAIL
+=============================================  ===============================
+
+The script ends with one line for each item (PASS, PENDING or FAIL, with
+the key and figure) and exits 1 on any FAIL. Each target's output is kept in
+CHECKS_DIR/own/NAME.log. make own-checks-case runs scripts/own_checks.sh on
+stand-in targets (tests/cases/own_checks.mk) and on flat-timing and
+clock-tree without their sign-off folders, as given in section 8.
 
 2 Flat design
 =============
@@ -82,14 +135,17 @@ table below.
 =============================  ===============================================
 Item                           Passes when
 =============================  ===============================================
-parasitics                     every driven net carries parasitics
-registers                      the top and every partition have clocked
+parasitics_MODE_CORNER         every driven net carries parasitics
+registers_MODE_CORNER          the top and every partition have clocked
                                registers
 setup_MODE_CORNER              worst setup slack is at least 0 (WNS and TNS
                                printed)
 hold_MODE_CORNER               worst hold slack is at least 0 (WNS and TNS
                                printed)
 =============================  ===============================================
+
+A run that finds no constrained setup or hold path fails the item
+input_setup_MODE_CORNER or input_hold_MODE_CORNER in place of the slack.
 
 The 20 worst paths of each group are written to
 CHECKS_DIR/flat_timing_MODE_CORNER.rpt.
@@ -111,7 +167,7 @@ The bounds are given in the table below.
 ===========================  ==================================================
 Item                         Passes when
 ===========================  ==================================================
-buses                        at least 128 buses are found, each 7 bits wide
+buses_func_CORNER            at least 128 buses are found, each 7 bits wide
 delay_func_CORNER            every bit arrives at most 800 ps after the launch
                              register's clock edge, clock latency excluded as
                              in the SDC's set_max_delay -ignore_clock_latency
@@ -155,6 +211,12 @@ side. The wire from the partition boundary to that cell is then counted
 outside the partition. A database without clock trees fails every item.
 The arrivals by clock and level are written to
 CHECKS_DIR/clock_tree_func_CORNER.rpt.
+
+The items are core_clk_insertion_CORNER and core_clk_skew_CORNER for
+core_clk, and lane_clock_insertion_CORNER and lane_clock_skew_CORNER for
+the worst of the 40 lane and tx clocks. When core_clk reaches registers on
+fewer than the nine levels, the item core_clk_CORNER fails in place of the
+first two.
 
 6 IR drop
 =========
@@ -259,7 +321,32 @@ tsi_port.lef (written by make     the partition one row (0.27 um) taller       o
 handoff-case)
 tsi_port_SS.lib given as the FF   the slow view in place of the fast one       corner_order
 view (make handoff-case)
+four_state_bad.patch (make        an output register without reset             four_state
+four-state-case)
+slvt_heavy.tcl (make              cells swapped to SLVT in memory              slvt_share_LEVEL
+slvt-share-case)
 ================================  ===========================================  ===========================
+
+make own-checks-case proves scripts/own_checks.sh itself. Each case runs it
+with a pending list of its own, and passes only on the expected exit status
+and summary line, as given in the table below. The stand-in targets print
+fixed VERDICT lines through scripts/check_run.sh.
+
+===================  ==========================================  ==========================================
+Case                 Input                                       Expected result
+===================  ==========================================  ==========================================
+pending_item         setup_func_SS fails and is listed           exit 0, PENDING fake:setup_func_SS
+item_not_listed      setup and hold fail, only setup is listed   exit 1, FAIL fake:hold_func_SS
+unknown_state        a VERDICT line with the status PENDING      exit 1, verdict line not understood
+no_verdict           the target exits 3 and prints nothing       exit 1, judged nothing
+stopped_early        a listed item fails, then the run stops     exit 1, FAIL fake:run_early-stop
+                     before its count
+item_passes          hold passes and is listed                   exit 1, pending but the item passes
+whole_check          a row names the check without an item       exit 1, must name its item
+missing_inputs       flat-timing and clock-tree on sign-off      exit 1, FAIL for the run_ item of every
+                     folders that do not exist, with the rows    run of both checks, and no run judged
+                     of signoff/pending                          the pending rows
+===================  ==========================================  ==========================================
 
 9 Limits
 ========
@@ -357,7 +444,7 @@ table below.
 ====================  ========================================================
 Item                  Passes when
 ====================  ========================================================
-next_state            for every SDFH cell of the kit's LVT, RVT and SLVT
+next_state_LEVEL      for every SDFH cell of the kit's LVT, RVT and SLVT
                       Liberty, the next state of its ff group (driven on
                       QN) with SE at 1 is the inverse of SI for any D and
                       SI, so the flop loads SI and ignores D
@@ -367,7 +454,8 @@ scan_select_LEVEL     with scan_en at 1, the SE pin of every scan flop of the
 ====================  ========================================================
 
 make scan-select proves both levels, on SCAN_SELECT_PORT and
-SCAN_SELECT_TOP (build/tsi_port/final.v and build/tsi_top/final.v). The
+SCAN_SELECT_TOP (build/tsi_port/final.v and build/tsi_top/final.v). A
+missing netlist fails the item input_LEVEL. The
 partition's item covers the flops behind each instance's scan_en pin, so
 the two levels together cover every scan flop of the block. In the netlist
 item every scan flop is replaced by a model without state that asserts its
@@ -377,4 +465,3 @@ assertions must equal the number of scan flops and partition instances in
 the netlist. A proof that ends without the solver's success line, by a
 counterexample, an error or its time limit (SAT_TIMEOUT, 1,800 s by
 default), fails.
-

@@ -24,9 +24,10 @@ FLAT_ENV = TOP_OUT=$(FLAT_TOP_OUT) PORT_OUT=$(FLAT_PORT_OUT) WORK=$(CHECKS_DIR)
 .PHONY: flat-timing flat-timing-case gray-bus gray-bus-case clock-tree clock-tree-case
 .PHONY: ir-drop ir-drop-case check-channels check-channels-case
 
-# Checks that make own-checks runs, as pending-list key=target
-OWN_CHECKS ?= flat_timing=flat-timing gray_bus_bounds=gray-bus clock_tree_targets=clock-tree \
-              ir_drop_levels=ir-drop partition_channels=check-channels scan_select=scan-select
+# Checks that make own-checks runs, as NAME=TARGET, where NAME is the first
+# part of the check's pending keys (NAME:ITEM)
+OWN_CHECKS ?= flat_timing=flat-timing gray_bus=gray-bus clock_tree=clock-tree \
+              ir_drop=ir-drop channels=check-channels scan_select=scan-select
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -38,9 +39,8 @@ flat-timing:
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    $(FLAT_ENV) MODE=$$mode CORNER=$$corner $(STA) -exit scripts/flat_timing.tcl \
-	      > $(CHECKS_DIR)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/flat_timing_$${mode}_$$corner.log; \
+	    $(FLAT_ENV) MODE=$$mode CORNER=$$corner scripts/check_run.sh $(CHECKS_DIR)/flat_timing_$${mode}_$$corner.log \
+	      $(STA) -exit scripts/flat_timing.tcl || status=1; \
 	  done; \
 	done; \
 	exit $$status
@@ -61,9 +61,8 @@ gray-bus:
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
-	  $(FLAT_ENV) MODE=func CORNER=$$corner $(STA) -exit scripts/gray_bus.tcl \
-	    > $(CHECKS_DIR)/gray_bus_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/gray_bus_$$corner.log; \
+	  $(FLAT_ENV) MODE=func CORNER=$$corner scripts/check_run.sh $(CHECKS_DIR)/gray_bus_$$corner.log \
+	    $(STA) -exit scripts/gray_bus.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -83,9 +82,8 @@ clock-tree:
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
-	  $(FLAT_ENV) MODE=func CORNER=$$corner $(STA) -exit scripts/clock_tree.tcl \
-	    > $(CHECKS_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/clock_tree_$$corner.log; \
+	  $(FLAT_ENV) MODE=func CORNER=$$corner scripts/check_run.sh $(CHECKS_DIR)/clock_tree_$$corner.log \
+	    $(STA) -exit scripts/clock_tree.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -105,12 +103,12 @@ clock-tree-case:
 ir-drop:
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
-	DB=$(IR_PORT_DB) CORNER=$(IR_CORNER) WORK=$(CHECKS_DIR) $(OPENROAD) -exit scripts/ir_drop.tcl \
-	  > $(CHECKS_DIR)/ir_drop_tsi_port.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|NOTE) ' $(CHECKS_DIR)/ir_drop_tsi_port.log; \
-	DB=$(IR_TOP_DB) PORT_LIB=$(IR_PORT_LIB) CORNER=$(IR_CORNER) WORK=$(CHECKS_DIR) $(OPENROAD) -exit scripts/ir_drop.tcl \
-	  > $(CHECKS_DIR)/ir_drop_tsi_top.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|NOTE) ' $(CHECKS_DIR)/ir_drop_tsi_top.log; \
+	DB=$(IR_PORT_DB) CORNER=$(IR_CORNER) WORK=$(CHECKS_DIR) scripts/check_run.sh $(CHECKS_DIR)/ir_drop_tsi_port.log \
+	  $(OPENROAD) -exit scripts/ir_drop.tcl || status=1; \
+	grep -E '^NOTE ' $(CHECKS_DIR)/ir_drop_tsi_port.log; \
+	DB=$(IR_TOP_DB) PORT_LIB=$(IR_PORT_LIB) CORNER=$(IR_CORNER) WORK=$(CHECKS_DIR) scripts/check_run.sh $(CHECKS_DIR)/ir_drop_tsi_top.log \
+	  $(OPENROAD) -exit scripts/ir_drop.tcl || status=1; \
+	grep -E '^NOTE ' $(CHECKS_DIR)/ir_drop_tsi_top.log; \
 	exit $$status
 
 # Register files at 40 mW each must break the partition's share
@@ -128,10 +126,10 @@ ir-drop-case:
 check-channels:
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
-	for db in $(CHANNELS_PORT_DB) $(CHANNELS_TOP_DB); do \
-	  DB=$$db $(OPENROAD) -exit scripts/check_channels.tcl > $(CHECKS_DIR)/check_channels.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/check_channels.log; \
-	done; \
+	DB=$(CHANNELS_PORT_DB) scripts/check_run.sh $(CHECKS_DIR)/check_channels_tsi_port.log \
+	  $(OPENROAD) -exit scripts/check_channels.tcl || status=1; \
+	DB=$(CHANNELS_TOP_DB) scripts/check_run.sh $(CHECKS_DIR)/check_channels_tsi_top.log \
+	  $(OPENROAD) -exit scripts/check_channels.tcl || status=1; \
 	exit $$status
 
 # A partition moved 15 um east must break the channels
@@ -158,8 +156,7 @@ scan-select:
 	  netlist=$(SCAN_SELECT_PORT); \
 	  if [ $$level = tsi_top ]; then netlist=$(SCAN_SELECT_TOP); fi; \
 	  NETLIST=$$netlist PORT_NETLIST=$(SCAN_SELECT_PORT) WORK=$(CHECKS_DIR)/scan_select_$$level \
-	    scripts/scan_select.sh $$level > $(CHECKS_DIR)/scan_select_$$level.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/scan_select_$$level.log; \
+	    scripts/check_run.sh $(CHECKS_DIR)/scan_select_$$level.log scripts/scan_select.sh $$level || status=1; \
 	done; \
 	exit $$status
 

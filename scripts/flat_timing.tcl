@@ -37,7 +37,7 @@ set detail "[llength $unannotated] loaded nets without parasitics, $dangling dan
 if {[llength $unannotated]} {
   append detail ": [join [lrange $unannotated 0 4] {, }]"
 }
-verdict parasitics [expr {[llength $unannotated] == 0}] $detail
+verdict parasitics_${mode}_$corner [expr {[llength $unannotated] == 0}] $detail
 
 # Every partition must contribute clocked registers, or the link lost it
 set clocked [dict create]
@@ -57,7 +57,7 @@ foreach instance [concat top $partitions] {
     lappend missing $instance
   }
 }
-verdict registers [expr {[llength $missing] == 0}] "register clock pins by level: [join $counts {, }]"
+verdict registers_${mode}_$corner [expr {[llength $missing] == 0}] "register clock pins by level: [join $counts {, }]"
 
 # ----------------------------------------------------------------------------
 # Slack
@@ -71,7 +71,7 @@ foreach {check side} {setup -max hold -min} {
   set worst [sta::worst_slack $side]
   set total [sta::total_negative_slack $side]
   if {![string is double -strict $worst] || $worst > 1e20} {
-    verdict ${check}_${mode}_$corner 0 "no constrained path"
+    verdict input_${check}_${mode}_$corner 0 "no constrained path"
     continue
   }
   # Slacks come in the Liberty's unit, ps

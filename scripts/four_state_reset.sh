@@ -61,4 +61,12 @@ start=$SECONDS
 vvp -n "$work/four_state_tb.vvp" | tee "$work/four_state.log"
 echo "FOUR-STATE run $(( SECONDS - start )) s"
 
-grep -q '^FOUR-STATE PASS' "$work/four_state.log"
+figure=$(grep -m1 '^FOUR-STATE samples' "$work/four_state.log" | sed 's/^FOUR-STATE //')
+if grep -q '^FOUR-STATE PASS' "$work/four_state.log"; then
+  echo "VERDICT four_state PASS $figure"
+  echo "1 passed, 0 failed"
+else
+  echo "VERDICT four_state FAIL ${figure:-no sample count}"
+  echo "0 passed, 1 failed"
+  exit 1
+fi

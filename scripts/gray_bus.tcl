@@ -107,7 +107,7 @@ if {[llength $narrow]} {
 if {[llength $unclocked]} {
   append detail ", [llength $unclocked] launch registers without CLK: [join [lrange $unclocked 0 3] {, }]"
 }
-verdict buses [expr {[dict size $buses] >= $bus_count && [llength $narrow] == 0 && [llength $unclocked] == 0}] $detail
+verdict buses_${mode}_$corner [expr {[dict size $buses] >= $bus_count && [llength $narrow] == 0 && [llength $unclocked] == 0}] $detail
 verdict delay_${mode}_$corner [expr {[dict size $buses] > 0 && [llength $slow] == 0}] \
   [format "worst %.1f ps from launch register to first stage, at most %.0f ps; over: %s" \
     $worst_delay $max_delay_ps [expr {[llength $slow] ? [join [lrange $slow 0 7] {, }] : "none"}]]

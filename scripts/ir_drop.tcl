@@ -226,9 +226,11 @@ proc verdict {name ok detail} {
   if {$ok} {
     incr passed
     puts "PASS $name: $detail"
+    puts "VERDICT $name PASS $detail"
   } else {
     incr failed
     puts "FAIL $name: $detail"
+    puts "VERDICT $name FAIL $detail"
   }
 }
 

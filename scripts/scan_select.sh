@@ -23,9 +23,11 @@ failed=0
 verdict() {
   if [[ $2 -eq 0 ]]; then
     echo "PASS $1: $3"
+    echo "VERDICT $1 PASS $3"
     passed=$(( passed + 1 ))
   else
     echo "FAIL $1: $3"
+    echo "VERDICT $1 FAIL $3"
     failed=$(( failed + 1 ))
   fi
 }
@@ -49,7 +51,7 @@ if [[ $level == tsi_top ]]; then
 fi
 for input in "${inputs[@]}"; do
   if [[ ! -r $input ]]; then
-    verdict input 1 "$input is missing"
+    verdict input_$level 1 "$input is missing"
     finish
   fi
 done
@@ -139,7 +141,7 @@ proved $status "$work/next_state.log" && status=0 || status=1
 if [[ $masters -eq 0 ]]; then
   status=1
 fi
-verdict next_state $status "next state of $masters scan flop masters of the kit's Liberty against SI, with SE at 1"
+verdict next_state_$level $status "next state of $masters scan flop masters of the kit's Liberty against SI, with SE at 1"
 
 # ----------------------------------------------------------------------------
 # Scan enable at every scan flop

@@ -48,8 +48,13 @@ puts [format "SLVT %-10s %d"   slvt     [dict get $counts SL]]
 puts [format "SLVT %-10s %d %s" other   [dict get $counts other] [lrange [lsort -unique $others] 0 4]]
 puts [format "SLVT %-10s %.2f%% (at most %.0f%%)" share $share $limit]
 
+set figure [format "%.2f%% of %d cells, %d of no known flavour, at most %.0f%%" $share $cells [dict get $counts other] $limit]
 if {$cells == 0 || [dict get $counts other] > 0 || $share > $limit} {
   puts "SLVT FAIL"
+  puts "VERDICT slvt_share_$level FAIL $figure"
+  puts "0 passed, 1 failed"
   exit 1
 }
 puts "SLVT PASS"
+puts "VERDICT slvt_share_$level PASS $figure"
+puts "1 passed, 0 failed"

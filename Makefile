@@ -31,14 +31,31 @@ vectors:
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 
-.PHONY: scan-sim scan-sim-case
+.PHONY: scan-sim scan-sim-case scan-shift-final
 
 scan-sim:
 	scripts/scan_shift_sim.sh $(LEVEL)
 
-# A bypassed flop must fail the shift
+# A bypassed flop must fail its chain
 scan-sim-case:
-	! CASE=tests/cases/scan_chain_skipped.tcl scripts/scan_shift_sim.sh $(LEVEL)
+	mkdir -p $(CHECKS_DIR)
+	! CASE=tests/cases/scan_chain_skipped.tcl scripts/scan_shift_sim.sh $(LEVEL) > $(CHECKS_DIR)/scan_sim_case.log 2>&1
+	grep -E '^(CASE|VERDICT) ' $(CHECKS_DIR)/scan_sim_case.log
+	grep -q '^CASE .* now bypasses ' $(CHECKS_DIR)/scan_sim_case.log
+	grep -qE '^VERDICT scan_chain[0-3]_$(LEVEL) FAIL ' $(CHECKS_DIR)/scan_sim_case.log
+
+# The finished databases, which sign-off judges
+SCAN_PORT_DB ?= $(BUILD_ROOT)/tsi_port/final.odb
+SCAN_TOP_DB  ?= $(BUILD_ROOT)/tsi_top/final.odb
+
+scan-shift-final:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for level in tsi_port tsi_top; do \
+	  SCAN_STAGE=final PORT_DB=$(SCAN_PORT_DB) TOP_DB=$(SCAN_TOP_DB) \
+	    scripts/check_run.sh $(CHECKS_DIR)/scan_shift_$$level.log scripts/scan_shift_sim.sh $$level || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Four-state reset and SLVT share
@@ -115,7 +132,7 @@ signoff-top:
 	$(SIGNOFF) run signoff/tsi_top.toml -j $(JOBS)
 
 # A failed item passes only while signoff/pending lists it as NAME:ITEM
-OWN_CHECKS += four_state=four-state slvt_share=slvt-share-final
+OWN_CHECKS += four_state=four-state slvt_share=slvt-share-final scan_shift=scan-shift-final
 
 own-checks:
 	OWN_CHECKS_DIR=$(CHECKS_DIR)/own scripts/own_checks.sh $(OWN_CHECKS)

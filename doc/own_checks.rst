@@ -13,9 +13,10 @@ The sign-off command judges each level of Bergerac-TSI alone: tsi_port with
 its own netlist, and tsi_top with the partition as a Liberty view. Several
 targets of the specification span both levels or are not measured there:
 flat timing, the Gray pointer buses, clock insertion and skew through the
-hierarchy, the IR drop of both levels together, the partition utilization
-and the top channels. The scripts below measure them. The checks, their
-scripts and make targets are listed in the table below.
+hierarchy, the IR drop of both levels together, the partition utilization,
+the top channels and the scan shift through every chain. The scripts below
+measure them. The checks, their scripts and make targets are listed in the
+table below.
 
 ==================  ===========================  ================  ===============================
 Check               Script                       Make target       Runs on
@@ -29,13 +30,14 @@ channels
 Scan select         scripts/scan_select.sh       scan-select       final netlists of both levels
 Four-state reset    scripts/four_state_reset.sh  four-state        tsi_top RTL, in Icarus
 SLVT share          scripts/slvt_share.tcl       slvt-share-final  final databases of both levels
+Scan shift          scripts/scan_shift_sim.sh    scan-shift-final  final databases of both levels
 Crossing bounds     scripts/flat_crossings.tcl   report-crossings  func, SS and FF
 Hand-off read-back  scripts/handoff.sh           handoff           both levels' hand-off views
 ==================  ===========================  ================  ===============================
 
 make signoff runs make own-checks after the sign-off runs of both levels,
-and fails when it fails. make own-checks runs the eight checks of OWN_CHECKS,
-from flat timing to the SLVT share. Every check has a make target named
+and fails when it fails. make own-checks runs the nine checks of OWN_CHECKS,
+from flat timing to the scan shift. Every check has a make target named
 with -case, which runs it on a deliberately bad input and passes only if it
 fails on the expected item (section 8).
 
@@ -321,11 +323,17 @@ tsi_port.lef (written by make     the partition one row (0.27 um) taller       o
 handoff-case)
 tsi_port_SS.lib given as the FF   the slow view in place of the fast one       corner_order
 view (make handoff-case)
+scan_chain_skipped.tcl (make      the hundredth scan flop fed by another scan  scan_chainN_LEVEL for the
+scan-sim-case)                    flop takes that flop's scan input, so one    flop's chain
+                                  flop of its chain is bypassed
 four_state_bad.patch (make        an output register without reset             four_state
 four-state-case)
 slvt_heavy.tcl (make              cells swapped to SLVT in memory              slvt_share_LEVEL
 slvt-share-case)
 ================================  ===========================================  ===========================
+
+scan-sim-case runs on the database of SCAN_STAGE (place by default), and
+also passes only when the case's CASE line shows that a flop was bypassed.
 
 make own-checks-case proves scripts/own_checks.sh itself. Each case runs it
 with a pending list of its own, and passes only on the expected exit status
@@ -362,6 +370,9 @@ The checks leave the following out:
   register files' power is the assumed figure.
 - The top's supply mesh above M7 and its bump pattern are those of the plan,
   and the bump size is assumed.
+- The scan shift simulation has no cell or wire delays, so it shows the
+  chains' connections and order, not their shift timing, which sign-off
+  times in the shift mode.
 
 10 Crossing bounds
 ==================
@@ -465,3 +476,44 @@ assertions must equal the number of scan flops and partition instances in
 the netlist. A proof that ends without the solver's success line, by a
 counterexample, an error or its time limit (SAT_TIMEOUT, 1,800 s by
 default), fails.
+
+13 Scan shift
+=============
+
+scripts/scan_shift_sim.sh shifts a pattern through every scan chain of a
+level's netlist in Verilator. The netlist is written from the level's
+database without its physical cells (taps, fill, decaps). The kit's cells
+are modelled from their Liberty functions, the clock gate by its model in
+tb/cells, and the register files by their RTL models. At the top, each of
+the eight instances is the partition's own netlist, so a top chain runs
+through the same chain of every partition.
+
+The testbench (tests/scan/scan_shift_tb.sv) holds scan_en and test_mode at
+1 and drives no other input, so the functional clocks stand still and the
+synchronized resets are released. The scan clock runs at 100 MHz for the
+longest chain's length plus 512 cycles. Each chain receives 16 flush bits
+and then the bits of its own LFSR. From the chain's length on, every bit at
+scan_out must equal the bit sent that many cycles earlier, inverted once for
+each flop, since every scan flop drives its successor from QN, so at least
+512 bits of each chain are compared. The lengths are taken from the stitch report of the placement
+(build/LEVEL/scan_chains.txt). At the top, a chain's length is the top's own
+length plus eight times the partition's length of the same chain. The items
+are given in the table below.
+
+=====================  =======================================================
+Item                   Passes when
+=====================  =======================================================
+scan_chainN_LEVEL      chain N (0 to 3) of the level shifts its whole pattern
+                       with no bit wrong
+input_LEVEL            fails when a database or stitch report is missing, or
+                       the report does not give four chain lengths
+=====================  =======================================================
+
+make scan-shift-final, which make own-checks runs, simulates both levels on
+SCAN_PORT_DB and SCAN_TOP_DB, build/tsi_port/final.odb and
+build/tsi_top/final.odb by default. These are the databases that the
+sign-off configurations of both levels name, after the clock trees, the
+hold repair and the ECO stage. A missing database fails the check, and is
+never built by it. make scan-sim runs one level (LEVEL) on
+build/LEVEL/SCAN_STAGE.odb, with SCAN_STAGE at place by default. The netlists,
+models and logs are kept in build/LEVEL/scan_sim_STAGE.

@@ -10,10 +10,34 @@ build_root=${BUILD_ROOT:-build}
 stage=${SCAN_STAGE:-place}
 threads=${THREADS:-4}
 case_file=${CASE:-}
-work=$build_root/$level/scan_sim${case_file:+_case}
+work=$build_root/$level/scan_sim_$stage${case_file:+_case}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+declare -A databases=(
+  [tsi_port]=${PORT_DB:-$build_root/tsi_port/$stage.odb}
+  [tsi_top]=${TOP_DB:-$build_root/tsi_top/$stage.odb}
+)
 
 mkdir -p "$work"
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+levels=tsi_port
+if [[ $level == tsi_top ]]; then
+  levels="tsi_port tsi_top"
+fi
+for input_level in $levels; do
+  for input in "${databases[$input_level]}" "$build_root/$input_level/scan_chains.txt"; do
+    if [[ ! -r $input ]]; then
+      echo "FAIL input: $input is missing"
+      echo "VERDICT input_$level FAIL $input is missing"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+  done
+done
+echo "SCAN $level databases: $(for input_level in $levels; do printf '%s ' "${databases[$input_level]}"; done)"
 
 # ----------------------------------------------------------------------------
 # Netlists from the stitched databases
@@ -35,18 +59,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 write_verilog -remove_cells [lsort -unique $physical] $env(NETLIST)
 EOF
 
-levels=tsi_port
-if [[ $level == tsi_top ]]; then
-  levels="tsi_port tsi_top"
-fi
 netlists=()
 for netlist_level in $levels; do
   netlist_case=""
   if [[ $netlist_level == "$level" ]]; then
     netlist_case=$case_file
   fi
-  DATABASE=$build_root/$netlist_level/$stage.odb NETLIST=$work/$netlist_level.v CASE=$netlist_case \
+  DATABASE=${databases[$netlist_level]} NETLIST=$work/$netlist_level.v CASE=$netlist_case \
     openroad -no_init -threads "$threads" -exit "$work/netlist.tcl" > "$work/netlist_$netlist_level.log" 2>&1
+  grep '^CASE ' "$work/netlist_$netlist_level.log" || true
   netlists+=("$work/$netlist_level.v")
 done
 
@@ -82,6 +103,11 @@ if [[ $level == tsi_top ]]; then
     lengths[chain]=$(( lengths[chain] + ports * port_lengths[chain] ))
   done
 fi
+if [[ ${#lengths[@]} -ne 4 ]]; then
+  echo "VERDICT input_$level FAIL ${#lengths[@]} chain lengths read from the stitch reports, 4 expected"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 echo "SCAN $level chains ${lengths[*]}"
 
 # ----------------------------------------------------------------------------
@@ -102,4 +128,24 @@ start=$SECONDS
 "$work/obj/scan_shift_tb" | tee "$work/scan_sim.log"
 echo "SCAN run $(( SECONDS - start )) s"
 
-grep -q '^SCAN PASS' "$work/scan_sim.log"
+# ----------------------------------------------------------------------------
+# Verdict of each chain
+# ----------------------------------------------------------------------------
+
+passed=0
+failed=0
+for chain in 0 1 2 3; do
+  line=$(grep -m1 "^SCAN chain $chain length " "$work/scan_sim.log" || true)
+  if [[ -z $line ]]; then
+    echo "VERDICT scan_chain${chain}_$level FAIL no result in $work/scan_sim.log"
+    failed=$(( failed + 1 ))
+  elif [[ $line =~ :\ ([0-9]+)\ bits\ checked,\ 0\ wrong$ && ${lengths[chain]} -gt 0 ]]; then
+    echo "VERDICT scan_chain${chain}_$level PASS ${line#SCAN chain $chain }"
+    passed=$(( passed + 1 ))
+  else
+    echo "VERDICT scan_chain${chain}_$level FAIL ${line#SCAN chain $chain }"
+    failed=$(( failed + 1 ))
+  fi
+done
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]] && grep -q '^SCAN PASS' "$work/scan_sim.log"

@@ -31,14 +31,31 @@ vectors:
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 
-.PHONY: scan-sim scan-sim-case
+.PHONY: scan-sim scan-sim-case scan-shift-final
 
 scan-sim:
 	scripts/scan_shift_sim.sh $(LEVEL)
 
-# A bypassed flop must fail the shift
+# A bypassed flop must fail its chain
 scan-sim-case:
-	! CASE=tests/cases/scan_chain_skipped.tcl scripts/scan_shift_sim.sh $(LEVEL)
+	mkdir -p $(CHECKS_DIR)
+	! CASE=tests/cases/scan_chain_skipped.tcl scripts/scan_shift_sim.sh $(LEVEL) > $(CHECKS_DIR)/scan_sim_case.log 2>&1
+	grep -E '^(CASE|VERDICT) ' $(CHECKS_DIR)/scan_sim_case.log
+	grep -q '^CASE .* now bypasses ' $(CHECKS_DIR)/scan_sim_case.log
+	grep -qE '^VERDICT scan_chain[0-3]_$(LEVEL) FAIL ' $(CHECKS_DIR)/scan_sim_case.log
+
+# The finished databases, which sign-off judges
+SCAN_PORT_DB ?= $(BUILD_ROOT)/tsi_port/final.odb
+SCAN_TOP_DB  ?= $(BUILD_ROOT)/tsi_top/final.odb
+
+scan-shift-final:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for level in tsi_port tsi_top; do \
+	  SCAN_STAGE=final PORT_DB=$(SCAN_PORT_DB) TOP_DB=$(SCAN_TOP_DB) \
+	    scripts/check_run.sh $(CHECKS_DIR)/scan_shift_$$level.log scripts/scan_shift_sim.sh $$level || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Four-state reset and SLVT share
@@ -49,7 +66,7 @@ scan-sim-case:
 SLVT_DB ?= $(BUILD_DIR)/place.odb
 
 four-state:
-	scripts/four_state_reset.sh
+	scripts/check_run.sh $(CHECKS_DIR)/four_state.log scripts/four_state_reset.sh
 
 # An output register without reset must fail
 four-state-case:
@@ -102,7 +119,7 @@ bump-sources: $(BUILD_ROOT)/tsi_top/pdn.odb
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-port signoff-top own-checks slvt-share-final
+.PHONY: signoff signoff-port signoff-top own-checks own-checks-case slvt-share-final
 
 # Whole runs write to build/signoff/NAME, where the top's levels check finds
 # the partition's verdict
@@ -114,15 +131,25 @@ signoff-top:
 	$(MAKE) gds LEVEL=tsi_top
 	$(SIGNOFF) run signoff/tsi_top.toml -j $(JOBS)
 
-# A failing own check passes only while signoff/pending lists it
-OWN_CHECKS += four_state=four-state slvt_share=slvt-share-final
+# A failed item passes only while signoff/pending lists it as NAME:ITEM
+OWN_CHECKS += four_state=four-state slvt_share=slvt-share-final scan_shift=scan-shift-final
 
 own-checks:
-	scripts/own_checks.sh $(OWN_CHECKS)
+	OWN_CHECKS_DIR=$(CHECKS_DIR)/own scripts/own_checks.sh $(OWN_CHECKS)
 
+# Stand-in checks with known verdicts, and flat timing without its inputs
+own-checks-case:
+	tests/cases/own_checks_case.sh
+
+# A missing database fails here, where slvt-share would build it
 slvt-share-final:
-	$(MAKE) slvt-share LEVEL=tsi_port SLVT_DB=$(BUILD_ROOT)/tsi_port/final.odb
-	$(MAKE) slvt-share LEVEL=tsi_top SLVT_DB=$(BUILD_ROOT)/tsi_top/final.odb
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for level in tsi_port tsi_top; do \
+	  LEVEL=$$level DB=$(BUILD_ROOT)/$$level/final.odb \
+	    scripts/check_run.sh $(CHECKS_DIR)/slvt_share_$$level.log $(OPENROAD) -exit scripts/slvt_share.tcl || status=1; \
+	done; \
+	exit $$status
 
 signoff:
 	status=0 ; \

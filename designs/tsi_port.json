@@ -132,7 +132,8 @@
       "+test=recurrence",
       "+test=errors",
       "+test=txrate",
-      "+test=axi"
+      "+test=axi",
+      "+test=ingress_disable"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1fs"

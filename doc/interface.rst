@@ -250,8 +250,11 @@ irq is asserted while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
 Every calendar, region and client field is 0 after reset, so every
 calendar entry starts invalid, and the fields must be written before a page
 that uses them is put in use. Writing 0 to ingress_enable marks the port's
-clients down, and writing 0 to egress_enable stops its read requests and
-zeroes its payload words.
+clients down and drops the deskew lock. This is not a loss of frame, so
+CNT_LOF and IRQ_STATUS[0] do not count it. After ingress_enable returns to 1
+the deskew locks again, and the ingress aligns and demapping restarts at the
+first MF start after the lock (specification, section 5.2). Writing 0 to
+egress_enable stops its read requests and zeroes its payload words.
 
 The client fields of ICAL and ECAL are 6 bits wide, and values of 32 and
 above are handled as follows. An ICAL entry that names such a client is

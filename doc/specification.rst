@@ -274,8 +274,11 @@ pacing. The deskew starts reading once every lane has delivered its first
 OH block. It checks that the four markers name four different logical
 lanes, drops the words before the first frame whose blocks are present on
 all lanes, and then reads the lanes in frame order, one block per cycle at
-most. It loses lock when a lane leaves frame, and then raises a loss of
-frame event.
+most. It loses lock and raises a loss of frame event when a lane leaves
+frame, when the OH blocks of one lane miss the FAS four times in a row, or
+when the lane due next delivers no block for 31 cycles. While the ingress
+is disabled (ingress_enable at 0) the deskew is held out of lock, and this
+raises no event.
 
 The descrambler and framer count rows and words from block 0 and take the
 frame in the MF from MFAS. The ingress becomes MF aligned, and demapping

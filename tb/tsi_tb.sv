@@ -2093,8 +2093,8 @@ module tsi_tb;
     access_after_reset(2, 32'h0055_0005, 32'h0, "ctl reset in a read");
     port_expect(2, REG_ID, 32'hFFFF_FFFF, PORT_ID_VALUE);
 
-    // Ingress disabled: the deskew lets go of a locked port, which counts as
-    // one loss of frame, and locks again once enabled
+    // Ingress disabled: the deskew lets go of a locked port without a loss
+    // of frame, and locks again once enabled
     wait_port_status(0, 32'h1F);
     port_read(0, REG_CNT_LOF, data);
     port_write(0, REG_CTRL, 32'h2);
@@ -2102,7 +2102,7 @@ module tsi_tb;
     port_expect(0, REG_STATUS, 32'h1F, 32'h0F);
     port_write(0, REG_CTRL, 32'h3);
     wait_port_status(0, 32'h1F);
-    port_expect(0, REG_CNT_LOF, 32'hFFFF, 32'h1);
+    port_expect(0, REG_CNT_LOF, 32'hFFFF, 32'h0);
     port_write(0, REG_IRQ_STATUS, 32'hF);
 
     // Loss of frame raises the interrupt through both enables
@@ -2292,6 +2292,7 @@ module tsi_tb;
   endtask
 
   `include "tsi_tb_interface.svh"
+  `include "tsi_tb_ingress_disable.svh"
 
   // ==========================================================================
   // Run
@@ -2370,6 +2371,7 @@ module tsi_tb;
       "txrate":          run_txrate();
       "axi":             run_axi();
       "interface":       run_interface();
+      "ingress_disable": run_ingress_disable();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_sweep();

@@ -58,12 +58,20 @@ module deskew
   logic        bad_map;
   logic        oh_lost;
   logic        starved;
+  logic        frame_leave;
+  logic        frame_lost;
 
+  assign frame_leave = (lane_in_frame != 4'hF) | oh_lost | starved;
+
+  // A disable, an expired hold or a bad lane map restarts the deskew but is
+  // no loss of frame, so only frame_lost raises the event
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      restart <= 1'b1;
+      restart    <= 1'b1;
+      frame_lost <= 1'b0;
     end else begin
-      restart <= ~enable | (lane_in_frame != 4'hF) | hold_expired | bad_map | oh_lost | starved;
+      restart    <= ~enable | frame_leave | hold_expired | bad_map;
+      frame_lost <= frame_leave;
     end
   end
 
@@ -363,7 +371,7 @@ module deskew
     if (!rst_n) begin
       lof_event <= 1'b0;
     end else begin
-      lof_event <= running & restart;
+      lof_event <= running & frame_lost;
     end
   end
 

@@ -133,7 +133,8 @@
       "+test=errors",
       "+test=txrate",
       "+test=axi",
-      "+test=ingress_disable"
+      "+test=ingress_disable",
+      "+test=tx_reset_fill"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1fs"

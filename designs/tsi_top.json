@@ -494,7 +494,8 @@
       "+test=txrate",
       "+test=axi",
       "+test=interface",
-      "+test=ingress_disable"
+      "+test=ingress_disable",
+      "+test=tx_reset_fill"
     ],
     "timescale": "1ns/1fs"
   },

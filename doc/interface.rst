@@ -90,9 +90,10 @@ eg_page         in   1      page of the MF that starts at this eg_frame,
                             sampled with eg_frame when eg_mfas[3:0] = 0
 eg_next_page    in   1      NP bit of this frame, sampled with eg_frame
 eg_tx_fill      out  7      fill of tx buffer 0 seen from the core side,
-                            0 to 64
+                            0 to 64, and 0 while the buffer is held
 eg_tx_run       out  1      AND of the run flags of the four tx buffers,
                             each set once its fill reaches TX_START_FILL
+                            and clear while its buffer is held
 cfg_req         in   1      one-cycle config access
 cfg_we          in   1      1 for a write
 cfg_addr        in   12     byte address, bits [1:0] zero
@@ -399,4 +400,4 @@ behaviour at each interface is given in the table below.
        down until the ingress is MF aligned again. AXI is not affected.
    * - tx_rst_n
      - txL_data of the port is zero and its egress words are dropped.
-       eg_tx_run is 0. AXI is not affected.
+       eg_tx_fill and eg_tx_run are 0. AXI is not affected.

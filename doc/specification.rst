@@ -495,8 +495,10 @@ covers the 5.3 ppm offset with room to spare.
 While the selected port's eg_tx_run is low, the trim follows the lowest-
 numbered running port instead, and it returns to the selected port when that
 port runs again. While the port in use is not running, the trim keeps its
-value and does not step. A tx reset of the selected port therefore never
-drives the common pace from a stopped buffer. After its release that port
+value and does not step. A held tx buffer shows a fill of 0 and a low run
+flag from the first core cycle of its hold, before its pointers clear, so a
+tx reset of the selected port never drives the common pace from a stopped
+buffer. After its release that port
 clears both pointers of its tx buffers and starts reading when the fill
 reaches TX_START_FILL, which is also the trim target. TRIM_STATUS shows the
 port in use, the hold and the trim.
@@ -570,7 +572,7 @@ given in the table below.
        ports keep running.
    * - tx_rst_n
      - The read sides of the port's tx buffers are reset and txL_data is
-       zero. The core side holds the buffers full and drops writes, and
+       zero. The core side drops writes, and eg_tx_fill reads 0 and
        eg_tx_run is low. After release both pointers are cleared and
        reading starts at a fill of TX_START_FILL. The trim moves to a
        running port as in section 6.4.

@@ -2293,6 +2293,7 @@ module tsi_tb;
 
   `include "tsi_tb_interface.svh"
   `include "tsi_tb_ingress_disable.svh"
+  `include "tsi_tb_tx_reset_fill.svh"
 
   // ==========================================================================
   // Run
@@ -2372,6 +2373,7 @@ module tsi_tb;
       "axi":             run_axi();
       "interface":       run_interface();
       "ingress_disable": run_ingress_disable();
+      "tx_reset_fill":   run_tx_reset_fill();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_sweep();

@@ -34,6 +34,7 @@ module lane_tx_buffer
 
   logic       wr_active;
   logic       wr_peer_active;
+  logic       wr_peer_running;
   logic       wr_hold;
   logic [6:0] wr_bin;
   logic [6:0] wr_gray;
@@ -59,7 +60,7 @@ module lane_tx_buffer
   tsi_sync u_sync_rd_running (
     .clk (wr_clk),
     .d   (rd_running),
-    .q   (wr_running)
+    .q   (wr_peer_running)
   );
 
   tsi_sync #(.WIDTH(7)) u_sync_rd_gray (
@@ -88,7 +89,10 @@ module lane_tx_buffer
     end
   end
 
-  assign wr_fill    = wr_bin - rd_bin_at_wr;
+  // The read pointer clears later than wr_bin, through its own
+  // synchronizer, so the fill and run flag read 0 while held
+  assign wr_fill    = wr_hold ? 7'd0 : wr_bin - rd_bin_at_wr;
+  assign wr_running = wr_peer_running & ~wr_hold;
   assign wr_dropped = wr_valid & ~wr_hold & wr_full;
 
   // ==========================================================================

@@ -132,7 +132,9 @@
       "+test=recurrence",
       "+test=errors",
       "+test=txrate",
-      "+test=axi"
+      "+test=axi",
+      "+test=ingress_disable",
+      "+test=tx_reset_fill"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1fs"

@@ -493,7 +493,9 @@
       "+test=errors",
       "+test=txrate",
       "+test=axi",
-      "+test=interface"
+      "+test=interface",
+      "+test=ingress_disable",
+      "+test=tx_reset_fill"
     ],
     "timescale": "1ns/1fs"
   },

@@ -90,9 +90,10 @@ eg_page         in   1      page of the MF that starts at this eg_frame,
                             sampled with eg_frame when eg_mfas[3:0] = 0
 eg_next_page    in   1      NP bit of this frame, sampled with eg_frame
 eg_tx_fill      out  7      fill of tx buffer 0 seen from the core side,
-                            0 to 64
+                            0 to 64, and 0 while the buffer is held
 eg_tx_run       out  1      AND of the run flags of the four tx buffers,
                             each set once its fill reaches TX_START_FILL
+                            and clear while its buffer is held
 cfg_req         in   1      one-cycle config access
 cfg_we          in   1      1 for a write
 cfg_addr        in   12     byte address, bits [1:0] zero
@@ -267,8 +268,11 @@ irq is asserted while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
 Every calendar, region and client field is 0 after reset, so every
 calendar entry starts invalid, and the fields must be written before a page
 that uses them is put in use. Writing 0 to ingress_enable marks the port's
-clients down, and writing 0 to egress_enable stops its read requests and
-zeroes its payload words.
+clients down and drops the deskew lock. This is not a loss of frame, so
+CNT_LOF and IRQ_STATUS[0] do not count it. After ingress_enable returns to 1
+the deskew locks again, and the ingress aligns and demapping restarts at the
+first MF start after the lock (specification, section 5.2). Writing 0 to
+egress_enable stops its read requests and zeroes its payload words.
 
 The client fields of ICAL and ECAL are 6 bits wide, and values of 32 and
 above are handled as follows. An ICAL entry that names such a client is
@@ -418,4 +422,4 @@ behaviour at each interface is given in the table below.
        down until the ingress is MF aligned again. AXI is not affected.
    * - tx_rst_n
      - txL_data of the port is zero and its egress words are dropped.
-       eg_tx_run is 0. AXI is not affected.
+       eg_tx_fill and eg_tx_run are 0. AXI is not affected.

@@ -166,6 +166,12 @@ proc flow_buffer_macro_inputs {} {
       if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
         continue
       }
+      # The kit's views declare rclk and wclk as signal pins. A buffer on the
+      # clock net would become a tree sink that drives every register file
+      # alone (a partition's core_clk macros at 1,022 ps at the tree stage).
+      if {[[$iterm getMTerm] getName] in {rclk wclk}} {
+        continue
+      }
       dict lappend nets [$net getName] $iterm
     }
   }

@@ -132,7 +132,8 @@
       "+test=recurrence",
       "+test=errors",
       "+test=txrate",
-      "+test=axi"
+      "+test=axi",
+      "+test=egress_reenable"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1fs"

@@ -493,7 +493,8 @@
       "+test=errors",
       "+test=txrate",
       "+test=axi",
-      "+test=interface"
+      "+test=interface",
+      "+test=egress_reenable"
     ],
     "timescale": "1ns/1fs"
   },

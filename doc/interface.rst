@@ -251,7 +251,12 @@ Every calendar, region and client field is 0 after reset, so every
 calendar entry starts invalid, and the fields must be written before a page
 that uses them is put in use. Writing 0 to ingress_enable marks the port's
 clients down, and writing 0 to egress_enable stops its read requests and
-zeroes its payload words.
+zeroes its payload words. The sigma-delta of each egress client still steps
+at its positions while the egress is disabled, so the data positions keep
+to the Cm announced in the JC records. Every egress client stops, and after
+egress_enable returns to 1 it starts again as the specification describes
+in section 3.4, with replacement words at its data positions until its read
+pointer is recentred.
 
 The client fields of ICAL and ECAL are 6 bits wide, and values of 32 and
 above are handled as follows. An ICAL entry that names such a client is

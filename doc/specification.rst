@@ -194,6 +194,17 @@ reader or the reader has passed the writer, the position gets a
 replacement word, an overflow event is counted (CNT_OVERFLOW, IRQ_STATUS
 bit 2) and the read pointer moves to half a region behind last_wp.
 
+A client starts after a reset, after egress_enable returns to 1, and after
+an MF in which it had no position, which its JC record slot detects. Its
+first 12 positions are held. Each issues a request with rq_data = 0 so that
+last_wp becomes current, and a data position among them gets a replacement
+word. At the next position with the source up the client runs. If the last
+held position found the fill above size / 2 or outside 0 to size, the read
+pointer moves to half a region behind last_wp, and otherwise it stays, so
+that after a reset the first word written is the first word sent. Until it
+runs, a client's JC record carries Cnom and a ΣCnD of size / 2, rounded
+down.
+
 4 Calendars and page switch
 ===========================
 
@@ -345,7 +356,11 @@ Bits      Demapper                Mapper
 [41:28]   Cm                      Cm
 [42]      active                  epoch
 [52:43]   wp {lap, offset}        rp {lap, offset}
-[63:53]   unused                  unused
+[53]      unused                  running
+[57:54]   unused                  held positions before a start
+[58]      unused                  fill above size / 2 at the last access
+[59]      unused                  position since the last JC record
+[63:60]   unused                  unused
 ========  ======================  =====================================
 
 Beside the macros, per-client flops hold Cm_next and its valid bit at both
@@ -364,7 +379,9 @@ words with FAS, MFAS, row, CP, NP and record j, fills stuff and FEC words
 with zero, and the scrambler and lane distributor write each block as two
 64-bit words into tx buffer (b + m) mod 4. A payload word whose entry is
 not valid is sent as zero. With egress_enable at 0 the mapper issues no
-requests and every payload word is sent as zero, while OH words go on.
+requests and every payload word is sent as zero, while OH words go on. The
+sigma-delta of each client still steps at its positions, and each client
+starts again after the re-enable as section 3.4 describes.
 
 6 Top
 =====

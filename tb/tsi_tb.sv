@@ -2292,6 +2292,7 @@ module tsi_tb;
   endtask
 
   `include "tsi_tb_interface.svh"
+  `include "tsi_tb_egress_reenable.svh"
 
   // ==========================================================================
   // Run
@@ -2370,6 +2371,7 @@ module tsi_tb;
       "txrate":          run_txrate();
       "axi":             run_axi();
       "interface":       run_interface();
+      "egress_reenable": run_egress_reenable();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_sweep();

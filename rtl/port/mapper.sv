@@ -52,7 +52,15 @@ module mapper
 
   localparam int SLOT_WORDS = MF_PAYLOAD / CLIENTS;
 
+  // Held accesses before a start. Twelve slots take at least nine cycles,
+  // so last_wp is current at the recentring.
+  localparam logic [3:0] START_ACCESSES = 4'd12;
+
   typedef struct packed {
+    logic        seen;
+    logic        deep;
+    logic [3:0]  held;
+    logic        running;
     logic [9:0]  rp;
     logic        epoch;
     logic [13:0] cm;
@@ -200,6 +208,7 @@ module mapper
   // ==========================================================================
 
   logic               access_word;
+  logic               access_live;
   logic               access_valid;
   logic [5:0]         access_client;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -208,6 +217,7 @@ module mapper
 
   logic               fetch_valid;
   logic               fetch_word;
+  logic               fetch_live;
   logic [5:0]         fetch_client;
   logic               fetch_epoch;
   logic [2:0]         fetch_bank;
@@ -222,7 +232,10 @@ module mapper
   // multiframe start to a client not yet seen in this multiframe, so client 0
   // (whose record comes before its first word) and clients left out of the
   // calendar for whole multiframes never see a stale epoch.
-  assign access_word   = slot_payload & entry_valid & enable & ({1'b0, entry_client} < 7'(CLIENTS));
+  // A disabled egress still steps the sigma-delta at every payload position,
+  // so the data positions follow the announced Cm again after the re-enable.
+  assign access_word   = slot_payload & entry_valid & ({1'b0, entry_client} < 7'(CLIENTS));
+  assign access_live   = access_word & enable;
   assign access_valid  = access_word | slot_jc;
   assign access_client = slot_jc ? slot_record : entry_client;
 
@@ -230,7 +243,7 @@ module mapper
     .wclk  (clk),
     .wen   (result_valid),
     .waddr (result_client),
-    .wdata ({11'd0, result_state}),
+    .wdata ({4'd0, result_state}),
     .rclk  (clk),
     .ren   (access_valid),
     .raddr (access_client),
@@ -241,9 +254,11 @@ module mapper
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_word  <= 1'b0;
+      fetch_live  <= 1'b0;
     end else begin
       fetch_valid <= access_valid;
       fetch_word  <= access_word;
+      fetch_live  <= access_live;
     end
   end
 
@@ -273,6 +288,7 @@ module mapper
 
   logic               step_valid;
   logic               step_word;
+  logic               step_live;
   logic [5:0]         step_client;
   logic               step_epoch;
   logic [2:0]         step_bank;
@@ -312,7 +328,7 @@ module mapper
 
   // An uninitialised context reads as zero and is flagged as first of its multiframe
   always_comb begin
-    fetch_context = context_t'(context_read[52:0]);
+    fetch_context = context_t'(context_read[59:0]);
     if (!fetch_entry.valid) begin
       fetch_context       = '0;
       fetch_context.epoch = ~fetch_epoch;
@@ -328,9 +344,11 @@ module mapper
     if (!rst_n) begin
       step_valid <= 1'b0;
       step_word  <= 1'b0;
+      step_live  <= 1'b0;
     end else begin
       step_valid <= fetch_valid;
       step_word  <= fetch_word;
+      step_live  <= fetch_live;
     end
   end
 
@@ -347,7 +365,7 @@ module mapper
     step_cnom      <= fetch_entry.cnom;
     step_cm_next   <= fetch_entry.cm_next;
     step_last_wp   <= fetch_entry.last_wp;
-    step_down      <= fetch_entry.down;
+    step_down      <= fetch_entry.down | ~fetch_live;
     step_resync    <= fetch_resync;
     step_context   <= fetch_context;
     step_select[0] <= hit_step;
@@ -371,6 +389,9 @@ module mapper
   logic               data;
   logic               empty;
   logic               over;
+  logic               behind;
+  logic               recentre;
+  logic               start;
   logic               advance;
   logic [9:0]         rp_next;
   context_t           state_next;
@@ -399,10 +420,19 @@ module mapper
   assign empty   = state.rp == step_last_wp;
   assign over    = (state.rp[9] ^ step_last_wp[9]) ? (step_last_wp[8:0] > state.rp[8:0])
                                                    : (step_last_wp[8:0] < state.rp[8:0]);
-  assign advance = data & ~step_down & ~empty & ~over;
+  assign advance = data & state.running & ~step_down & ~empty & ~over;
+
+  // A client that is not running holds its first accesses, each with a
+  // request, and then starts once its source is up. The read pointer is
+  // recentred if the last held access found the fill above size / 2 or out
+  // of range, which keeps the compare out of this select.
+  assign behind   = (state.rp[9] ^ step_resync[9]) ? (step_resync[8:0] < state.rp[8:0])
+                                                   : (step_resync[8:0] > state.rp[8:0]);
+  assign start    = step_live & ~state.running & state.held[3] & state.held[2] & ~step_down;
+  assign recentre = (over & state.running) | (start & state.deep);
 
   always_comb begin
-    if (over) begin
+    if (recentre) begin
       rp_next = step_resync;
     end else if (advance) begin
       if (state.rp[8:0] == step_size_last) begin
@@ -415,7 +445,22 @@ module mapper
     end
   end
 
+  // Disabled positions stop the client, and so does an MF without a
+  // position, checked at its record slot
   always_comb begin
+    state_next.seen    = step_live;
+    state_next.deep    = over | behind;
+    state_next.held    = state.held;
+    state_next.running = state.running | start;
+    if (step_live) begin
+      if (~state.running & (state.held != START_ACCESSES)) begin
+        state_next.held = state.held + 4'd1;
+      end
+    end else if (step_word | ~state.seen) begin
+      state_next.held    = 4'd0;
+      state_next.running = 1'b0;
+    end
+
     state_next.rp    = rp_next;
     state_next.epoch = step_epoch;
     if (first) begin
@@ -448,10 +493,10 @@ module mapper
     end else begin
       result_valid   <= step_valid;
       result2_valid  <= result_valid;
-      rq_valid       <= step_valid & step_word;
+      rq_valid       <= step_valid & step_live;
       rq_data        <= step_valid & advance;
-      replace_event  <= step_valid & data & ~advance;
-      overflow_event <= step_valid & over;
+      replace_event  <= step_valid & step_live & data & ~advance;
+      overflow_event <= step_valid & over & state.running;
     end
   end
 
@@ -577,9 +622,12 @@ module mapper
     record_p         <= step_p;
   end
 
-  // Fill from the pointers after this access, lap-aware
+  // Fill from the pointers after this access, lap-aware. A client that is
+  // not running reads as at its set point.
   always_comb begin
-    if (record_last_wp[9] == result_state.rp[9]) begin
+    if (!result_state.running) begin
+      record_fill = {2'b00, record_half_size};
+    end else if (record_last_wp[9] == result_state.rp[9]) begin
       record_fill = {1'b0, record_last_wp[8:0]} - {1'b0, result_state.rp[8:0]};
     end else begin
       record_fill = {1'b0, record_last_wp[8:0]} + {1'b0, record_size} - {1'b0, result_state.rp[8:0]};

@@ -134,7 +134,8 @@
       "+test=txrate",
       "+test=axi",
       "+test=ingress_disable",
-      "+test=tx_reset_fill"
+      "+test=tx_reset_fill",
+      "+test=egress_reenable"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1fs"

@@ -495,7 +495,8 @@
       "+test=axi",
       "+test=interface",
       "+test=ingress_disable",
-      "+test=tx_reset_fill"
+      "+test=tx_reset_fill",
+      "+test=egress_reenable"
     ],
     "timescale": "1ns/1fs"
   },

@@ -272,7 +272,13 @@ clients down and drops the deskew lock. This is not a loss of frame, so
 CNT_LOF and IRQ_STATUS[0] do not count it. After ingress_enable returns to 1
 the deskew locks again, and the ingress aligns and demapping restarts at the
 first MF start after the lock (specification, section 5.2). Writing 0 to
-egress_enable stops its read requests and zeroes its payload words.
+egress_enable stops its read requests and zeroes its payload words. The
+sigma-delta of each egress client still steps at its positions while the
+egress is disabled, so the data positions keep to the Cm announced in the JC
+records. Every egress client stops, and after egress_enable returns to 1 it
+starts again as the specification describes in section 3.4, with
+replacement words at its data positions until its read pointer is
+recentred.
 
 The client fields of ICAL and ECAL are 6 bits wide, and values of 32 and
 above are handled as follows. An ICAL entry that names such a client is

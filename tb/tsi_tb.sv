@@ -2294,6 +2294,7 @@ module tsi_tb;
   `include "tsi_tb_interface.svh"
   `include "tsi_tb_ingress_disable.svh"
   `include "tsi_tb_tx_reset_fill.svh"
+  `include "tsi_tb_egress_reenable.svh"
 
   // ==========================================================================
   // Run
@@ -2374,6 +2375,7 @@ module tsi_tb;
       "interface":       run_interface();
       "ingress_disable": run_ingress_disable();
       "tx_reset_fill":   run_tx_reset_fill();
+      "egress_reenable": run_egress_reenable();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_sweep();

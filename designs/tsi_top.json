@@ -493,7 +493,8 @@
       "+test=errors",
       "+test=txrate",
       "+test=axi",
-      "+test=interface"
+      "+test=interface",
+      "+test=trim_settle"
     ],
     "timescale": "1ns/1fs"
   },

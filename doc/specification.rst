@@ -481,22 +481,47 @@ the slots, eg_frame marks block 0 and MFAS steps once per frame.
 
 The exact OTU4 lane rate (436.7577 MHz) is 5.3 ppm below the nominal one,
 which would fill every tx buffer by about 2,300 lane words a second with an
-open loop. The trim therefore follows the fill of one selected tx buffer.
-Every TRIM_INTERVAL = 4096 cycles it compares eg_tx_fill of the selected
-port with the target (32). Above the target the trim steps down by one,
-below it the trim steps up by one, and at the target it is left unchanged.
-The trim is clamped to the range -8 to +8. One unit moves the slot rate by
-1/12,500 of the core rate, which is 92 ppm of the line rate, so the range
-covers the 5.3 ppm offset with room to spare.
+open loop. The trim therefore follows the fill of one selected tx buffer,
+taken as the lowest eg_tx_fill of the selected port over each TRIM_INTERVAL
+of 4096 cycles. A single sample spreads over about four words, because
+words reach a tx buffer in pairs and its read pointer crosses a
+synchronizer, whereas the lowest fill of an interval varies by about one
+word. At the end of the interval the trim is set to half the difference
+between the target (32) and that lowest fill, rounded down and clamped to
+the range -8 to +8. The table below gives the trim at the reset target.
+
+==================  ==========
+Lowest fill         Trim
+==================  ==========
+16 or less          +8
+29, 30              +1
+31, 32              0
+33, 34              -1
+47 or more          -8
+==================  ==========
+
+One unit moves the slot rate by 1/12,500 of the core rate, which is 92 ppm
+of the line rate, and moves the fill of a tx buffer by 0.16 words per
+interval. The trim is proportional to the fill error, so the fill
+approaches its set point without overshoot, with a time constant of about
+12 intervals, and a pace error of u units is held with the lowest fill
+about 2u words from the target. The full range of 8 units thus keeps the
+lowest fill within 16 words of the target. In steady state the trim is
+within one unit of the value that the clocks need. With every clock nominal
+it settles at 0, and with the tx clocks at the exact OTU4 lane rate it
+dithers between 0 and -1. After the resets the selected buffer starts
+running at a lowest fill of about 35, so the trim is within one unit of 0
+from the second interval end on and reaches 0 within about 14 intervals.
 
 While the selected port's eg_tx_run is low, the trim follows the lowest-
 numbered running port instead, and it returns to the selected port when that
-port runs again. While the port in use is not running, the trim keeps its
-value and does not step. A tx reset of the selected port therefore never
-drives the common pace from a stopped buffer. After its release that port
-clears both pointers of its tx buffers and starts reading when the fill
-reaches TX_START_FILL, which is also the trim target. TRIM_STATUS shows the
-port in use, the hold and the trim.
+port runs again. The lowest fill is taken only over cycles in which the
+port in use runs, and an interval without such a cycle leaves the trim
+unchanged. A tx reset of the selected port therefore never drives the
+common pace from a stopped buffer. After its release that port clears both
+pointers of its tx buffers and starts reading when the fill reaches
+TX_START_FILL, which is also the trim target. TRIM_STATUS shows the port in
+use, the hold and the trim.
 
 6.5 Config bridge
 -----------------

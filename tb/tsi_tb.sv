@@ -2292,6 +2292,7 @@ module tsi_tb;
   endtask
 
   `include "tsi_tb_interface.svh"
+  `include "tsi_tb_trim_settle.svh"
 
   // ==========================================================================
   // Run
@@ -2370,6 +2371,7 @@ module tsi_tb;
       "txrate":          run_txrate();
       "axi":             run_axi();
       "interface":       run_interface();
+      "trim_settle":     run_trim_settle();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_sweep();

@@ -30,9 +30,9 @@ module egress_timing (
   output logic [4:0]      trim
 );
 
-  localparam int         FRAME_LAST    = 1019;
-  localparam logic [4:0] TRIM_UP_LIMIT = 5'sd8;
-  localparam logic [4:0] TRIM_DN_LIMIT = -5'sd8;
+  localparam int                FRAME_LAST    = 1019;
+  localparam logic signed [7:0] TRIM_UP_LIMIT = 8'sd8;
+  localparam logic signed [7:0] TRIM_DN_LIMIT = -8'sd8;
 
   // ==========================================================================
   // Fill and run inputs
@@ -84,28 +84,58 @@ module egress_timing (
   end
 
   // ==========================================================================
-  // Trim step
+  // Lowest fill of the interval
   // ==========================================================================
 
+  // Words reach a tx buffer in pairs and its read pointer crosses a
+  // synchronizer, so a single sample of the fill spreads over about four
+  // words. The lowest fill of an interval varies by about one word.
   logic [11:0] interval;
   logic        interval_end;
+  logic [6:0]  fill_low;
 
   assign interval_end = (interval == 12'hFFF);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       interval <= '0;
-      trim     <= '0;
+      fill_low <= '1;
     end else begin
       interval <= interval + 12'd1;
-      if (!trim_enable) begin
-        trim <= '0;
-      end else if (interval_end && !trim_held) begin
-        if (fill_used > trim_target && trim != TRIM_DN_LIMIT) begin
-          trim <= trim - 5'd1;
-        end else if (fill_used < trim_target && trim != TRIM_UP_LIMIT) begin
-          trim <= trim + 5'd1;
-        end
+      if (trim_held || interval_end) begin
+        fill_low <= '1;
+      end else if (fill_used < fill_low) begin
+        fill_low <= fill_used;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Trim
+  // ==========================================================================
+
+  // The trim is set to half the fill error, rounded down, and not stepped
+  // by its sign. The fill already integrates the pace, so a stepped trim
+  // would form an undamped double integrator.
+  logic signed [8:0] fill_error;
+  logic signed [7:0] trim_wanted;
+
+  assign fill_error  = $signed({2'd0, trim_target}) - $signed({2'd0, fill_low});
+  assign trim_wanted = fill_error[8:1];
+
+  // A fill_low of all ones holds no running sample of this interval
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trim <= '0;
+    end else if (!trim_enable) begin
+      trim <= '0;
+    end else if (interval_end && !trim_held && fill_low != '1) begin
+      if (trim_wanted > TRIM_UP_LIMIT) begin
+        trim <= TRIM_UP_LIMIT[4:0];
+      end else if (trim_wanted < TRIM_DN_LIMIT) begin
+        trim <= TRIM_DN_LIMIT[4:0];
+      end else begin
+        trim <= trim_wanted[4:0];
       end
     end
   end

@@ -2295,6 +2295,7 @@ module tsi_tb;
   `include "tsi_tb_ingress_disable.svh"
   `include "tsi_tb_tx_reset_fill.svh"
   `include "tsi_tb_egress_reenable.svh"
+  `include "tsi_tb_trim_settle.svh"
 
   // ==========================================================================
   // Run
@@ -2376,6 +2377,7 @@ module tsi_tb;
       "ingress_disable": run_ingress_disable();
       "tx_reset_fill":   run_tx_reset_fill();
       "egress_reenable": run_egress_reenable();
+      "trim_settle":     run_trim_settle();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_sweep();

@@ -497,7 +497,8 @@
       "+test=ingress_disable",
       "+test=tx_reset_fill",
       "+test=egress_reenable",
-      "+test=trim_settle"
+      "+test=trim_settle",
+      "+test=lap"
     ],
     "timescale": "1ns/1fs"
   },

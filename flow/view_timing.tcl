@@ -26,6 +26,16 @@ close $output
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
+# Data inputs at the slew that the top delivers to them. At no input
+# transition the views read the configuration bus at least 41.6 ps better
+# than flat timing did (top 19 with port 11), since the input hold cells
+# slow down behind the top's long nets.
+if {[info exists view_input_slew_ps] && [dict exists $view_input_slew_ps $corner]} {
+  dict for {name slew} [dict get $view_input_slew_ps $corner] {
+    set_input_transition $slew [get_ports $name]
+  }
+}
+
 # The view serves both modes of the top, so scan clocks keep their arcs
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]

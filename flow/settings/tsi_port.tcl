@@ -103,6 +103,11 @@ set view_clock_latency_ps {
   tx_clk    350
 }
 
+# Slew at each data input in the top, by corner (make input-slew)
+if {[file exists flow/settings/tsi_port_input_slew.tcl]} {
+  source flow/settings/tsi_port_input_slew.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------

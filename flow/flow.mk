@@ -158,7 +158,8 @@ $(BUILD_DIR)/$(LEVEL)_%.lib: flow/views.tcl $(BUILD_DIR)/final.odb
 # views (flow/view_timing.tcl); the settings file is generated and committed
 INPUT_SLEW_DB ?= $(BUILD_ROOT)/tsi_top/route.odb
 .PHONY: input-slew
-input-slew: $(INPUT_SLEW_DB)
+input-slew:
+	test -f $(INPUT_SLEW_DB)
 	for corner in SS TT FF ; do \
 	  CORNER=$$corner DATABASE=$(INPUT_SLEW_DB) SPEF=$(BUILD_ROOT)/tsi_top/input_slew.spef \
 	    OUT=$(BUILD_ROOT)/tsi_top/input_slew_$$corner.tcl LEVEL=tsi_top BUILD_DIR=$(BUILD_ROOT)/tsi_top \

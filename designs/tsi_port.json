@@ -135,7 +135,8 @@
       "+test=axi",
       "+test=ingress_disable",
       "+test=tx_reset_fill",
-      "+test=egress_reenable"
+      "+test=egress_reenable",
+      "+test=lap"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1fs"

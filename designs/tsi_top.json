@@ -496,7 +496,8 @@
       "+test=interface",
       "+test=ingress_disable",
       "+test=tx_reset_fill",
-      "+test=egress_reenable"
+      "+test=egress_reenable",
+      "+test=lap"
     ],
     "timescale": "1ns/1fs"
   },

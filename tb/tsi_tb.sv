@@ -508,6 +508,20 @@ module tsi_tb;
     return n * SUBSLOT_WORDS;
   endfunction
 
+  // Region sizes R(n) of the specification's bank table. A size between two
+  // rows takes the larger row.
+  function automatic int region_words(input int n);
+    int rows  [6] = '{1, 2, 4, 8, 16, 32};
+    int words [6] = '{12, 16, 22, 30, 52, 88};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      if (n <= rows[i]) begin
+        return words[i];
+      end
+    end
+    return words[5];
+  endfunction
+
   function automatic int random_cm(input int n, input int low_percent, input int high_percent);
     return (server_words(n) * (low_percent + int'($urandom_range(high_percent - low_percent)))) / 100;
   endfunction
@@ -1233,11 +1247,11 @@ module tsi_tb;
     set_line_rates();
     set_lane_skew(1, 2720);
     set_lane_skew(4, 1000);
-    add_ingress_client(1, 2, 4, random_cm(4, 70, 95), 16);
-    add_ingress_client(1, 3, 2, random_cm(2, 70, 95), 12);
-    add_ingress_client(1, 5, 8, random_cm(8, 70, 95), 20);
-    add_ingress_client(1, 7, 8, random_cm(8, 70, 95), 20);
-    add_ingress_client(4, 1, 8, random_cm(8, 70, 95), 28);
+    add_ingress_client(1, 2, 4, random_cm(4, 70, 95), region_words(4));
+    add_ingress_client(1, 3, 2, random_cm(2, 70, 95), region_words(2));
+    add_ingress_client(1, 5, 8, random_cm(8, 70, 95), region_words(8));
+    add_ingress_client(1, 7, 8, random_cm(8, 70, 95), region_words(8));
+    add_ingress_client(4, 1, 8, random_cm(8, 70, 95), region_words(8));
     add_egress_client(0, 16, 1, 2);
     add_egress_client(0, 17, 1, 3);
     add_egress_client(0, 18, 1, 5);
@@ -1322,10 +1336,10 @@ module tsi_tb;
     set_lane_skew(1, 2000);
     set_lane_skew(2, 2000);
     set_lane_skew(7, 2000);
-    add_ingress_client(1, 5, 1, random_cm(1, 70, 95), 9);
-    add_ingress_client(1, 6, 1, random_cm(1, 70, 95), 9);
-    add_ingress_client(2, 4, 1, random_cm(1, 70, 95), 9);
-    add_ingress_client(7, 1, 2, random_cm(2, 70, 95), 10);
+    add_ingress_client(1, 5, 1, random_cm(1, 70, 95), region_words(1));
+    add_ingress_client(1, 6, 1, random_cm(1, 70, 95), region_words(1));
+    add_ingress_client(2, 4, 1, random_cm(1, 70, 95), region_words(1));
+    add_ingress_client(7, 1, 2, random_cm(2, 70, 95), region_words(2));
     void'(place_ingress(1, 0, 5, -1, 20));
     void'(place_ingress(1, 0, 6, -1, 40));
     void'(place_ingress(2, 1, 4, -1, 7));
@@ -1479,7 +1493,7 @@ module tsi_tb;
     /*verilator unroll_disable*/
     for (int i = 0; i < 26; i++) begin
       if (n[i] > 0) begin
-        add_ingress_client(2, i, n[i], random_cm(n[i], 70, 98), 3 * n[i] + 10);
+        add_ingress_client(2, i, n[i], random_cm(n[i], 70, 98), region_words(n[i]));
         add_egress_client(1, 16 + i, 2, i);
       end
     end
@@ -1507,7 +1521,7 @@ module tsi_tb;
     source_replay[6] = 1'b1;
     /*verilator unroll_disable*/
     for (int i = 0; i < MODEL_CLIENTS; i++) begin
-      add_ingress_client(6, MODEL_ID[i], MODEL_N[i], MODEL_CM[i], 2 * MODEL_N[i] + 12);
+      add_ingress_client(6, MODEL_ID[i], MODEL_N[i], MODEL_CM[i], region_words(MODEL_N[i]));
       add_egress_client(7, 16 + i, 6, MODEL_ID[i]);
       /*verilator unroll_disable*/
       for (int s = 0; s < SUBSLOTS; s++) begin
@@ -1578,10 +1592,10 @@ module tsi_tb;
     set_lane_skew(3, 2720);
     set_lane_skew(0, 2000);
     set_lane_skew(5, 1000);
-    add_ingress_client(3, 9, 4, random_cm(4, 70, 90), 14);
-    add_ingress_client(3, 12, 2, random_cm(2, 70, 90), 12);
-    add_ingress_client(0, 20, 8, random_cm(8, 70, 95), 18);
-    add_ingress_client(5, 1, 4, random_cm(4, 70, 95), 14);
+    add_ingress_client(3, 9, 4, random_cm(4, 70, 90), region_words(4));
+    add_ingress_client(3, 12, 2, random_cm(2, 70, 90), region_words(2));
+    add_ingress_client(0, 20, 8, random_cm(8, 70, 95), region_words(8));
+    add_ingress_client(5, 1, 4, random_cm(4, 70, 95), region_words(4));
     void'(place_ingress(3, 0, 9, -1, 0));
     void'(place_ingress(3, 0, 12, -1, 0));
     void'(place_ingress(0, 0, 20, -1, 0));
@@ -2295,6 +2309,7 @@ module tsi_tb;
   `include "tsi_tb_ingress_disable.svh"
   `include "tsi_tb_tx_reset_fill.svh"
   `include "tsi_tb_egress_reenable.svh"
+  `include "tsi_tb_lap.svh"
 
   // ==========================================================================
   // Run
@@ -2376,6 +2391,7 @@ module tsi_tb;
       "ingress_disable": run_ingress_disable();
       "tx_reset_fill":   run_tx_reset_fill();
       "egress_reenable": run_egress_reenable();
+      "lap":             run_lap();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_sweep();

@@ -16,7 +16,7 @@
 
     set_line_rates();
     set_lane_skew(0, 2720);
-    add_ingress_client(0, DISABLE_CLIENT, 4, random_cm(4, 70, 95), 14);
+    add_ingress_client(0, DISABLE_CLIENT, 4, random_cm(4, 70, 95), region_words(4));
     void'(place_ingress(0, 0, DISABLE_CLIENT, -1, 0));
     add_egress_client(1, 6, 0, DISABLE_CLIENT);
     void'(place_egress(1, 0, 6, 0, DISABLE_CLIENT, -1, 0));

@@ -130,6 +130,8 @@ package tsi_tb_pkg;
   longint      stream_words  [PORTS][SUBSLOTS];        // client words delivered
   longint      stream_zeros  [PORTS][SUBSLOTS];        // replacement words at data positions
   logic [15:0] stream_tag    [PORTS][SUBSLOTS];
+  longint      stream_skips  [PORTS][SUBSLOTS];        // forward jumps in a stream
+  longint      stream_skip_most [PORTS][SUBSLOTS];     // words passed over by the longest jump
   int          tag_port      [PORTS];                  // port number carried in the tags of this bank
 
   // Reference model case

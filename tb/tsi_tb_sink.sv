@@ -114,6 +114,10 @@ module tsi_tb_sink
       fail($sformatf("port %0d client %0d: stale or repeated word %0d after %0d", port, client, seq,
                      stream_highest[client]));
     end else if (stream_started[client] && seq != stream_last[client] + 1) begin
+      stream_skips[port][client]++;
+      if (longint'(seq - stream_last[client] - 1) > stream_skip_most[port][client]) begin
+        stream_skip_most[port][client] = longint'(seq - stream_last[client] - 1);
+      end
       if (!loose) begin
         lost_words += longint'(seq - stream_last[client] - 1);
         fail($sformatf("port %0d client %0d: lost %0d words after %0d (%0d words and %0d replacements so far, Cm %0d)", port,

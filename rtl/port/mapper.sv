@@ -281,6 +281,10 @@ module mapper
   logic [7:0]         fetch_half_size;
   logic [9:0]         fetch_behind;
   logic [9:0]         fetch_resync;
+  logic [4:0]         fetch_margin;
+  logic [9:0]         fetch_near;
+  logic [9:0]         fetch_near_less;
+  logic [9:0]         fetch_limit;
   context_t           fetch_context;
   logic               hit_step;
   logic               hit_result;
@@ -303,6 +307,7 @@ module mapper
   logic [9:0]         step_last_wp;
   logic               step_down;
   logic [9:0]         step_resync;
+  logic [9:0]         step_limit;
   context_t           step_context;
   logic [3:0]         step_select;
 
@@ -323,6 +328,23 @@ module mapper
       fetch_resync = {~fetch_entry.last_wp[9], fetch_entry.last_wp[8:0] + fetch_entry.size - {1'b0, fetch_half_size}};
     end else begin
       fetch_resync = {fetch_entry.last_wp[9], fetch_behind[8:0]};
+    end
+  end
+
+  // Lap margin M = (P >> 10) + (P >> 11) + 2 covers the words that the
+  // writer can add while last_wp is in flight, which grows with the client's
+  // rate and with the row gaps in which it makes no request. A fill above
+  // size - M is taken as a lap. The limit is the read pointer at that fill,
+  // last_wp - size + M, lap-aware.
+  assign fetch_margin    = 5'(fetch_p[13:10]) + 5'(fetch_p[13:11]) + 5'd2;
+  assign fetch_near      = {1'b0, fetch_entry.last_wp[8:0]} + {5'd0, fetch_margin};
+  assign fetch_near_less = fetch_near - {1'b0, fetch_entry.size};
+
+  always_comb begin
+    if (fetch_near_less[9]) begin
+      fetch_limit = {~fetch_entry.last_wp[9], fetch_near[8:0]};
+    end else begin
+      fetch_limit = {fetch_entry.last_wp[9], fetch_near_less[8:0]};
     end
   end
 
@@ -367,6 +389,7 @@ module mapper
     step_last_wp   <= fetch_entry.last_wp;
     step_down      <= fetch_entry.down | ~fetch_live;
     step_resync    <= fetch_resync;
+    step_limit     <= fetch_limit;
     step_context   <= fetch_context;
     step_select[0] <= hit_step;
     step_select[1] <= ~hit_step & hit_result;
@@ -388,6 +411,8 @@ module mapper
   logic [13:0]        first_acc;
   logic               data;
   logic               empty;
+  logic               outside;
+  logic               crowded;
   logic               over;
   logic               behind;
   logic               recentre;
@@ -415,11 +440,14 @@ module mapper
 
   assign data = step_word & (first ? first_data : above);
 
-  // Read pointer. A fill outside 0..size resyncs the pointer and sends a
-  // replacement word in that position.
+  // Read pointer. A fill outside 0..size - M resyncs the pointer and sends
+  // a replacement word in that position.
   assign empty   = state.rp == step_last_wp;
-  assign over    = (state.rp[9] ^ step_last_wp[9]) ? (step_last_wp[8:0] > state.rp[8:0])
+  assign outside = (state.rp[9] ^ step_last_wp[9]) ? (step_last_wp[8:0] > state.rp[8:0])
                                                    : (step_last_wp[8:0] < state.rp[8:0]);
+  assign crowded = (state.rp[9] ^ step_limit[9]) ? (step_limit[8:0] < state.rp[8:0])
+                                                 : (step_limit[8:0] > state.rp[8:0]);
+  assign over    = outside | crowded;
   assign advance = data & state.running & ~step_down & ~empty & ~over;
 
   // A client that is not running holds its first accesses, each with a

@@ -25,10 +25,22 @@ PPM_CASES        = (+20e-6, -20e-6)
 FRACTIONS        = (-0.5, +0.5)
 ALLOCATIONS      = (("spread", "spread"), ("consecutive", "consecutive"),
                     ("spread", "consecutive"), ("consecutive", "spread"))
-CNOM_BELOW_P     = 3
+CNOM_BELOW_P     = 4
 WARMUP_MF        = 8
 MEASURE_MF       = 24
 TOTAL_MF         = WARMUP_MF + MEASURE_MF
+
+# Egress pace trim per MF, in units of PACE_NUM (92 ppm of the line rate):
+# one unit fast, one unit slow, and a square wave of four MF each way
+TRIM_CASES       = ("fast", "slow", "square")
+
+# Client start: the MF in which it starts, the MFs followed after it, and
+# the fill at its last held position as a share of size / 2. A fill above
+# size / 2 is recentred to size / 2, so 1.0 also covers that case.
+START_MF         = 3
+START_FOLLOW_MF  = 16
+START_FILLS      = (0.0, 0.5, 1.0)
+START_POINTS     = (0.1, 0.6)
 
 # Cycles per four ingress blocks at nominal line rate
 GROUP_CYCLES     = 4000.0 / tsi.LINE_BLOCKS_PER_KCYCLE
@@ -42,18 +54,41 @@ WRITE_COMMIT     = 1
 QUICK_PHASES     = 4
 
 # R(n) at CLIENTS = 32 with spread allocations, from the full run
-STATED_REGION    = {1: 9, 2: 11, 4: 13, 8: 17, 16: 27, 32: 49}
+STATED_REGION    = {1: 11, 2: 13, 4: 17, 8: 27, 16: 49, 32: 89}
+
+# MF, counted from the one in which a client starts, from which its words
+# are carried without loss in a region of R(n)
+STATED_START     = 7
 
 ROW_CYCLES       = tsi.ROW_WORDS * 1000.0 / tsi.LINE_BLOCKS_PER_KCYCLE
 GOLDEN           = (math.sqrt(5) - 1) / 2
 
 
-def slot_cycles(multiframes):
-    slots = np.arange(multiframes * tsi.MF_BLOCKS, dtype=np.int64)
-    return ((slots + 1) * tsi.PACE_DEN + tsi.PACE_NUM - 1) // tsi.PACE_NUM
+def trim_profile(case, multiframes):
+    mfs = np.arange(multiframes)
+    if case == "fast":
+        return np.ones(multiframes, dtype=np.int64)
+    if case == "slow":
+        return -np.ones(multiframes, dtype=np.int64)
+    if case == "square":
+        return np.where((mfs // 4) % 2 == 0, 1, -1).astype(np.int64)
+    return np.zeros(multiframes, dtype=np.int64)
 
 
-SLOT_CYCLE = slot_cycles(TOTAL_MF)
+# Cycle of every egress slot. The accumulator carries over from one MF to
+# the next while the trim changes only at MF starts.
+@lru_cache(maxsize=None)
+def slot_cycles(case, multiframes):
+    within = np.arange(1, tsi.MF_BLOCKS + 1, dtype=np.int64) * tsi.PACE_DEN
+    cycles = []
+    base, accumulator = 0, 0
+    for trim in trim_profile(case, multiframes):
+        pace = tsi.PACE_NUM + int(trim)
+        ends = (within - accumulator + pace - 1) // pace
+        cycles.append(base + ends)
+        accumulator += int(ends[-1]) * pace - tsi.MF_BLOCKS * tsi.PACE_DEN
+        base += int(ends[-1])
+    return np.concatenate(cycles)
 
 
 def subslot_counts(clients):
@@ -97,8 +132,9 @@ def far_cm(mfs, cnom, p, fraction):
     return np.clip(cm, 0, p - 1).astype(np.int64)
 
 
+# Rounded down, also before cycle 0, so that no two writes share a cycle
 def ingress_cycle(blocks, phase, group):
-    return (phase + np.ceil((blocks // 4) * group) + blocks % 4).astype(np.int64) + INGRESS_LATENCY
+    return np.floor(phase + np.ceil((blocks // 4) * group) + blocks % 4).astype(np.int64) + INGRESS_LATENCY
 
 
 # Counts events at or before each cycle: a table for dense event lists,
@@ -118,68 +154,93 @@ def case_phase(k, phases):
     return (k * tsi.MF_FRAMES * tsi.ROWS // phases + (k * GOLDEN) % 1.0) * ROW_CYCLES
 
 # =============================================================================
-# Event model of one client region
+# Far end and egress timing of one client
 # =============================================================================
 
-# Fill is kept relative to the controller's set point (size >> 1), so the
-# result holds for every region size as long as the region neither
-# overflows nor runs empty. Returns the highest true fill after a bank
-# write and the lowest fill the mapper sees at a data position.
-def simulate(n, allocation, ingress_first, egress_first, client, phase, ppm, cnom, fraction):
+def far_writes(n, allocation, ingress_first, phase, ppm, cnom, fraction, last_cycle):
     p = tsi.server_words(n, CLIENTS)
     ingress_blocks = position_blocks(n, allocation[0], ingress_first)
-    egress_blocks = position_blocks(n, allocation[1], egress_first)
-
-    # ingress writes at the far end's data positions
     group = GROUP_CYCLES / (1.0 + ppm)
     far_mf_cycles = tsi.MF_BLOCKS / 4 * group
     first_mf = -int(phase // far_mf_cycles) - 2
-    last_mf = int((SLOT_CYCLE[-1] - phase) // far_mf_cycles) + 2
+    last_mf = int((last_cycle - phase) // far_mf_cycles) + 2
     mfs = np.arange(first_mf, last_mf + 1, dtype=np.int64)
     mask = np.stack([data_mask(p, int(cm)) for cm in far_cm(mfs, cnom, p, fraction)])
     blocks = (mfs[:, None] * tsi.MF_BLOCKS + ingress_blocks[None, :])[mask]
-    write_cycle = ingress_cycle(blocks, phase, group)
-    horizon = int(SLOT_CYCLE[-1]) + 2
+    return ingress_cycle(blocks, phase, group)
+
+
+# Every egress position issues a request, so the write pointer that an
+# access sees depends on the timing alone: the one returned for the latest
+# request at least VIEW_DELAY cycles before it.
+def seen_pointer(request_cycle, written):
+    requested = counter(request_cycle, int(request_cycle[-1]) + 2)
+
+    def at(cycles):
+        latest = requested(np.maximum(cycles - VIEW_DELAY, 0)) - 1
+        return np.where(latest >= 0, written(request_cycle[np.maximum(latest, 0)]), 0)
+    return at
+
+# =============================================================================
+# Event model of one client region in steady state
+# =============================================================================
+
+# Fill is kept relative to the controller's set point (size >> 1), so the
+# result holds for every region size as long as the region neither trips
+# the lap margin nor runs empty. Returns the highest true fill after a bank
+# write, the lowest fill the mapper sees at a data position, the highest it
+# sees at any access, the largest pointer age in words at a read, and the
+# range of Cm.
+def simulate(n, allocation, ingress_first, egress_first, client, phase, ppm, cnom, fraction, trim):
+    p = tsi.server_words(n, CLIENTS)
+    slot_cycle = slot_cycles(trim, TOTAL_MF)
+    egress_blocks = position_blocks(n, allocation[1], egress_first)
+    horizon = int(slot_cycle[-1]) + 2
 
     # Writes up to cycle 0 form the starting fill, which is the set point.
+    write_cycle = far_writes(n, allocation, ingress_first, phase, ppm, cnom, fraction, slot_cycle[-1])
     written = counter(write_cycle, horizon)
 
-    # egress mapper, one multiframe at a time
+    mfs = np.arange(TOTAL_MF, dtype=np.int64)
+    request_cycle = slot_cycle[(mfs[:, None] * tsi.MF_BLOCKS + egress_blocks[None, :]).ravel()]
+    seen = seen_pointer(request_cycle, written)
     jc_block = (client // 4) * tsi.FRAME_BLOCKS + (client % 4) * tsi.ROW_WORDS
-    request_cycles = []
+    jc_cycle = slot_cycle[mfs * tsi.MF_BLOCKS + jc_block]
+    jc_seen = seen(jc_cycle)
+
+    # egress mapper, one multiframe at a time
     read_cycles = []
+    jc_fill = []
     reads_before = 0
     cm = cnom
     cm_used = []
     for mf in range(TOTAL_MF):
         cm_used.append(cm)
-        requests = SLOT_CYCLE[mf * tsi.MF_BLOCKS + egress_blocks]
+        requests = request_cycle[mf * egress_blocks.size:(mf + 1) * egress_blocks.size]
         reads = requests[data_mask(p, cm)]
-        request_cycles.append(requests)
         read_cycles.append(reads)
 
         # Cm for the next multiframe at the JC slot
-        jc_cycle = SLOT_CYCLE[mf * tsi.MF_BLOCKS + jc_block]
-        seen = requests[requests <= jc_cycle - VIEW_DELAY]
-        if seen.size == 0 and mf > 0:
-            seen = request_cycles[-2]
-        last_wp = written(seen[-1]) if seen.size else 0
-        read_pointer = reads_before + np.searchsorted(reads, jc_cycle, "right")
-        cm = tsi.cm_next(cnom, int(last_wp - read_pointer), 0, p)
+        fill = int(jc_seen[mf] - reads_before - np.searchsorted(reads, jc_cycle[mf], "right"))
+        jc_fill.append(fill)
+        cm = tsi.cm_next(cnom, fill, 0, p)
         reads_before += reads.size
 
-    request_cycle = np.concatenate(request_cycles)
     read_cycle = np.concatenate(read_cycles)
-    start = SLOT_CYCLE[WARMUP_MF * tsi.MF_BLOCKS]
-    end = SLOT_CYCLE[-1]
+    start = slot_cycle[WARMUP_MF * tsi.MF_BLOCKS]
+    end = slot_cycle[-1]
 
-    # fill seen by the mapper at each data position
-    requested = counter(request_cycle, horizon)
+    # fill seen by the mapper at each data position and at every access
     first_read = np.searchsorted(read_cycle, start, "left")
     index = np.arange(first_read, read_cycle.size)
-    latest = requested(read_cycle[index] - VIEW_DELAY) - 1
-    last_wp = np.where(latest >= 0, written(request_cycle[np.maximum(latest, 0)]), 0)
-    seen_fill = last_wp - index
+    seen_fill = seen(read_cycle[index]) - index
+    first_request = np.searchsorted(request_cycle, start, "left")
+    accesses = request_cycle[first_request:]
+    access_fill = seen(accesses) - np.searchsorted(read_cycle, accesses, "left")
+    access_high = max(int(access_fill.max()), max(jc_fill[WARMUP_MF:]))
+
+    # pointer age: words the bank holds at a read beyond the seen last_wp
+    age = written(read_cycle[index] + WRITE_COMMIT - READ_ACCESS - 1) - index - seen_fill
 
     # true fill after each bank write
     read = counter(read_cycle, horizon)
@@ -190,16 +251,106 @@ def simulate(n, allocation, ingress_first, egress_first, client, phase, ppm, cno
     true_fill = count - done
 
     measured = cm_used[WARMUP_MF:]
-    return int(true_fill.max()), int(seen_fill.min()), min(measured), max(measured)
+    return (int(true_fill.max()), int(seen_fill.min()), access_high, int(age.max()),
+            min(measured), max(measured))
+
+# =============================================================================
+# Client start in a region of a given size
+# =============================================================================
+
+# The client holds until a position at START_POINTS of MF START_MF and then
+# runs from the given seen fill. Records before its start carry Cnom. At
+# every access a fill above size - M or below 0 recentres the read pointer
+# half a region behind last_wp, and a data position that finds the region
+# empty or lapped gets a replacement word. Returns per MF from the start's
+# MF: laps taken, replacement words, and the highest and lowest fill seen.
+def start_run(n, allocation, ingress_first, egress_first, client, phase, ppm, cnom, fraction, trim,
+              size, start_fill, start_point):
+    p = tsi.server_words(n, CLIENTS)
+    total = START_MF + START_FOLLOW_MF
+    slot_cycle = slot_cycles(trim, total)
+    egress_blocks = position_blocks(n, allocation[1], egress_first)
+    horizon = int(slot_cycle[-1]) + 2
+    write_cycle = far_writes(n, allocation, ingress_first, phase, ppm, cnom, fraction, slot_cycle[-1])
+    written = counter(write_cycle, horizon)
+
+    mfs = np.arange(total, dtype=np.int64)
+    request_cycle = slot_cycle[(mfs[:, None] * tsi.MF_BLOCKS + egress_blocks[None, :]).ravel()]
+    seen = seen_pointer(request_cycle, written)
+    jc_block = (client // 4) * tsi.FRAME_BLOCKS + (client % 4) * tsi.ROW_WORDS
+
+    half = size >> 1
+    limit = size - tsi.lap_margin(p)
+    start_cycle = slot_cycle[START_MF * tsi.MF_BLOCKS + int(start_point * tsi.MF_BLOCKS)]
+    rp = None
+    cm = cnom
+    rows = []
+    for mf in range(START_MF, total):
+        positions = request_cycle[mf * egress_blocks.size:(mf + 1) * egress_blocks.size]
+        jc = slot_cycle[mf * tsi.MF_BLOCKS + jc_block]
+        cycles = np.concatenate((positions, [jc]))
+        order = np.argsort(cycles, kind="stable")
+        cycles = cycles[order]
+        is_jc = order == positions.size
+        is_data = np.concatenate((data_mask(p, cm), [False]))[order]
+        pointer = seen(cycles)
+        laps, replaced, high, low = 0, 0, -10**9, 10**9
+        i = 0
+        while i < cycles.size:
+            if rp is None:
+                if cycles[i] < start_cycle:
+                    if is_jc[i]:
+                        cm = cnom
+                    i += 1
+                    continue
+                rp = int(pointer[i]) - start_fill
+
+            # vector step up to the next lap or empty data position
+            chunk = slice(i, min(i + 512, cycles.size))
+            data = is_data[chunk]
+            before = rp + np.concatenate(([0], np.cumsum(data)[:-1]))
+            fill = pointer[chunk] - before
+            bad = (fill > limit) | (fill < 0) | (data & (fill == 0))
+            stop = int(np.argmax(bad)) if bad.any() else data.size
+            if stop:
+                high = max(high, int(fill[:stop].max()))
+                if data[:stop].any():
+                    low = min(low, int(fill[:stop][data[:stop]].min()))
+                rp += int(data[:stop].sum())
+                jc_hit = np.flatnonzero(is_jc[chunk][:stop])
+                if jc_hit.size:
+                    cm = tsi.cm_next(cnom, int(fill[jc_hit[0]]), size, p)
+            if stop == data.size:
+                i = chunk.stop
+                continue
+
+            # the access that stops the step
+            j = i + stop
+            value = int(fill[stop])
+            high = max(high, value)
+            if value > limit or value < 0:
+                laps += 1
+                rp = int(pointer[j]) - half
+                value = half
+            if is_data[j]:
+                replaced += 1
+                low = min(low, value)
+            if is_jc[j]:
+                cm = tsi.cm_next(cnom, value, size, p)
+            i = j + 1
+        rows.append((laps, replaced, high, low))
+    return rows
 
 # =============================================================================
 # Plain cycle loop of the same region
 # =============================================================================
 
-def cycle_model(n, allocation, ingress_first, egress_first, client, phase, ppm, cnom, fraction):
+def cycle_model(n, allocation, ingress_first, egress_first, client, phase, ppm, cnom, fraction, trim):
     p = tsi.server_words(n, CLIENTS)
     group = GROUP_CYCLES / (1.0 + ppm)
     far_mf_cycles = tsi.MF_BLOCKS / 4 * group
+    slot_cycle = slot_cycles(trim, TOTAL_MF)
+    paces = tsi.PACE_NUM + trim_profile(trim, TOTAL_MF)
 
     # far-end mapper, word by word
     arrivals = set()
@@ -210,14 +361,14 @@ def cycle_model(n, allocation, ingress_first, egress_first, client, phase, ppm, 
         for block in ingress_blocks:
             if far.step():
                 g = mf * tsi.MF_BLOCKS + block
-                cycle = int(phase + math.ceil((g // 4) * group) + g % 4) + INGRESS_LATENCY
+                cycle = math.floor(phase + math.ceil((g // 4) * group) + g % 4) + INGRESS_LATENCY
                 if cycle > 0:
                     arrivals.add(cycle)
 
     egress_blocks = set(position_blocks(n, allocation[1], egress_first).tolist())
     jc_block = (client // 4) * tsi.FRAME_BLOCKS + (client % 4) * tsi.ROW_WORDS
-    start = int(SLOT_CYCLE[WARMUP_MF * tsi.MF_BLOCKS])
-    end = int(SLOT_CYCLE[-1])
+    start = int(slot_cycle[WARMUP_MF * tsi.MF_BLOCKS])
+    end = int(slot_cycle[-1])
 
     writes = 0
     reads = 0
@@ -229,7 +380,7 @@ def cycle_model(n, allocation, ingress_first, egress_first, client, phase, ppm, 
     slot = 0
     cm = cnom
     context = None
-    high, low = -10**9, 10**9
+    high, low, seen_high = -10**9, 10**9, -10**9
     for cycle in range(1, end + 1):
         # bank write at the pins
         if cycle in arrivals:
@@ -244,8 +395,8 @@ def cycle_model(n, allocation, ingress_first, egress_first, client, phase, ppm, 
         while views and views[0][0] <= cycle:
             last_wp = views.popleft()[1]
 
-        # egress slot
-        accumulator += tsi.PACE_NUM
+        # egress slot, at the pace of its MF
+        accumulator += int(paces[min(slot // tsi.MF_BLOCKS, TOTAL_MF - 1)])
         if accumulator < tsi.PACE_DEN:
             continue
         accumulator -= tsi.PACE_DEN
@@ -255,74 +406,115 @@ def cycle_model(n, allocation, ingress_first, egress_first, client, phase, ppm, 
             context = tsi.GmpContext(p, cm)
         if block == jc_block:
             cm = tsi.cm_next(cnom, last_wp - reads, 0, p)
+            if cycle >= start:
+                seen_high = max(seen_high, last_wp - reads)
         if block in egress_blocks:
             views.append((cycle + VIEW_DELAY, writes))
+            if cycle >= start:
+                seen_high = max(seen_high, last_wp - reads)
             if context.step():
                 if cycle >= start:
                     low = min(low, last_wp - reads)
                 reads += 1
                 accesses.append(cycle + READ_ACCESS)
-    return high, low
+    return high, low, seen_high
 
 # =============================================================================
 # Sweep
 # =============================================================================
 
-def region_for(fill_high, fill_low):
+# Smallest region whose mapper never sees it empty at a data position, never
+# sees a fill above size - M, and whose writer never overwrites an unread
+# word, all about the set point size >> 1
+def region_for(n, fill_high, fill_low, seen_high):
+    margin = tsi.lap_margin(tsi.server_words(n, CLIENTS))
     size = 1
-    while (size >> 1) + fill_low < 1 or size - (size >> 1) < fill_high:
+    while ((size >> 1) + fill_low < 1 or size - (size >> 1) < fill_high
+           or size - margin - (size >> 1) < seen_high):
         size += 1
     return size
 
 
-def sweep(n, allocations, phases):
+def case_arguments(n, allocation, k, phases, ppm, fraction, trim):
+    span_in = CLIENTS // n if allocation[0] == "spread" else CLIENTS
+    span_out = CLIENTS // n if allocation[1] == "spread" else CLIENTS
     p = tsi.server_words(n, CLIENTS)
-    cnom = p - CNOM_BELOW_P
-    high, low, swing = -10**9, 10**9, 0
+    return (n, allocation, (7 * k) % span_in, (13 * k + 3) % span_out, (29 * k + 5) % CLIENTS,
+            case_phase(k, phases), ppm, p - CNOM_BELOW_P, fraction, trim)
+
+
+def case_name(allocation, k, ppm, fraction, trim):
+    return "%s/%s k=%d ppm=%+d fraction=%+.1f trim %s" % (
+        allocation[0], allocation[1], k, round(ppm * 1e6), fraction, trim)
+
+
+def sweep(n, allocations, phases, trims=TRIM_CASES):
+    high, low, seen_high, age, swing = -10**9, 10**9, -10**9, 0, 0
     worst = {}
     for allocation in allocations:
-        span_in = CLIENTS // n if allocation[0] == "spread" else CLIENTS
-        span_out = CLIENTS // n if allocation[1] == "spread" else CLIENTS
         for k in range(phases):
-            phase = case_phase(k, phases)
-            client = (29 * k + 5) % CLIENTS
             for ppm in PPM_CASES:
                 for fraction in FRACTIONS:
-                    peak, empty, cm_low, cm_high = simulate(
-                        n, allocation, (7 * k) % span_in, (13 * k + 3) % span_out,
-                        client, phase, ppm, cnom, fraction)
-                    case = "%s/%s k=%d ppm=%+d fraction=%+.1f" % (
-                        allocation[0], allocation[1], k, round(ppm * 1e6), fraction)
-                    if peak > high:
-                        high, worst["peak"] = peak, case
-                    if empty < low:
-                        low, worst["empty"] = empty, case
-                    swing = max(swing, cm_high - cm_low)
-    return high, low, swing, worst
+                    for trim in trims:
+                        peak, empty, crowd, lag, cm_low, cm_high = simulate(
+                            *case_arguments(n, allocation, k, phases, ppm, fraction, trim))
+                        case = case_name(allocation, k, ppm, fraction, trim)
+                        if peak > high:
+                            high, worst["peak"] = peak, case
+                        if empty < low:
+                            low, worst["empty"] = empty, case
+                        if crowd > seen_high:
+                            seen_high, worst["seen"] = crowd, case
+                        age = max(age, lag)
+                        swing = max(swing, cm_high - cm_low)
+    return high, low, seen_high, age, swing, worst
+
+
+# Starts of a client of n sub-slots in a region of the given size. Returns
+# the first MF, counted from the start's MF, from which no case takes a lap
+# or sends a replacement word, the MFs in which laps were taken, and the
+# worst case.
+def start_sweep(n, size, phases, steps=None, trims=TRIM_CASES, fills=START_FILLS, points=START_POINTS):
+    settled, laps, worst = 0, set(), ""
+    for k in range(phases) if steps is None else steps:
+        for ppm in PPM_CASES:
+            for fraction in FRACTIONS:
+                for trim in trims:
+                    arguments = case_arguments(n, ("spread", "spread"), k, phases, ppm, fraction, trim)
+                    for share in fills:
+                        for point in points:
+                            rows = start_run(*arguments, size, int(share * (size >> 1)), point)
+                            last = max((mf + 1 for mf, row in enumerate(rows) if row[0] or row[1]), default=0)
+                            laps |= {mf for mf, row in enumerate(rows) if row[0]}
+                            if last > settled:
+                                settled = last
+                                worst = "%s start fill %d at %.1f MF" % (
+                                    case_name(("spread", "spread"), k, ppm, fraction, trim),
+                                    int(share * (size >> 1)), point)
+                            if last > START_FOLLOW_MF - 4:
+                                return settled, laps, worst
+    return settled, laps, worst
 
 
 def check(phases, quick=False):
     if quick:
-        steps, ppms, fractions = (1,), PPM_CASES[:1], FRACTIONS[1:]
+        steps, ppms, fractions, trims = (1,), PPM_CASES[:1], FRACTIONS[1:], TRIM_CASES[2:]
     else:
-        steps, ppms, fractions = range(0, phases, 3), PPM_CASES, FRACTIONS
+        steps, ppms, fractions, trims = range(0, phases, 3), PPM_CASES, FRACTIONS, TRIM_CASES[2:]
     cases = 0
     for n, allocation in ((1, ("spread", "spread")), (4, ("consecutive", "spread"))):
-        span_in = CLIENTS // n if allocation[0] == "spread" else CLIENTS
-        p = tsi.server_words(n, CLIENTS)
         for k in steps:
             for ppm in ppms:
                 for fraction in fractions:
-                    arguments = (n, allocation, (7 * k) % span_in, (13 * k + 3) % (CLIENTS // n),
-                                 (29 * k + 5) % CLIENTS, case_phase(k, phases), ppm,
-                                 p - CNOM_BELOW_P, fraction)
-                    event = simulate(*arguments)[:2]
-                    loop = cycle_model(*arguments)
-                    if event != loop:
-                        print("check failed: n=%d k=%d ppm=%+d fraction=%+.1f event %s loop %s"
-                              % (n, k, round(ppm * 1e6), fraction, event, loop))
-                        return False
-                    cases += 1
+                    for trim in trims:
+                        arguments = case_arguments(n, allocation, k, phases, ppm, fraction, trim)
+                        event = simulate(*arguments)[:3]
+                        loop = cycle_model(*arguments)
+                        if event != loop:
+                            print("check failed: n=%d %s event %s loop %s"
+                                  % (n, case_name(allocation, k, ppm, fraction, trim), event, loop))
+                            return False
+                        cases += 1
     print("check: event model and cycle loop agree on %d cases" % cases)
     return True
 
@@ -360,24 +552,37 @@ def full_run(phases, counts):
         rows.append((n, spread, other))
 
     print("Region size per client at CLIENTS = %d" % CLIENTS)
-    print("%d phases, ppm +20 and -20, Cnom = P - %d, far rate Cnom +-0.5, %d warm-up and %d measured multiframes"
-          % (phases, CNOM_BELOW_P, WARMUP_MF, MEASURE_MF))
-    print("peak: highest fill above size/2; empty: lowest fill seen at a data position, relative to size/2")
+    print("%d phases, ppm +20 and -20, Cnom = P - %d, far rate Cnom +-0.5, pace trim %s, "
+          "%d warm-up and %d measured multiframes"
+          % (phases, CNOM_BELOW_P, ", ".join(TRIM_CASES), WARMUP_MF, MEASURE_MF))
+    print("peak: highest true fill; seen: highest fill seen at an access; empty: lowest fill seen at a data")
+    print("position; all relative to size/2. age: largest pointer age at a read, spread allocations.")
+    print("start: first MF, counting the start's MF as 0, from which a start in a region of R(n) takes no lap")
+    print("and sends no replacement word, over %d phases, start fills %s of size/2 at %s of an MF"
+          % (max(1, phases // 4), ", ".join("%.1f" % share for share in START_FILLS),
+             ", ".join("%.1f" % point for point in START_POINTS)))
     print()
-    print("    n       P   peak  empty  Cm swing   R(n)  R(n) any  R(n) x %d/n  best target" % CLIENTS)
+    print("    n       P   M  age   peak   seen  empty  Cm swing   R(n)  R(n) any  start  laps in MF")
     spread_region = {}
     any_region = {}
+    passed = True
     for n, spread, other in rows:
-        spread_region[n] = region_for(spread[0], spread[1])
-        any_region[n] = region_for(max(spread[0], other[0]), min(spread[1], other[1]))
-        best = spread[0] - spread[1] + 1
-        print("%5d  %6d  %5d  %5d  %8d  %5d  %8d  %11d  %11d" % (
-            n, tsi.server_words(n, CLIENTS), spread[0], spread[1], max(spread[2], other[2]),
-            spread_region[n], any_region[n], spread_region[n] * (CLIENTS // n), best))
+        p = tsi.server_words(n, CLIENTS)
+        spread_region[n] = region_for(n, spread[0], spread[1], spread[2])
+        any_region[n] = region_for(n, max(spread[0], other[0]), min(spread[1], other[1]),
+                                   max(spread[2], other[2]))
+        settled, laps, worst = start_sweep(n, spread_region[n], max(1, phases // 4))
+        spread[5]["start"] = worst
+        laps = "%d to %d" % (min(laps), max(laps)) if laps else "none"
+        passed = passed and spread[3] <= tsi.lap_margin(p)
+        print("%5d  %6d  %2d  %3d  %5d  %5d  %5d  %8d  %5d  %8d  %5d  %s" % (
+            n, p, tsi.lap_margin(p), spread[3], spread[0], spread[2], spread[1],
+            max(spread[4], other[4]), spread_region[n], any_region[n], settled, laps))
     print()
-    print("Worst cases (allocation at ingress/egress, phase index, line offset, far rate fraction):")
+    print("Worst cases (allocation at ingress/egress, phase index, line offset, far rate fraction, trim):")
     for n, spread, other in rows:
-        print("%5d  %-5s %-48s  %-5s %s" % (n, "peak", spread[3]["peak"], "empty", spread[3]["empty"]))
+        for name in ("peak", "seen", "empty", "start"):
+            print("%5d  %-5s %s" % (n, name, spread[5][name]))
     print()
 
     single = spread_region[1] * CLIENTS
@@ -387,6 +592,9 @@ def full_run(phases, counts):
         words, mix = worst_mix(region)
         print("worst mix of %d sub-slots, %s: %s, %d words: %s"
               % (CLIENTS, name, mix, words, bank_verdict(words)))
+    if not passed:
+        print("pointer age above the lap margin")
+    return passed
 
 
 # A few phases and spread allocations only, so a region that grows past
@@ -395,15 +603,20 @@ def full_run(phases, counts):
 def quick_run():
     passed = True
     print("quick sweep at CLIENTS = %d, %d phases, spread allocations" % (CLIENTS, QUICK_PHASES))
-    print("    n   R(n)  stated")
+    print("    n   R(n)  stated  start")
     region = {}
     for n in subslot_counts(CLIENTS):
-        high, low, _, _ = sweep(n, ALLOCATIONS[:1], QUICK_PHASES)
-        region[n] = region_for(high, low)
+        high, low, seen_high, age, _, _ = sweep(n, ALLOCATIONS[:1], QUICK_PHASES, TRIM_CASES[2:])
+        region[n] = region_for(n, high, low, seen_high)
+        passed = passed and age <= tsi.lap_margin(tsi.server_words(n, CLIENTS))
         stated = STATED_REGION.get(n) if CLIENTS == tsi.CLIENTS else None
-        if stated is not None and region[n] > stated:
-            passed = False
-        print("%5d  %5d  %6s" % (n, region[n], "-" if stated is None else stated))
+        settled = "-"
+        if stated is not None:
+            passed = passed and region[n] <= stated
+            settled, _, _ = start_sweep(n, stated, QUICK_PHASES, (1,), TRIM_CASES[1:2], START_FILLS[:1],
+                                        START_POINTS[:1])
+            passed = passed and settled <= STATED_START
+        print("%5d  %5d  %6s  %5s" % (n, region[n], "-" if stated is None else stated, settled))
 
     if CLIENTS == tsi.CLIENTS and STATED_REGION:
         region = STATED_REGION
@@ -441,8 +654,9 @@ def main():
         sys.exit(1)
 
     counts = range(1, CLIENTS + 1) if args.every else subslot_counts(CLIENTS)
-    full_run(args.phases, counts)
+    passed = full_run(args.phases, counts)
     print("run time %.0f s" % (time.time() - began))
+    sys.exit(0 if passed else 1)
 
 
 if __name__ == "__main__":

@@ -176,6 +176,12 @@ def test_cm_controller():
     assert tsi.cm_next(5, 0, 40, p) == 0
 
 
+def test_lap_margin():
+    margins = [tsi.lap_margin(tsi.server_words(n)) for n in (1, 2, 4, 8, 16, 32)]
+    assert margins == [2, 2, 3, 6, 12, 23]
+    assert max(tsi.lap_margin(p) for p in range(tsi.MF_PAYLOAD + 1)) < 32
+
+
 def test_lap_aware_fill():
     size = 6
     write, read = 0, 0

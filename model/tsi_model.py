@@ -209,6 +209,12 @@ def advance_pointer(pointer, size):
 def cm_next(cnom, fill, size, p):
     return max(0, min(p - 1, cnom + ((fill - (size >> 1)) >> 1)))
 
+
+# The mapper takes a fill above size - lap_margin(P) as a lap, because its
+# last_wp may be that many words old.
+def lap_margin(p):
+    return (p >> 10) + (p >> 11) + 2
+
 # =============================================================================
 # Client words
 # =============================================================================

@@ -527,7 +527,7 @@ R(n) over a port's active clients is at most 384. EREGION of an egress
 client must equal IREGION of its source client at the source port. ECLIENT
 n is the client's sub-slot count at the egress, and Cnom its nominal Cm. A
 client of n sub-slots has P = n x 476 server words per MF and carries at
-most P - 2 words per nominal period.
+most P - 3 words per nominal period.
 
 A client's region, size, n and Cnom are changed only while no active or
 announced page refers to it, because a config write takes effect at once.

@@ -243,7 +243,7 @@ Offset                         Name          Access    Fields and reset value
 0x01C                          CNT_LOF       RC        losses of frame
 0x020                          CNT_REPLACE   RC        replacement words sent
 0x024                          CNT_CONFLICT  RC        returns with rr_error
-0x028                          CNT_OVERFLOW  RC        egress fills outside 0 to size
+0x028                          CNT_OVERFLOW  RC        egress fills outside 0 to size - M
 0x400 + page x 0x100 + s x 4   ICAL          RW        [6] valid, [5:0] client
 0x600 + page x 0x100 + s x 4   ECAL          RW        [15] valid, [14:12] source bank,
                                                        [11:6] source client, [5:0]

@@ -173,11 +173,14 @@ taken into account, and the Cm of the next MF::
     fill    = last_wp - rp
     Cm_next = clamp(Cnom + ((fill - size / 2) >>> 1), 0, P - 1)
 
-Cm_next is sent in the record and used in the next MF. A client with n = 0
-sends Cm = 0. The cap at P - 1 lets a client cross from a +20 ppm
-ingress to a -20 ppm egress. Such a client must carry at most P - 2 words
-per nominal period, because 40 ppm of the largest period (P = 15,232) is
-0.61 words.
+last_wp was returned for an earlier request of the client, so this fill
+can be short of the bank's by the words written since, at most the lap
+margin M of section 3.4. Cm_next is sent in the record and used in the next
+MF. A client with n = 0 sends Cm = 0. The cap at P - 1 lets a client cross
+from a +20 ppm ingress to an egress pace one trim unit (92 ppm, section
+6.4) slow. Such a client must carry at most P - 3 words per nominal period,
+because the 112 ppm between the two is 1.71 words of the largest period
+(P = 15,232).
 
 3.4 Replacement words
 ---------------------
@@ -189,10 +192,34 @@ Every occurrence of a valid calendar entry issues a request, with
 rq_data = 0 at stuff positions, so that last_wp stays current. A return
 with rr_error set leaves last_wp and the down flag unchanged.
 
-When the fill lies outside 0 to size, because the writer has lapped the
-reader or the reader has passed the writer, the position gets a
-replacement word, an overflow event is counted (CNT_OVERFLOW, IRQ_STATUS
-bit 2) and the read pointer moves to half a region behind last_wp.
+The last_wp that an access sees was returned for an earlier request of the
+client, and the writer may have written more words since, most of all
+after the row gaps of overhead and FEC, in which the client makes no
+request. The mapper therefore takes a fill above size - M as a lap, with
+the lap margin M = (P >> 10) + (P >> 11) + 2. The table below gives M and
+the largest age of last_wp at a read, in words written since its return,
+that the region-size run of section 6.2 finds with spread allocations.
+
+=====  =====  ===========  ===========================
+n      P      M, words     Largest age of last_wp
+=====  =====  ===========  ===========================
+1      476    2            2
+2      952    2            2
+4      1904   3            3
+8      3808   6            6
+16     7616   12           12
+32     15232  23           23
+=====  =====  ===========  ===========================
+
+The fill of a running client is checked at every access: its data and
+stuff positions and its JC record slot. When it lies outside 0 to size - M,
+because the writer has lapped the reader or comes within M words of it, or
+because the reader has passed the writer, the read pointer moves to half a
+region behind last_wp and an overflow event is counted (CNT_OVERFLOW,
+IRQ_STATUS bit 2) at any of them, and only a data position gets a
+replacement word. At the record slot the recentring comes first, so the
+record carries Cnom and a ΣCnD of size / 2, rounded down. A word that the
+writer has overwritten is thus never sent as data.
 
 A client starts after a reset, after egress_enable returns to 1, and after
 an MF in which it had no position, which its JC record slot detects. Its
@@ -204,6 +231,15 @@ pointer moves to half a region behind last_wp, and otherwise it stays, so
 that after a reset the first word written is the first word sent. Until it
 runs, a client's JC record carries Cnom and a ΣCnD of size / 2, rounded
 down.
+
+A start leaves the fill anywhere from 0 to size / 2, and the Cm loop, which
+acts one MF late, overshoots the set point before it settles. Counting the
+MF in which a client starts as MF 0, the client's words are carried without
+loss from MF 7 on in a region of R(n) (section 6.2): no lap is taken and no
+data position gets a replacement word. Before that, a start from a nearly
+empty region sends replacement words until its first words are written, and
+the overshoot can take a lap in MF 3 to 6, which loses the words that the
+recentring passes over and counts an overflow.
 
 4 Calendars and page switch
 ===========================
@@ -425,49 +461,59 @@ returns the entry of that ID less 32.
 
 Each client owns a region of its ingress port's bank, with base and size
 set by software. The ingress and egress frame phases are unrelated, so a
-region must hold the worst swing between the client's writes and reads.
-The swing comes from the spread of its sub-slots over the calendar, the
-row gaps of overhead and FEC (about n/2 words), and Cm dither and pointer
-latency (about 4 words). The region size R(n) is derived by the region-size
-run of the reference model.
+region must hold the worst swing between the client's writes and reads,
+and above it the lap margin M of section 3.4. The swing comes from the
+spread of its sub-slots over the calendar, the row gaps of overhead and FEC
+(about n/2 words), Cm dither and the age of last_wp, and the offset of the
+Cm loop that a line at 20 ppm and an egress pace one trim unit off need.
+The region size R(n) is derived by the region-size run of the reference
+model.
 
 The regions of a bank must obey these rules:
 
 * every region lies within addresses 0 to 383 (base + size <= 384)
 * the regions of active clients do not overlap
-* the size of a client with n sub-slots is at least R(n)
+* the size of a client with n sub-slots is at least R(n), and a client
+  whose n lies between two rows of the table below takes the larger row
 * the sum of R(n) over a port's active clients is at most 384
 
-A bank of one macro pair (128 words) would hold only 14 clients of one
+A bank of one macro pair (128 words) would hold only 11 clients of one
 sub-slot each, while a port must carry 32. The bank is therefore three
 times the macro depth, 384 words, at a cost of 32 macros more than one pair
 per bank.
 
 The region sizes below come from the region-size run of the reference model
 at CLIENTS = 32 (python3 model/region_size.py --check). It sweeps 32
-relative frame phases, +20 and -20 ppm, a far-end rate half a word above
-and below the nominal Cm, and spread and consecutive allocations at both
-ends, with the egress Cm controller of section 3.3 at its set point of half
-the region. R(n) is the smallest region that neither overflows nor lets the
-mapper see an empty region at a data position, with spread allocations at
-both ends. The last column is the smaller of 32 / n and 384 / R(n), rounded
-down.
+relative frame phases, +20 and -20 ppm at the ingress, Cnom = P - 4 with a
+far-end rate half a word above and below it, an egress pace one trim unit
+fast, one unit slow and alternating every four MF, and spread and
+consecutive allocations at both ends. The egress Cm controller of section
+3.3 starts at its set point of half the region and takes its fill from
+last_wp as the mapper sees it. R(n) is the smallest region in which the
+mapper never sees a fill above size - M at an access or an empty region at
+a data position, and the writer never reaches an unread word, with spread
+allocations at both ends. The last column is the smaller of 32 / n and
+384 / R(n), rounded down.
 
 =====  =====  ==============  ===================  ==========================
 n      P      R(n), words     R(n), any placement  Clients that one bank holds
 =====  =====  ==============  ===================  ==========================
-1      476    9               9                    32
-2      952    11              13                   16
-4      1904   13              21                   8
-8      3808   17              37                   4
-16     7616   27              47                   2
-32     15232  49              49                   1
+1      476    11              11                   32
+2      952    13              15                   16
+4      1904   17              23                   8
+8      3808   27              39                   4
+16     7616   49              65                   2
+32     15232  89              89                   1
 =====  =====  ==============  ===================  ==========================
 
-32 clients of one sub-slot need 288 words, which fit in a bank. Among the
+The same run starts a client in a region of R(n) at 8 frame phases, from a
+fill of 0, size / 4 and size / 2 at two points of an MF, and finds the MF
+of section 3.4 from which its words are carried without loss.
+
+32 clients of one sub-slot need 352 words, which fit in a bank. Among the
 mixes of these client sizes that fill the calendar, the same run finds none
 that needs more words, with spread or any placement. At CLIENTS = 64 the
-same run gives R(1) = 9 words, so 64 clients of one sub-slot would need 576
+same run gives R(1) = 11 words, so 64 clients of one sub-slot would need 704
 words and would not fit. The bank depth of 384 words thus holds every
 allocation only together with the choice of 32 clients in section 13.
 
@@ -492,7 +538,9 @@ pins return the write pointer from before the write. The return of a
 request at the pins in cycle t reflects every bank write presented up to
 cycle t - 1 and none from cycle t on. The mapper reads only below a write
 pointer that it has received, so it never reads a word in the cycle of its
-write.
+write. That pointer can be as many as M words behind the bank's, so the
+mapper also takes a fill above size - M as a lap (section 3.4), and never
+reads a word after the writer has reached its address again.
 
 6.4 Egress pace and trim
 ------------------------

@@ -307,7 +307,8 @@ module tsi_tb;
     .rready  (s_axi_rready)
   );
 
-  longint core_cycles = 0;
+  longint core_cycles   = 0;
+  longint core_released = 0;
 
   always @(posedge core_clk) begin
     core_cycles++;
@@ -631,10 +632,11 @@ module tsi_tb;
     rx_rst_n   = '0;
     tx_rst_n   = '0;
     #(RESET_NS + 10.0);
-    core_rst_n = 1'b1;
-    ctl_rst_n  = 1'b1;
-    rx_rst_n   = '1;
-    tx_rst_n   = '1;
+    core_rst_n    = 1'b1;
+    core_released = core_cycles;
+    ctl_rst_n     = 1'b1;
+    rx_rst_n      = '1;
+    tx_rst_n      = '1;
     /*verilator unroll_disable*/
     repeat (4) begin
       ctl_align();

@@ -11,18 +11,6 @@ module tsi_tb_clocks
   output logic [PORTS-1:0]         tx_clk
 );
 
-  // Edges are kept as absolute times, so rounding each one to the time
-  // precision or to the edge grid adds jitter but never moves the mean
-  // frequency. A coarse grid puts lane and transmit edges on core edges,
-  // which cuts the simulator's time steps about twentyfold.
-
-  function automatic real on_grid(input real edge_ns);
-    if (edge_grid_ns <= 0.0) begin
-      return edge_ns;
-    end
-    return real'(longint'(edge_ns / edge_grid_ns)) * edge_grid_ns;
-  endfunction
-
   // ==========================================================================
   // Core and control
   // ==========================================================================
@@ -70,6 +58,7 @@ module tsi_tb_clocks
         #(on_grid(edge_ns) - $realtime);
         tx_clk[p] = ~tx_clk[p];
         edge_ns = edge_ns + tx_half_ns[p];
+        tx_edge_ns[p] = edge_ns;
       end
     end
   end

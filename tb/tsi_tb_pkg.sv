@@ -77,6 +77,7 @@ package tsi_tb_pkg;
   localparam int          PACE_NUM_RESET  = 10919;
   localparam int          PACE_DEN_RESET  = 12500;
   localparam int          TRIM_MAX        = 8;
+  localparam int          TRIM_INTERVAL   = 4096;
 
   localparam int RESP_OKAY    = 0;
   localparam int RESP_SLVERR  = 2;
@@ -94,6 +95,18 @@ package tsi_tb_pkg;
   real rx_phase_ns  [PORTS][LANES] = '{default: '{default: 0.3}};
   real tx_half_ns   [PORTS]      = '{default: 1.1447935};
   real tx_phase_ns  [PORTS]      = '{default: 0.7};
+  real tx_edge_ns   [PORTS];                        // exact time of the next transmit edge
+
+  // Edges are kept as absolute times, so rounding each one to the time
+  // precision or to the edge grid adds jitter but never moves the mean
+  // frequency. A coarse grid puts lane and transmit edges on core edges,
+  // which cuts the simulator's time steps about twentyfold.
+  function automatic real on_grid(input real edge_ns);
+    if (edge_grid_ns <= 0.0) begin
+      return edge_ns;
+    end
+    return real'(longint'(edge_ns / edge_grid_ns)) * edge_grid_ns;
+  endfunction
 
   // Far-end transmitters: calendar pages, clients and line impairments
   logic [6:0]  source_calendar [PORTS][2][SUBSLOTS];   // {valid, client}

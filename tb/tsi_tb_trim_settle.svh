@@ -6,7 +6,6 @@
   // trim_settle
   // ==========================================================================
 
-  localparam int TRIM_INTERVAL       = 4096;
   localparam int TRIM_SETTLE_START   = 8000;
   localparam int TRIM_SETTLE_SPACING = 2048;
   localparam int TRIM_SETTLE_SAMPLES = 40;

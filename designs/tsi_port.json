@@ -133,10 +133,7 @@
       "+test=errors",
       "+test=txrate",
       "+test=axi",
-      "+test=ingress_disable",
-      "+test=tx_reset_fill",
-      "+test=egress_reenable",
-      "+test=lap"
+      "+test=transients"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1fs"

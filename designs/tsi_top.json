@@ -494,11 +494,7 @@
       "+test=txrate",
       "+test=axi",
       "+test=interface",
-      "+test=ingress_disable",
-      "+test=tx_reset_fill",
-      "+test=egress_reenable",
-      "+test=trim_settle",
-      "+test=lap"
+      "+test=transients"
     ],
     "timescale": "1ns/1fs"
   },

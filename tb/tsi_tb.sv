@@ -320,9 +320,10 @@ module tsi_tb;
 
   localparam real WATCHDOG_US = 400.0;
 
-  string  test_name = "workload";
-  int     seed      = 1;
-  real    period_ns = CORE_PERIOD_NS;
+  string   test_name  = "workload";
+  realtime test_began = 0.0;
+  int      seed       = 1;
+  real     period_ns  = CORE_PERIOD_NS;
 
   // Configuration as programmed into the design, beside the far-end tables
   logic [31:0] plan_iregion [PORTS][SUBSLOTS];
@@ -2314,6 +2315,79 @@ module tsi_tb;
   `include "tsi_tb_trim_settle.svh"
   `include "tsi_tb_lap.svh"
 
+  // Bench state as at the start of a run, every clock nominal
+  function automatic void clear_bench();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      source_run[p]        = 1'b0;
+      source_page[p]       = 1'b0;
+      source_cm_fault[p]   = '0;
+      source_cnd_fault[p]  = '0;
+      source_np_flip[p]    = 0;
+      source_fas_fault[p]  = '0;
+      source_mfas_fault[p] = '0;
+      source_lane_words[p] = 0;
+      source_mf_count[p]   = 0;
+      source_cp_now[p]     = 0;
+      sink_loose[p]        = 1'b0;
+      bank_loose[p]        = 1'b0;
+      sink_restart[p]      = 1'b0;
+      sink_blocks[p]       = 0;
+      sink_frames[p]       = 0;
+      sink_frame_faults[p] = 0;
+      sink_page_now[p]     = 0;
+      sink_mf_count[p]     = 0;
+      tag_port[p]          = p;
+      source_replay[p]     = 1'b0;
+      rx_half_ns[p]        = LINE_PERIOD_NS / 2.0;
+      tx_half_ns[p]        = LINE_PERIOD_NS / 2.0;
+      /*verilator unroll_disable*/
+      for (int c = 0; c < SUBSLOTS; c++) begin
+        stream_words[p][c]     = 0;
+        stream_skips[p][c]     = 0;
+        stream_skip_most[p][c] = 0;
+        stream_zeros[p][c]     = 0;
+        stream_tag[p][c]       = '0;
+        stream_first[p][c]     = '0;
+        if (p == 0) begin
+          model_first[c]   = 0;
+          model_cm[c]      = 0;
+          model_checked[c] = 0;
+        end
+      end
+      set_lane_skew(p, 0);
+    end
+    clear_plan();
+  endfunction
+
+  // The short tests in sequence, each from its own start-up. Between two
+  // tests the design is held in reset for longer than a frame, so that every
+  // sink loses its alignment while loose and hunts afresh, as at time 0.
+  task automatic run_transients();
+    string names [5] = '{"ingress_disable", "tx_reset_fill", "egress_reenable", "trim_settle", "lap"};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 5; i++) begin
+      if (i > 0) begin
+        set_loose(1'b1);
+        core_rst_n = 1'b0;
+        ctl_rst_n  = 1'b0;
+        rx_rst_n   = '0;
+        tx_rst_n   = '0;
+        #3000.0;
+      end
+      clear_bench();
+      test_began = $realtime;
+      note($sformatf("transients: %s", names[i]));
+      case (names[i])
+        "ingress_disable": run_ingress_disable();
+        "tx_reset_fill":   run_tx_reset_fill();
+        "egress_reenable": run_egress_reenable();
+        "trim_settle":     run_trim_settle();
+        default:           run_lap();
+      endcase
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2339,43 +2413,7 @@ module tsi_tb;
     void'($urandom(seed));
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns));
 
-    /*verilator unroll_disable*/
-    for (int p = 0; p < PORTS; p++) begin
-      source_run[p]        = 1'b0;
-      source_page[p]       = 1'b0;
-      source_cm_fault[p]   = '0;
-      source_cnd_fault[p]  = '0;
-      source_np_flip[p]    = 0;
-      source_fas_fault[p]  = '0;
-      source_mfas_fault[p] = '0;
-      source_lane_words[p] = 0;
-      source_mf_count[p]   = 0;
-      source_cp_now[p]     = 0;
-      sink_loose[p]        = 1'b0;
-      bank_loose[p]        = 1'b0;
-      sink_restart[p]      = 1'b0;
-      sink_blocks[p]       = 0;
-      sink_frames[p]       = 0;
-      sink_frame_faults[p] = 0;
-      sink_page_now[p]     = 0;
-      sink_mf_count[p]     = 0;
-      tag_port[p]          = p;
-      source_replay[p]     = 1'b0;
-      /*verilator unroll_disable*/
-      for (int c = 0; c < SUBSLOTS; c++) begin
-        stream_words[p][c] = 0;
-        stream_zeros[p][c] = 0;
-        stream_tag[p][c]   = '0;
-        stream_first[p][c] = '0;
-        if (p == 0) begin
-          model_first[c]   = 0;
-          model_cm[c]      = 0;
-          model_checked[c] = 0;
-        end
-      end
-      set_lane_skew(p, 0);
-    end
-    clear_plan();
+    clear_bench();
     build_keystream();
     check_vectors();
 
@@ -2396,6 +2434,7 @@ module tsi_tb;
       "egress_reenable": run_egress_reenable();
       "trim_settle":     run_trim_settle();
       "lap":             run_lap();
+      "transients":      run_transients();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_sweep();
@@ -2403,9 +2442,12 @@ module tsi_tb;
     finish_run();
   end
 
-  // Watchdog
+  // Watchdog, restarted by each test of a sequence
   initial begin
     #(WATCHDOG_US * 1000.0);
+    while ($realtime < test_began + WATCHDOG_US * 1000.0) begin
+      #(test_began + WATCHDOG_US * 1000.0 - $realtime);
+    end
     fail($sformatf("watchdog: %s still running after %0.0f us", test_name, WATCHDOG_US));
     finish_run();
   end

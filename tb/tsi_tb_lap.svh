@@ -18,6 +18,7 @@
   task automatic run_lap();
     int          size;
     logic [31:0] overflows;
+    logic [31:0] replaced;
     longint      skips;
 
     size = region_words(SUBSLOTS);
@@ -36,19 +37,26 @@
     bank_loose[4] = 1'b1;
 
     port_read(5, REG_CNT_OVERFLOW, overflows);
+    port_read(5, REG_CNT_REPLACE, replaced);
     skips                    = stream_skips[5][17];
     stream_skip_most[5][17]  = 0;
     wait_multiframes(2.0);
     port_read(5, REG_CNT_OVERFLOW, overflows);
+    port_read(5, REG_CNT_REPLACE, replaced);
     skips = stream_skips[5][17] - skips;
-    note($sformatf("lap: region %0d, %0d overflows counted, %0d jumps in the stream, longest jump %0d words", size,
-                   overflows, skips, stream_skip_most[5][17]));
+    note($sformatf("lap: region %0d, %0d overflows and %0d replacement words counted, %0d jumps in the stream, longest jump %0d words",
+                   size, overflows, replaced, skips, stream_skip_most[5][17]));
 
     if (stream_skip_most[5][17] >= longint'(size)) begin
       fail($sformatf("lap: a word %0d words ahead of the next was sent as data", stream_skip_most[5][17] + 1));
     end
     if (overflows < 32'd2) begin
       fail($sformatf("lap: %0d overflows counted in two MF", overflows));
+    end
+    // Nearly every position of this client is a data position, so a lap
+    // found there sends a replacement word
+    if (replaced == 32'd0) begin
+      fail($sformatf("lap: no replacement word counted at %0d overflows", overflows));
     end
     if (skips > longint'(overflows) || skips + 1 < longint'(overflows)) begin
       fail($sformatf("lap: %0d overflows counted for %0d jumps in the stream", overflows, skips));

@@ -66,6 +66,15 @@ tsi_top 16 (13c8fec)           detail                                           
 tsi_top 16 (13c8fec)           sign-off      -28.2     -274.7     -10.2            0       (partial run, 17 of 19 checks pass)
 tsi_top 19 (d0de41a)           ECO           +4.5      0          +8.2             0       1,344 cells added, every net routed again
 tsi_top 19 (d0de41a)           sign-off      +4.5      0          +8.2             0       7,453 um2 cells; SIGNOFF PASS
+tsi_port 12 (77e3337)          placement     -5.8      -26.4                               40,809 cells (synthesis)
+tsi_port 12 (77e3337)          clock tree    -355.7    -1,720.6   +3.5                     1,829 hold buffers (lockup paths)
+tsi_port 12 (77e3337)          global route  +0.7      0          +4.0   0                 (functional setup; hold joined)
+tsi_port 12 (77e3337)          detail                                              0       (seven passes, about 60 min)
+tsi_port 12 (77e3337)          ECO           +24.5     0          +4.9             0       890 hold buffers, every net routed again
+tsi_port 12 (77e3337)          finish        +24.5     0          +2.3             0       (joined session)
+tsi_top 20 (8a3aa00)           placement     -3.9      -4.9                                28,473 cells (synthesis)
+tsi_top 20 (8a3aa00)           clock tree    +0.2      0          +6.6                     (both modes joined)
+tsi_top 20 (8a3aa00)           global route  -29.6     -348.5     -15.3  0                 (repaired, routed again)
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -120,6 +129,14 @@ flow's ECO stage at the top (setup repair to a 15 ps margin, hold repair
 in both modes, every net routed again on its guides), finished on port
 11's views and signed off by a whole run; its ECO row gives the stage's
 timing of eco.odb (setup at SS, hold at FF).
+
+Port 12 and top 20 are the eighth round of closure (run record "Closure,
+eighth round: the repaired RTL laid out again"): the partition's RTL with
+the mapper, deskew and tx buffer repairs, from synthesis through the ECO
+stage and finish; the top's RTL with the new pace trim, from synthesis on
+early views of a partition clock tree at d774725. The top's row for the
+global route is the repaired netlist routed again; its detailed route was
+still running when the record was written.
 
 The CI run is the flow of commit 7ad5dd8 in a clean clone, after the
 demapper fix of record 2.4. The top runs are recorded in top_placement.rst (core_clk figures; the

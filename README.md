@@ -6,29 +6,32 @@ four 27.95 Gb/s lanes per direction, deskew and descramble the line, and demap u
 their own bank. The top (`tsi_top`) holds the eight banks of 384 words and a 128-bit 8x8 crossbar through
 which every egress port maps clients from any bank back onto its own lanes.
 
-![tsi_top 19 after finish, signed off](runs/tsi_top19_route.png)
+![tsi_top 19 after finish, signed off at d774725](runs/tsi_top19_route.png)
 
-![tsi_port 11 after finish, signed off](runs/tsi_port11_route.png)
+![tsi_port 11 after finish, signed off at d774725](runs/tsi_port11_route.png)
 
-Both levels are **signed off** by `signoff`: port 11's whole `signoff run` ended SIGNOFF PASS (28 checks,
-run record "Closure, fifth round: the partition's ECO and the top's clock sink slew"), and top 19's whole run
-ended SIGNOFF PASS (29 checks, run record "Closure, seventh round: the top's ECO in the flow"). Top 19 is
-top 16's route (run record "Closure, sixth round") through the flow's ECO stage, which the top now runs as
-the partition does (d0de41a): setup repair to a 15 ps margin, 1,341 hold buffers, and every net routed
-again on its guides to 0 markers in 6,281 s at 13 threads; setup +4.5 ps at SS, hold +8.2 ps at FF, no pin
-over the slew limit, IR drop 1.295% and 1.310%, drc 0 on 496 sampled windows. The design is **not
-released**: `signoff` times the top against the partition's Liberty views, and the project's own flat timing
-of top 19 with port 11 misses setup at SS by 37.1 ps on the configuration bus into u_port7 and u_port3,
-through the partition's input hold cells (design review R26); core_clk through the hierarchy is over its
-insertion limit (R14); the bench takes far longer than its aim. Each miss stands in `signoff/pending` with
-its figure, and the open items below give the rest. Closure is in its seventh round (run records "First full
-pass, second round" and "third round", then "Closure, first round" to "Closure, seventh round"): the clock
-trees are built as structures at both levels, with clock gates cloned to leaf level and each node padded by
+The present RTL is **not signed off**. Five faults of the RTL were repaired after the last sign-off, each
+with a test of the project's testbench that failed before the repair and passes after it (run record
+"Closure, eighth round: the repaired RTL laid out again", section 6): the mapper sent words that the writer had
+already overwritten, because it judged a lap by a write pointer up to 23 words old (test lap; a lap margin now
+covers that age, and the region sizes R(n) of specification section 6.2 are derived again); the pace trim
+hunted over its whole range with every clock nominal (test trim_settle; the trim is now set from the
+interval's lowest tx fill); client words went out on stuff positions after egress_enable returned to 1 inside
+an MF (test egress_reenable); an ingress disable counted a loss of frame (test ingress_disable); and a tx
+buffer's fill left 0 to 64 at a tx reset (test tx_reset_fill). The five tests run in one bench run,
+transients. Both levels are being laid out again: port 12 is routed and finished (setup +24.5 ps at SS, 0
+router markers after its ECO stage), top 20 is in its detailed route, and neither has a whole `signoff run`
+yet. The layouts last signed off, port 11 and top 19 (SIGNOFF PASS, run records "Closure, fifth round" and
+"Closure, seventh round"), are of the RTL before these repairs (d774725); their figures below are marked
+with their runs. With port 11, top 19's own flat timing missed setup at SS by 37.1 ps on the configuration
+bus (design review R26, R28), and core_clk through the hierarchy is over its insertion limit (R14). Each
+miss stands in `signoff/pending` with its figure, and the open items below give the rest. The clock trees
+are built as structures at both levels, with clock gates cloned to leaf level and each node padded by
 measured arrival after every legalisation, the clock leaf nets on the default routing rule (f45e546), the
 top's critical nets on upper layers by resistance after repair (13c8fec), and shift mode joined to the
-functional one for hold repair. The RTL is frozen at
-commit 6e5afc1 (specification, section 11.5); the changes since, each with its reason, are the bridge's
-answer bit 31 (8088f14) and the partitions' scan chain order (f3fdac4).
+functional one for hold repair. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); the
+changes since, each with its reason and test, are the bridge's answer bit 31 (8088f14), the partitions' scan
+chain order (f3fdac4) and the five repairs above (merges 40f0a95, 7e39538, 8a3aa00, 77e3337 and d5c8ebb).
 
 ## Targets and results
 
@@ -91,10 +94,11 @@ counts as signed off.
 | `make handoff`, `make reports` | hand-off folders of both levels with a manifest and read-backs, and the flat timing, crossing, Gray bus, clock and IR report set (`build/handoff`); each has a `-case` target |
 | `make scan-select`, `make ir-breakdown` | proof that every scan flop loads its scan input with scan_en high; IR drop by layer at both levels |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks; fails on any miss not in `signoff/pending` |
-| `make own-checks` | flat timing, Gray pointer buses, clock trees through the hierarchy, IR drop with the levels' shares, channels (see `doc/own_checks.rst`) |
+| `make own-checks` | flat timing, Gray pointer buses, clock trees through the hierarchy, IR drop with the levels' shares, channels, scan-enable select, four-state reset, SLVT share and the scan shift on the final netlists, each judged item by item against `signoff/pending` (see `doc/own_checks.rst`) |
 | `make coverage-port`, `make coverage-top` | line and branch coverage alone |
 | `make check-floorplan LEVEL=...` | placed database against floorplan and scan targets |
-| `make scan-sim LEVEL=...` | scan shift through every chain of the placed netlist |
+| `make scan-sim LEVEL=...` | scan shift through every chain of the placed netlist (`SCAN_STAGE=final` for the finished one, as `make signoff` runs it) |
+| `make input-slew BUILD_ROOT=...` | slew at the partitions' data inputs in the routed top, written to `flow/settings/tsi_port_input_slew.tcl` for the partition's views (design review R28) |
 | `make four-state`, `make slvt-share` | four-state reset simulation of tsi_top in Icarus, SLVT share of a placed database |
 | `make model-test`, `make region-size` | reference model self-test and the region-size derivation |
 

@@ -18,10 +18,15 @@ straight outside its partition. AXI4-Lite, core_clk, ctl_clk, the core and
 control resets and the scan ports enter on the west edge. The block routes
 its signals on M1 to M7 and carries its supply mesh on M8 and M9.
 
-Both levels are signed off. Port 11, the partition's final database, and
-top 19, the top's final database built on port 11's views and layout, each
-ended SIGNOFF PASS in a whole run of the sign-off command. The block is not
-released, and section 11 lists its known limits. Every figure in these
+The last layouts signed off are port 11, the partition's final database,
+and top 19, the top's final database built on port 11's views and layout,
+each of which ended SIGNOFF PASS in a whole run of the sign-off command.
+Both were laid out from the RTL of d774725, before the repairs of the
+mapper's lap test, the pace trim, the egress re-enable, the ingress disable
+and the tx buffer's fill at reset. The layouts of the repaired RTL (port 12
+and top 20, run record "Closure, eighth round: the repaired RTL laid out
+again") are not yet signed off, and these notes will take their figures once
+they are. The block is not released, and section 11 lists its known limits. Every figure in these
 notes is that of port 11 and top 19 unless its table names another run.
 The register files have a typical-only timing view, so every timing and
 power figure that rests on them is an estimate.

@@ -40,13 +40,13 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, lowest port and direction | >= 870 words per 1000 cycles | 873.5 | bench workload (signoff bench, tsi_top) |
-| Bench run time | about 40 s | 424 s (tsi_port, ten runs) and 441 s (tsi_top, eleven runs), 843,549 core cycles for the ten shared runs (950,593 before) | `signoff --only bench` on both levels, commit 64f1a44 bench |
+| Bench run time | about 40 s | 609 s (tsi_port, eleven runs) and 672 s (tsi_top, twelve runs) at a machine load of about 15, with the run transients of the five repair tests; 424 s and 441 s before it | `signoff --only bench` on both levels, benches of 8fde7cf (eighth round) and 64f1a44 |
 | Words lost in the sustained run (100 ns skew, +-20 ppm) | 0 | 0 | bench workload |
 | Mutants caught (tsi_port draw) | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants on tsi_port |
 | Line and branch coverage | >= 90% at both levels | 100% and 100% (tsi_port 1,020 lines, 379 branches; tsi_top 1,433 and 522) | signoff coverage, both levels |
 | Mutants caught (tsi_top draw) | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants in top 19's whole run (seventh round) |
-| tsi_port size | about 24,000 cells (limit 48,000 x 1.5) | 40,510 at CLIENTS = 32 | CI run of 7ad5dd8, synthesis |
-| tsi_top own size | about 17,000 cells (limit 34,000 x 1.5) | 28,639 | CI run of 7ad5dd8, synthesis |
+| tsi_port size | about 24,000 cells (limit 48,000 x 1.5) | 40,809 at CLIENTS = 32 (40,510 before the repairs) | port 12 synthesis (eighth round); port at d774725 |
+| tsi_top own size | about 17,000 cells (limit 34,000 x 1.5) | 28,473 | top 20 synthesis (eighth round) |
 | SLVT share | <= 32% of cells | 7.4% (tsi_port), 8.2% (tsi_top) at synthesis; 2.11% (tsi_port) and 0.96% (tsi_top) of the finished cells | CI run of 7ad5dd8, synthesis; `make slvt-share` on port 5 and top 5 |
 | No control output unknown after reset (four-state) | none | 0 of 401 samples in 100 ns after a 50 ns reset | `make four-state` (Icarus, tsi_top) |
 | Partition utilization | 52% | 51.9% at the floorplan (scan flops in), 53% placed, 60.0% finished | CI run of 7ad5dd8, placement; sign-off run of port 5 |

@@ -2149,6 +2149,7 @@ module tsi_tb;
     end
     port_expect(0, REG_CNT_LOF, 32'hFFFF, 32'h0);
 
+    check_test_capture();
     check_test_mode();
   endtask
 
@@ -2188,6 +2189,43 @@ module tsi_tb;
       fail($sformatf("transmit lanes of ports %b stayed still after test mode", ~moved));
     end
     u_axi.expect_read(TOP_ID, 32'hFFFF_FFFF, TOP_ID_VALUE);
+  endtask
+
+  // In test mode every clock root follows scan_clk and the synchronized
+  // resets are held inactive (specification, section 9). Port 0's lane
+  // resets are asserted and released with test_mode high; three scan_clk
+  // pulses at the tester's 10 ns then carry the release through each lane's
+  // reset synchronizer, so that no lane is reset when test_mode falls and
+  // every lane is still in frame at once after it. A lane root that did not
+  // follow scan_clk would leave its synchronizer in reset and put the lane
+  // back to hunting as the mode ends.
+  task automatic check_test_capture();
+    logic [31:0] data;
+    wait_port_status(0, 32'h1F);
+    @(negedge ctl_clk);
+    @(negedge core_clk);
+    #0.1;
+    test_mode = 1'b1;
+    #2.0;
+    rx_rst_n[0] = '0;
+    #2.0;
+    rx_rst_n[0] = '1;
+    #2.0;
+    /*verilator unroll_disable*/
+    repeat (3) begin
+      scan_clk = 1'b1;
+      #5.0;
+      scan_clk = 1'b0;
+      #5.0;
+    end
+    @(negedge ctl_clk);
+    @(negedge core_clk);
+    #0.1;
+    test_mode = 1'b0;
+    port_read(0, REG_STATUS, data);
+    if (data[3:0] != 4'hF) begin
+      fail($sformatf("lanes of port 0 left frame after a lane reset released in test mode (STATUS %h)", data));
+    end
   endtask
 
   task automatic wait_port_irq(input int port, input logic [31:0] mask);

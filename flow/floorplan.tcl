@@ -153,7 +153,7 @@ proc place_instance {inst x_um y_um orientation} {
 if {$design_kind eq "partition"} {
 
   # --------------------------------------------------------------------------
-  # Outline from the synthesized area
+  # Outline: fixed, or from the synthesized area
   # --------------------------------------------------------------------------
 
   set cell_area  0.0
@@ -170,10 +170,20 @@ if {$design_kind eq "partition"} {
     }
   }
 
-  # Height is an even number of rows so that a mirrored copy keeps its rails
-  set core_area   [expr {($cell_area + $macro_area) / $core_utilisation}]
-  set core_height [expr {2 * $row_um * ceil(sqrt($core_area / $core_aspect) / (2 * $row_um))}]
-  set core_width  [expr {8 * $site_um * ceil($core_area / $core_height / (8 * $site_um))}]
+  # A fixed outline (core_size_um) is kept as it stands; otherwise the core
+  # follows from the cell area at core_utilisation. Height is an even number
+  # of rows so that a mirrored copy keeps its rails.
+  if {[info exists core_size_um]} {
+    lassign $core_size_um core_width core_height
+    if {abs($core_height / (2 * $row_um) - round($core_height / (2 * $row_um))) > 1e-6 ||
+        abs($core_width / $site_um - round($core_width / $site_um)) > 1e-6} {
+      error "FLOORPLAN core_size_um $core_size_um is not an even number of rows by whole sites"
+    }
+  } else {
+    set core_area   [expr {($cell_area + $macro_area) / $core_utilisation}]
+    set core_height [expr {2 * $row_um * ceil(sqrt($core_area / $core_aspect) / (2 * $row_um))}]
+    set core_width  [expr {8 * $site_um * ceil($core_area / $core_height / (8 * $site_um))}]
+  }
   set die_width   [expr {$core_width + 2 * $core_margin_um}]
   set die_height  [expr {$core_height + 2 * $core_margin_um}]
   puts [format "FLOORPLAN cell_area %.1f macro_area %.1f core %.3f x %.3f um utilisation %.1f%%" \

@@ -21,6 +21,10 @@ set partitions              {}
 # ----------------------------------------------------------------------------
 
 set core_utilisation        0.52
+# The outline is fixed at RTL freeze (specification, section 11.5): a core
+# of 152.928 x 117.720 um in a die of 155.088 x 119.880 um, whatever the
+# present netlist's cell area; core_utilisation sizes a core only without it.
+set core_size_um            {152.928 117.720}
 set core_aspect             1.30
 set core_margin_um          1.08
 set placed_utilisation_max  0.70

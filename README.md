@@ -19,9 +19,13 @@ hunted over its whole range with every clock nominal (test trim_settle; the trim
 interval's lowest tx fill); client words went out on stuff positions after egress_enable returned to 1 inside
 an MF (test egress_reenable); an ingress disable counted a loss of frame (test ingress_disable); and a tx
 buffer's fill left 0 to 64 at a tx reset (test tx_reset_fill). The five tests run in one bench run,
-transients. Both levels are being laid out again: port 12 is routed and finished (setup +24.5 ps at SS, 0
-router markers after its ECO stage), top 20 is in its detailed route, and neither has a whole `signoff run`
-yet. The layouts last signed off, port 11 and top 19 (SIGNOFF PASS, run records "Closure, fifth round" and
+transients. Both levels are being laid out again (run records "Closure, eighth round" and "Closure, ninth
+round"). Port 12's whole `signoff run` passed 27 checks and failed one, the outline goal: the floorplan had
+sized the core from the present cell area, so the repairs' 299 cells gave a die of 154.656 x 120.420 um
+against the 155.088 x 119.880 um fixed at RTL freeze; the flow now keeps the frozen outline (cd9c705), and
+port 13 is the same RTL laid out on it. Top 20 is routed to 0 markers on the frozen outline and is in its
+ECO stage against the partition's views with the top's own input slews (design review R28). Neither level
+of the present RTL is signed off yet. The layouts last signed off, port 11 and top 19 (SIGNOFF PASS, run records "Closure, fifth round" and
 "Closure, seventh round"), are of the RTL before these repairs (d774725); their figures below are marked
 with their runs. With port 11, top 19's own flat timing missed setup at SS by 37.1 ps on the configuration
 bus (design review R26, R28), and core_clk through the hierarchy is over its insertion limit (R14). Each
@@ -40,11 +44,11 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, lowest port and direction | >= 870 words per 1000 cycles | 873.5 | bench workload (signoff bench, tsi_top) |
-| Bench run time | about 40 s | 609 s (tsi_port, eleven runs) and 672 s (tsi_top, twelve runs) at a machine load of about 15, with the run transients of the five repair tests; 424 s and 441 s before it | `signoff --only bench` on both levels, benches of 8fde7cf (eighth round) and 64f1a44 |
+| Bench run time | about 40 s | 665 s (tsi_port, eleven runs, at a machine load of about 15) and 672 s (tsi_top, twelve runs), with the run transients of the five repair tests; 424 s and 441 s before it | port 12's whole run on the bench of f2f04b2 (ninth round); `signoff --only bench` on tsi_top, bench of 8fde7cf (eighth round); 64f1a44 |
 | Words lost in the sustained run (100 ns skew, +-20 ppm) | 0 | 0 | bench workload |
-| Mutants caught (tsi_port draw) | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants on tsi_port |
-| Line and branch coverage | >= 90% at both levels | 100% and 100% (tsi_port 1,020 lines, 379 branches; tsi_top 1,433 and 522) | signoff coverage, both levels |
-| Mutants caught (tsi_top draw) | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants in top 19's whole run (seventh round) |
+| Mutants caught (tsi_port draw) | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (the test-mode capture check of f2f04b2 catches the lane mux's scan clock; 25 of 30 without it) | signoff mutants in port 12's whole run (ninth round) |
+| Line and branch coverage | >= 90% at both levels | tsi_port 99.8% and 99.7%; tsi_top 99.9% and 99.8% | signoff coverage in port 12's whole run (ninth round) and in the top's function run on the bench of 8fde7cf (eighth round) |
+| Mutants caught (tsi_top draw) | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants in the top's function run on the bench of 8fde7cf (eighth round) |
 | tsi_port size | about 24,000 cells (limit 48,000 x 1.5) | 40,809 at CLIENTS = 32 (40,510 before the repairs) | port 12 synthesis (eighth round); port at d774725 |
 | tsi_top own size | about 17,000 cells (limit 34,000 x 1.5) | 28,473 | top 20 synthesis (eighth round) |
 | SLVT share | <= 32% of cells | 7.4% (tsi_port), 8.2% (tsi_top) at synthesis; 2.11% (tsi_port) and 0.96% (tsi_top) of the finished cells | CI run of 7ad5dd8, synthesis; `make slvt-share` on port 5 and top 5 |

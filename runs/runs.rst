@@ -75,6 +75,11 @@ tsi_port 12 (77e3337)          finish        +24.5     0          +2.3          
 tsi_top 20 (8a3aa00)           placement     -3.9      -4.9                                28,473 cells (synthesis)
 tsi_top 20 (8a3aa00)           clock tree    +0.2      0          +6.6                     (both modes joined)
 tsi_top 20 (8a3aa00)           global route  -29.6     -348.5     -15.3  0                 (repaired, routed again)
+tsi_port 12 (77e3337)          sign-off      +24.5     0          +4.9             0       SIGNOFF FAIL: die 18,623.7 um2 (outline goal)
+tsi_top 20 (8a3aa00)           detail                                              0       (seven passes, 2 h 55 min)
+tsi_top 20 (8a3aa00)           route timing  -128.7    -3,083.8   -8.3             0       (port 12's views with input slews)
+tsi_top 20 (8a3aa00)           ECO repair    +15.1     0          +10.0                    450 resized, 208 buffers (routed parasitics)
+tsi_port 13 (cd9c705)          placement     -1.8      -5.3                                frozen outline, 52.1% at the floorplan
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -248,3 +253,11 @@ top's draw, which takes mutants from every copy of the partition, and
 passed the control draw. Most of its survivors sit in table logic of ports
 other than port 0, which the register sweep does not reach, so the top's
 mutant check stays open.
+
+Port 12's sign-off, top 20's route and ECO stage and port 13 are the ninth
+round of closure (run record "Closure, ninth round: the partition's frozen
+outline and the top's ECO stage"): port 12's whole run on the bench of
+f2f04b2, whose slack row gives setup at SS and hold at FF; top 20's route
+timed against port 12's views written again with the top's input slews,
+and its ECO repair's figures on the routed parasitics before the new
+route; port 13 is port 12's RTL on the outline fixed at RTL freeze.

@@ -136,16 +136,59 @@ of top 20's databases, against port 12's views with the input slews.
   faster threshold voltage), setup +15.1 ps on the routed parasitics; hold
   with the shift overlay on 201 endpoints, 203 hold buffers, hold +10.0 ps;
   449 cells touched, 776 nets to route again, 208 of them new;
-* route of every net on its guides (eight threads): see below.
+* route of every net on its guides (eight threads): 0 markers after
+  eight passes (21,624, 3,753, 2,689, 70, 8, 7, 7, 0) in 2 h 42 min, peak
+  21.9 GB.
+
+The session ended with the route. In the next one, eco.odb was timed at SS
+and FF against port 13's views (section 6), which top 20 will carry, and
+the comparison, finish, GDS and views ran from there (four and eight
+threads):
+
+::
+
+  ECO eco SS setup wns_ps -90.9 tns_ps -663.1 endpoints 13
+  ECO eco SS hold wns_ps 9.8 tns_ps 0.0 endpoints 0
+  FINAL setup wns_ps -90.9 tns_ps -663.1
+  FINAL hold wns_ps 2.7 tns_ps 0.0
+  GDS tsi_top cells 233 errors 0
+
+The 13 failing endpoints are again the configuration bus into u_port3 and
+u_port7 (worst cfg_wdata[23] into u_port3: launched at 664.3 ps, through
+eight buffers to 1,342.2 ps, against the partition pin at 334.2 ps and a
+setup arc of 52.9 ps). The repair had met port 12's arcs, and port 13's
+differ pin by pin: the arc at cfg_wdata[23] is +52.9 ps on port 13 and
+-47.2 ps on port 12, while the worst arc over the 42 configuration inputs
+fell from 80.5 to 62.8 ps. The arcs follow the partition's input hold
+cells (R26), which each new layout of the partition places anew, so a top
+repaired against one layout of the partition misses against the next.
 
 6 Port 13
 =========
 
-Port 13 is the flow of cd9c705 from synthesis at seven threads: see below.
+Port 13 is the flow of cd9c705 from synthesis at seven threads, 2 h 34 min
+to its views: 40,819 cells at synthesis, placement setup -1.8 ps, global
+route setup +1.9 ps and hold +1.1 ps after repair, detailed route 0
+markers after seven passes (12,105, 1,208, 590, 6, 1, 1, 0) in 55 min.
+The ECO stage inserted 906 hold buffers to its 8 ps margin and routed
+1,944 nets again (0 markers, 54 min):
+
+::
+
+  figure                          route          eco
+  setup SS wns_ps                  26.6         29.1
+  hold SS wns_ps                   17.5         23.2
+  hold FF wns_ps                   -0.7          6.6
+
+Finish read setup +29.1 ps and hold +3.1 ps in the joined session, and the
+GDS merged with 0 errors. Port 13 was not signed off, since issue 27's
+repair changes the mapper again (see the next round).
 
 7 Not run or open
 =================
 
-* Neither level of the repaired RTL is signed off. Port 13's sign-off and
-  top 20's finish and sign-off against port 13's views wait on the runs
-  above.
+* Neither level of the repaired RTL is signed off. Port 13 and top 20's
+  ECO result are of the RTL at 67d6a36, and the mapper changes again for
+  issue 27.
+* Top 20 misses setup by 90.9 ps at SS on the configuration bus against
+  port 13's views (section 5).

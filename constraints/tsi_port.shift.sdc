@@ -44,12 +44,20 @@ set_load 5.0 [all_outputs]
 # Scan and data ports
 # ----------------------------------------------------------------------------
 
-set data_inputs  [get_ports {scan_in* rx*_data* rr_* eg_slot eg_frame eg_mfas* eg_page eg_next_page cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set data_inputs  [get_ports {scan_in* rx*_data*}]
+set core_inputs  [get_ports {rr_* eg_slot eg_frame eg_mfas* eg_page eg_next_page cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set data_outputs [get_ports {scan_out* rx*_slip tx*_data* bw_* rq_* eg_tx_fill* eg_tx_run cfg_ack cfg_rdata* irq}]
 
 set outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$outside -max 2000.0 $data_inputs
+set_input_delay  {*}$outside -max 2000.0 $core_inputs
 set_input_delay  {*}$outside -min    0.0 $data_inputs
+# The top's registers drive the core inputs, and in shift mode scan_clk
+# takes the same trees at both levels as core_clk does, so these inputs
+# keep the functional mode's hold budget. At 0 ps the repair put a slow
+# hold cell behind most configuration inputs, which the top then paid in
+# setup (design review R26).
+set_input_delay  {*}$outside -min   50.0 $core_inputs
 set_output_delay {*}$outside -max 2000.0 $data_outputs
 set_output_delay {*}$outside -min    0.0 $data_outputs
 

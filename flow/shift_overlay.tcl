@@ -47,7 +47,7 @@ proc flow_shift_overlay {} {
       dict incr counts clock
     } elseif {[regexp {^set_clock_uncertainty\s.*scan_clk} $text]} {
       dict incr counts uncertainty
-    } elseif {[regexp {^set\s+(data_inputs|data_outputs|outside)\s} $text]} {
+    } elseif {[regexp {^set\s+(data_inputs|core_inputs|data_outputs|outside)\s} $text]} {
       dict incr counts ports
     } elseif {[regexp {^(set_input_delay|set_output_delay)\s+(.*)$} $text -> verb rest]} {
       set text "$verb -add_delay $rest"
@@ -60,6 +60,9 @@ proc flow_shift_overlay {} {
   # The shift SDC's known shape; anything else means that it changed and the
   # overlay must be read again
   set expected [dict create clock 1 uncertainty 2 ports 3 delay 4]
+  if {$::level eq "tsi_port"} {
+    set expected [dict create clock 1 uncertainty 2 ports 4 delay 6]
+  }
   dict for {key count} $expected {
     if {[dict get $counts $key] != $count} {
       error "shift overlay: $path gave [dict get $counts $key] lines of kind $key, expected $count"

@@ -53,10 +53,11 @@ module mapper
   localparam int SLOT_WORDS = MF_PAYLOAD / CLIENTS;
 
   // Held accesses before a start. Twelve slots take at least nine cycles,
-  // so last_wp is current at the recentring.
+  // so last_wp is current when the start is decided.
   localparam logic [3:0] START_ACCESSES = 4'd12;
 
   typedef struct packed {
+    logic        filled;
     logic        seen;
     logic        deep;
     logic [3:0]  held;
@@ -243,7 +244,7 @@ module mapper
     .wclk  (clk),
     .wen   (result_valid),
     .waddr (result_client),
-    .wdata ({4'd0, result_state}),
+    .wdata ({3'd0, result_state}),
     .rclk  (clk),
     .ren   (access_valid),
     .raddr (access_client),
@@ -278,7 +279,8 @@ module mapper
 
   client_t            fetch_entry;
   logic [13:0]        fetch_p;
-  logic [7:0]         fetch_half_size;
+  logic [8:0]         fetch_room;
+  logic [7:0]         fetch_set_point;
   logic [9:0]         fetch_behind;
   logic [9:0]         fetch_resync;
   logic [4:0]         fetch_margin;
@@ -300,7 +302,7 @@ module mapper
   logic [8:0]         step_base;
   logic [8:0]         step_size;
   logic [8:0]         step_size_last;
-  logic [7:0]         step_half_size;
+  logic [7:0]         step_set_point;
   logic [13:0]        step_p;
   logic [13:0]        step_cnom;
   logic [13:0]        step_cm_next;
@@ -318,25 +320,28 @@ module mapper
 
   assign fetch_entry     = fetch_half[fetch_client[5]];
   assign fetch_p         = 14'(fetch_entry.n * SLOT_WORDS);
-  assign fetch_half_size = fetch_entry.size[8:1];
 
-  // Resync point half a region behind the last write pointer, lap-aware
-  assign fetch_behind = {1'b0, fetch_entry.last_wp[8:0]} - {2'b00, fetch_half_size};
+  // Set point (size - M) / 2, in the middle of the fills that take no lap
+  assign fetch_room      = fetch_entry.size - {4'd0, fetch_margin};
+  assign fetch_set_point = fetch_room[8:1];
+
+  // Resync point at the set point behind the last write pointer, lap-aware
+  assign fetch_behind = {1'b0, fetch_entry.last_wp[8:0]} - {2'b00, fetch_set_point};
 
   always_comb begin
     if (fetch_behind[9]) begin
-      fetch_resync = {~fetch_entry.last_wp[9], fetch_entry.last_wp[8:0] + fetch_entry.size - {1'b0, fetch_half_size}};
+      fetch_resync = {~fetch_entry.last_wp[9], fetch_entry.last_wp[8:0] + fetch_entry.size - {1'b0, fetch_set_point}};
     end else begin
       fetch_resync = {fetch_entry.last_wp[9], fetch_behind[8:0]};
     end
   end
 
-  // Lap margin M = (P >> 10) + (P >> 11) + 2 covers the words that the
-  // writer can add while last_wp is in flight, which grows with the client's
-  // rate and with the row gaps in which it makes no request. A fill above
-  // size - M is taken as a lap. The limit is the read pointer at that fill,
+  // Lap margin M = (P >> 9) + 2 covers the words that the writer can add
+  // while last_wp is in flight, which grows with the client's rate and with
+  // the row gaps in which it makes no request. A fill above size - M is
+  // taken as a lap. The limit is the read pointer at that fill,
   // last_wp - size + M, lap-aware.
-  assign fetch_margin    = 5'(fetch_p[13:10]) + 5'(fetch_p[13:11]) + 5'd2;
+  assign fetch_margin    = 5'(fetch_p[13:9]) + 5'd2;
   assign fetch_near      = {1'b0, fetch_entry.last_wp[8:0]} + {5'd0, fetch_margin};
   assign fetch_near_less = fetch_near - {1'b0, fetch_entry.size};
 
@@ -350,7 +355,7 @@ module mapper
 
   // An uninitialised context reads as zero and is flagged as first of its multiframe
   always_comb begin
-    fetch_context = context_t'(context_read[59:0]);
+    fetch_context = context_t'(context_read[60:0]);
     if (!fetch_entry.valid) begin
       fetch_context       = '0;
       fetch_context.epoch = ~fetch_epoch;
@@ -382,7 +387,7 @@ module mapper
     step_base      <= fetch_entry.base;
     step_size      <= fetch_entry.size;
     step_size_last <= fetch_entry.size - 9'd1;
-    step_half_size <= fetch_half_size;
+    step_set_point <= fetch_set_point;
     step_p         <= fetch_p;
     step_cnom      <= fetch_entry.cnom;
     step_cm_next   <= fetch_entry.cm_next;
@@ -414,7 +419,7 @@ module mapper
   logic               outside;
   logic               crowded;
   logic               over;
-  logic               behind;
+  logic               ahead;
   logic               recentre;
   logic               start;
   logic               advance;
@@ -450,13 +455,15 @@ module mapper
   assign over    = outside | crowded;
   assign advance = data & state.running & ~step_down & ~empty & ~over;
 
-  // A client that is not running holds its first accesses, each with a
-  // request, and then starts once its source is up. The read pointer is
-  // recentred if the last held access found the fill above size / 2 or out
-  // of range, which keeps the compare out of this select.
-  assign behind   = (state.rp[9] ^ step_resync[9]) ? (step_resync[8:0] < state.rp[8:0])
-                                                   : (step_resync[8:0] > state.rp[8:0]);
-  assign start    = step_live & ~state.running & state.held[3] & state.held[2] & ~step_down;
+  // A client that is not running holds its accesses, each with a request,
+  // until its source is up and the fill has reached the set point, and then
+  // starts with the read pointer where it is. A fill outside 0..size - M
+  // recentres it instead. Both tests use the previous access, which keeps
+  // the compares out of this select.
+  assign ahead    = (state.rp[9] ^ step_resync[9]) ? (step_resync[8:0] > state.rp[8:0])
+                                                   : (step_resync[8:0] < state.rp[8:0]);
+  assign start    = step_live & ~state.running & state.held[3] & state.held[2] & ~step_down
+                  & (state.filled | state.deep);
   assign recentre = (over & state.running) | (start & state.deep);
 
   always_comb begin
@@ -476,8 +483,9 @@ module mapper
   // Disabled positions stop the client, and so does an MF without a
   // position, checked at its record slot
   always_comb begin
+    state_next.filled  = ~ahead;
     state_next.seen    = step_live;
-    state_next.deep    = over | behind;
+    state_next.deep    = over;
     state_next.held    = state.held;
     state_next.running = state.running | start;
     if (step_live) begin
@@ -604,17 +612,19 @@ module mapper
   logic [5:0]         record_client;
   logic [9:0]         record_last_wp;
   logic [8:0]         record_size;
-  logic [7:0]         record_half_size;
+  logic [7:0]         record_set_point;
   logic [13:0]        record_cnom;
   logic [13:0]        record_p;
   logic [9:0]         record_fill;
+  logic [13:0]        record_cm;
 
   logic               fill_valid;
   logic [5:0]         fill_client;
   logic [9:0]         fill_value;
-  logic [7:0]         fill_half_size;
+  logic [7:0]         fill_set_point;
   logic [13:0]        fill_cnom;
   logic [13:0]        fill_p;
+  logic [13:0]        fill_cm;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [16:0]        fill_sum;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -645,33 +655,41 @@ module mapper
     record_client    <= step_client;
     record_last_wp   <= step_last_wp;
     record_size      <= step_size;
-    record_half_size <= step_half_size;
+    record_set_point <= step_set_point;
     record_cnom      <= step_cnom;
     record_p         <= step_p;
   end
 
-  // Fill from the pointers after this access, lap-aware. A client that is
-  // not running reads as at its set point.
+  // Fill from the pointers after this access, lap-aware, and the Cm of this
+  // MF. A client that is not running reads as at its set point with Cnom.
   always_comb begin
     if (!result_state.running) begin
-      record_fill = {2'b00, record_half_size};
+      record_fill = {2'b00, record_set_point};
+      record_cm   = record_cnom;
     end else if (record_last_wp[9] == result_state.rp[9]) begin
       record_fill = {1'b0, record_last_wp[8:0]} - {1'b0, result_state.rp[8:0]};
+      record_cm   = result_state.cm;
     end else begin
       record_fill = {1'b0, record_last_wp[8:0]} + {1'b0, record_size} - {1'b0, result_state.rp[8:0]};
+      record_cm   = result_state.cm;
     end
   end
 
   always_ff @(posedge clk) begin
     fill_client    <= record_client;
     fill_value     <= record_fill;
-    fill_half_size <= record_half_size;
+    fill_set_point <= record_set_point;
     fill_cnom      <= record_cnom;
     fill_p         <= record_p;
+    fill_cm        <= record_cm;
   end
 
-  // Cnom + ((fill - size/2) >>> 1), summed at double weight so that the shift comes last
-  assign fill_sum    = {2'b00, fill_cnom, 1'b0} + {7'd0, fill_value} - {9'd0, fill_half_size};
+  // Cnom + ((fill - set - (Cm - Cnom)) >>> 1), summed at double weight so
+  // that the shift comes last. The Cm term takes out the words that this
+  // MF's Cm still moves before the next one applies, so the loop does not
+  // overshoot after a start or a recentring.
+  assign fill_sum    = {2'b00, fill_cnom, 1'b0} + {3'd0, fill_cnom} + {7'd0, fill_value}
+                     - {9'd0, fill_set_point} - {3'd0, fill_cm};
   assign fill_target = {fill_sum[16], fill_sum[16:1]};
 
   always_ff @(posedge clk) begin

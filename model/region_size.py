@@ -22,10 +22,12 @@ import tsi_model as tsi
 
 CLIENTS          = tsi.CLIENTS
 PPM_CASES        = (+20e-6, -20e-6)
-FRACTIONS        = (-0.5, +0.5)
 ALLOCATIONS      = (("spread", "spread"), ("consecutive", "consecutive"),
                     ("spread", "consecutive"), ("consecutive", "spread"))
-CNOM_BELOW_P     = 4
+
+# Cnom below P, and the far end's rate less Cnom in words per MF. The
+# client's own rate stays at most P - 3 words per nominal period.
+FAR_RATES        = ((4, -0.5), (4, +0.5), (3, -0.5))
 WARMUP_MF        = 8
 MEASURE_MF       = 24
 TOTAL_MF         = WARMUP_MF + MEASURE_MF
@@ -34,31 +36,37 @@ TOTAL_MF         = WARMUP_MF + MEASURE_MF
 # one unit fast, one unit slow, and a square wave of four MF each way
 TRIM_CASES       = ("fast", "slow", "square")
 
-# Client start: the MF in which it starts, the MFs followed after it, and
-# the fill at its last held position as a share of size / 2. A fill above
-# size / 2 is recentred to size / 2, so 1.0 also covers that case.
+# Client start: the MF in which it is first held, the MFs followed after
+# it, and the fill at its first held access as a share of the set point.
+# An empty region waits for the writer, and three times the set point lies
+# above size - M, which recentres the client at its start.
 START_MF         = 3
 START_FOLLOW_MF  = 16
-START_FILLS      = (0.0, 0.5, 1.0)
+START_FILLS      = (0.0, 0.5, 3.0)
 START_POINTS     = (0.1, 0.6)
 
 # Cycles per four ingress blocks at nominal line rate
 GROUP_CYCLES     = 4000.0 / tsi.LINE_BLOCKS_PER_KCYCLE
 
-# Pipeline offsets in core cycles
+# Pipeline offsets in core cycles, counted at the mapper's step stage. A
+# write of cycle w is in the pointer that a request of cycle w or later
+# returns, and its word is stored at w + WRITE_COMMIT. A read of cycle t
+# reaches the bank at t + READ_ACCESS, where a store in the same cycle may
+# or may not be seen. The return of a request is used by the accesses
+# VIEW_DELAY cycles or more after it.
 INGRESS_LATENCY  = 12
-VIEW_DELAY       = 7
+VIEW_DELAY       = 9
 READ_ACCESS      = 2
 WRITE_COMMIT     = 1
 
 QUICK_PHASES     = 4
 
 # R(n) at CLIENTS = 32 with spread allocations, from the full run
-STATED_REGION    = {1: 11, 2: 13, 4: 17, 8: 27, 16: 49, 32: 89}
+STATED_REGION    = {1: 11, 2: 14, 4: 18, 8: 26, 16: 43, 32: 80}
 
-# MF, counted from the one in which a client starts, from which its words
-# are carried without loss in a region of R(n)
-STATED_START     = 7
+# MF, counted from the one in which a client is first held, from which its
+# words are carried without loss in a region of R(n)
+STATED_START     = 0
 
 ROW_CYCLES       = tsi.ROW_WORDS * 1000.0 / tsi.LINE_BLOCKS_PER_KCYCLE
 GOLDEN           = (math.sqrt(5) - 1) / 2
@@ -185,7 +193,7 @@ def seen_pointer(request_cycle, written):
 # Event model of one client region in steady state
 # =============================================================================
 
-# Fill is kept relative to the controller's set point (size >> 1), so the
+# Fill is kept relative to the controller's set point, so the
 # result holds for every region size as long as the region neither trips
 # the lap margin nor runs empty. Returns the highest true fill after a bank
 # write, the lowest fill the mapper sees at a data position, the highest it
@@ -223,7 +231,7 @@ def simulate(n, allocation, ingress_first, egress_first, client, phase, ppm, cno
         # Cm for the next multiframe at the JC slot
         fill = int(jc_seen[mf] - reads_before - np.searchsorted(reads, jc_cycle[mf], "right"))
         jc_fill.append(fill)
-        cm = tsi.cm_next(cnom, fill, 0, p)
+        cm = tsi.cm_step(cnom, fill, cm, p)
         reads_before += reads.size
 
     read_cycle = np.concatenate(read_cycles)
@@ -240,7 +248,7 @@ def simulate(n, allocation, ingress_first, egress_first, client, phase, ppm, cno
     access_high = max(int(access_fill.max()), max(jc_fill[WARMUP_MF:]))
 
     # pointer age: words the bank holds at a read beyond the seen last_wp
-    age = written(read_cycle[index] + WRITE_COMMIT - READ_ACCESS - 1) - index - seen_fill
+    age = written(read_cycle[index] + READ_ACCESS - WRITE_COMMIT) - index - seen_fill
 
     # true fill after each bank write
     read = counter(read_cycle, horizon)
@@ -258,12 +266,17 @@ def simulate(n, allocation, ingress_first, egress_first, client, phase, ppm, cno
 # Client start in a region of a given size
 # =============================================================================
 
-# The client holds until a position at START_POINTS of MF START_MF and then
-# runs from the given seen fill. Records before its start carry Cnom. At
-# every access a fill above size - M or below 0 recentres the read pointer
-# half a region behind last_wp, and a data position that finds the region
-# empty or lapped gets a replacement word. Returns per MF from the start's
-# MF: laps taken, replacement words, and the highest and lowest fill seen.
+# The client is held from a position at START_POINTS of MF START_MF, with
+# start_fill words in its region as the first held access sees it. Each
+# access tests the fill for the next one. Once the fill has reached the set
+# point, the next position starts the client with its read pointer
+# unchanged, and a fill outside 0..size - M recentres it there instead. The
+# starting position is held too, and records before the start carry Cnom.
+# A running client recentres to the set point behind last_wp at every access
+# that finds the fill outside 0..size - M, and a data position that finds
+# the region empty or lapped gets a replacement word. Returns per MF from
+# the start's MF: laps taken and replacement words while running, the
+# highest and lowest fill seen, and whether the client runs.
 def start_run(n, allocation, ingress_first, egress_first, client, phase, ppm, cnom, fraction, trim,
               size, start_fill, start_point):
     p = tsi.server_words(n, CLIENTS)
@@ -279,10 +292,12 @@ def start_run(n, allocation, ingress_first, egress_first, client, phase, ppm, cn
     seen = seen_pointer(request_cycle, written)
     jc_block = (client // 4) * tsi.FRAME_BLOCKS + (client % 4) * tsi.ROW_WORDS
 
-    half = size >> 1
+    point = tsi.set_point(size, p)
     limit = size - tsi.lap_margin(p)
     start_cycle = slot_cycle[START_MF * tsi.MF_BLOCKS + int(start_point * tsi.MF_BLOCKS)]
     rp = None
+    running = False
+    filled, deep = False, False
     cm = cnom
     rows = []
     for mf in range(START_MF, total):
@@ -294,6 +309,7 @@ def start_run(n, allocation, ingress_first, egress_first, client, phase, ppm, cn
         is_jc = order == positions.size
         is_data = np.concatenate((data_mask(p, cm), [False]))[order]
         pointer = seen(cycles)
+        cm_now = cm
         laps, replaced, high, low = 0, 0, -10**9, 10**9
         i = 0
         while i < cycles.size:
@@ -304,6 +320,19 @@ def start_run(n, allocation, ingress_first, egress_first, client, phase, ppm, cn
                     i += 1
                     continue
                 rp = int(pointer[i]) - start_fill
+
+            # held accesses, one at a time
+            if not running:
+                if not is_jc[i] and (filled or deep):
+                    running = True
+                    if deep:
+                        rp = int(pointer[i]) - point
+                fill = int(pointer[i]) - rp
+                filled, deep = fill >= point, fill > limit or fill < 0
+                if is_jc[i]:
+                    cm = cnom
+                i += 1
+                continue
 
             # vector step up to the next lap or empty data position
             chunk = slice(i, min(i + 512, cycles.size))
@@ -319,7 +348,7 @@ def start_run(n, allocation, ingress_first, egress_first, client, phase, ppm, cn
                 rp += int(data[:stop].sum())
                 jc_hit = np.flatnonzero(is_jc[chunk][:stop])
                 if jc_hit.size:
-                    cm = tsi.cm_next(cnom, int(fill[jc_hit[0]]), size, p)
+                    cm = tsi.cm_step(cnom, int(fill[jc_hit[0]]) - point, cm_now, p)
             if stop == data.size:
                 i = chunk.stop
                 continue
@@ -330,15 +359,15 @@ def start_run(n, allocation, ingress_first, egress_first, client, phase, ppm, cn
             high = max(high, value)
             if value > limit or value < 0:
                 laps += 1
-                rp = int(pointer[j]) - half
-                value = half
+                rp = int(pointer[j]) - point
+                value = point
             if is_data[j]:
                 replaced += 1
                 low = min(low, value)
             if is_jc[j]:
-                cm = tsi.cm_next(cnom, value, size, p)
+                cm = tsi.cm_step(cnom, value - point, cm_now, p)
             i = j + 1
-        rows.append((laps, replaced, high, low))
+        rows.append((laps, replaced, high, low, running))
     return rows
 
 # =============================================================================
@@ -405,7 +434,7 @@ def cycle_model(n, allocation, ingress_first, egress_first, client, phase, ppm, 
         if block == 0:
             context = tsi.GmpContext(p, cm)
         if block == jc_block:
-            cm = tsi.cm_next(cnom, last_wp - reads, 0, p)
+            cm = tsi.cm_step(cnom, last_wp - reads, context.cm, p)
             if cycle >= start:
                 seen_high = max(seen_high, last_wp - reads)
         if block in egress_blocks:
@@ -425,27 +454,29 @@ def cycle_model(n, allocation, ingress_first, egress_first, client, phase, ppm, 
 
 # Smallest region whose mapper never sees it empty at a data position, never
 # sees a fill above size - M, and whose writer never overwrites an unread
-# word, all about the set point size >> 1
+# word, all about the set point (size - M) >> 1
 def region_for(n, fill_high, fill_low, seen_high):
-    margin = tsi.lap_margin(tsi.server_words(n, CLIENTS))
-    size = 1
-    while ((size >> 1) + fill_low < 1 or size - (size >> 1) < fill_high
-           or size - margin - (size >> 1) < seen_high):
+    p = tsi.server_words(n, CLIENTS)
+    margin = tsi.lap_margin(p)
+    size = margin + 1
+    while (tsi.set_point(size, p) + fill_low < 1 or size - tsi.set_point(size, p) < fill_high
+           or size - margin - tsi.set_point(size, p) < seen_high):
         size += 1
     return size
 
 
-def case_arguments(n, allocation, k, phases, ppm, fraction, trim):
+def case_arguments(n, allocation, k, phases, ppm, far, trim):
+    below, fraction = far
     span_in = CLIENTS // n if allocation[0] == "spread" else CLIENTS
     span_out = CLIENTS // n if allocation[1] == "spread" else CLIENTS
     p = tsi.server_words(n, CLIENTS)
     return (n, allocation, (7 * k) % span_in, (13 * k + 3) % span_out, (29 * k + 5) % CLIENTS,
-            case_phase(k, phases), ppm, p - CNOM_BELOW_P, fraction, trim)
+            case_phase(k, phases), ppm, p - below, fraction, trim)
 
 
-def case_name(allocation, k, ppm, fraction, trim):
-    return "%s/%s k=%d ppm=%+d fraction=%+.1f trim %s" % (
-        allocation[0], allocation[1], k, round(ppm * 1e6), fraction, trim)
+def case_name(allocation, k, ppm, far, trim):
+    return "%s/%s k=%d ppm=%+d Cnom=P-%d far %+.1f trim %s" % (
+        allocation[0], allocation[1], k, round(ppm * 1e6), far[0], far[1], trim)
 
 
 def sweep(n, allocations, phases, trims=TRIM_CASES):
@@ -454,11 +485,11 @@ def sweep(n, allocations, phases, trims=TRIM_CASES):
     for allocation in allocations:
         for k in range(phases):
             for ppm in PPM_CASES:
-                for fraction in FRACTIONS:
+                for far in FAR_RATES:
                     for trim in trims:
                         peak, empty, crowd, lag, cm_low, cm_high = simulate(
-                            *case_arguments(n, allocation, k, phases, ppm, fraction, trim))
-                        case = case_name(allocation, k, ppm, fraction, trim)
+                            *case_arguments(n, allocation, k, phases, ppm, far, trim))
+                        case = case_name(allocation, k, ppm, far, trim)
                         if peak > high:
                             high, worst["peak"] = peak, case
                         if empty < low:
@@ -473,46 +504,50 @@ def sweep(n, allocations, phases, trims=TRIM_CASES):
 # Starts of a client of n sub-slots in a region of the given size. Returns
 # the first MF, counted from the start's MF, from which no case takes a lap
 # or sends a replacement word, the MFs in which laps were taken, and the
-# worst case.
-def start_sweep(n, size, phases, steps=None, trims=TRIM_CASES, fills=START_FILLS, points=START_POINTS):
+# worst case. With first_fault it returns at the first case that does.
+def start_sweep(n, size, phases, steps=None, trims=TRIM_CASES, fills=START_FILLS, points=START_POINTS,
+                first_fault=False):
     settled, laps, worst = 0, set(), ""
     for k in range(phases) if steps is None else steps:
         for ppm in PPM_CASES:
-            for fraction in FRACTIONS:
+            for far in FAR_RATES:
                 for trim in trims:
-                    arguments = case_arguments(n, ("spread", "spread"), k, phases, ppm, fraction, trim)
+                    arguments = case_arguments(n, ("spread", "spread"), k, phases, ppm, far, trim)
                     for share in fills:
                         for point in points:
-                            rows = start_run(*arguments, size, int(share * (size >> 1)), point)
+                            fill = int(share * tsi.set_point(size, tsi.server_words(n, CLIENTS)))
+                            rows = start_run(*arguments, size, fill, point)
                             last = max((mf + 1 for mf, row in enumerate(rows) if row[0] or row[1]), default=0)
+                            if not rows[-1][4]:
+                                last = len(rows)
                             laps |= {mf for mf, row in enumerate(rows) if row[0]}
                             if last > settled:
                                 settled = last
                                 worst = "%s start fill %d at %.1f MF" % (
-                                    case_name(("spread", "spread"), k, ppm, fraction, trim),
-                                    int(share * (size >> 1)), point)
-                            if last > START_FOLLOW_MF - 4:
+                                    case_name(("spread", "spread"), k, ppm, far, trim),
+                                    fill, point)
+                            if last > START_FOLLOW_MF - 4 or (first_fault and last > STATED_START):
                                 return settled, laps, worst
     return settled, laps, worst
 
 
 def check(phases, quick=False):
     if quick:
-        steps, ppms, fractions, trims = (1,), PPM_CASES[:1], FRACTIONS[1:], TRIM_CASES[2:]
+        steps, ppms, fars, trims = (1,), PPM_CASES[:1], FAR_RATES[1:2], TRIM_CASES[2:]
     else:
-        steps, ppms, fractions, trims = range(0, phases, 3), PPM_CASES, FRACTIONS, TRIM_CASES[2:]
+        steps, ppms, fars, trims = range(0, phases, 3), PPM_CASES, FAR_RATES, TRIM_CASES[2:]
     cases = 0
     for n, allocation in ((1, ("spread", "spread")), (4, ("consecutive", "spread"))):
         for k in steps:
             for ppm in ppms:
-                for fraction in fractions:
+                for far in fars:
                     for trim in trims:
-                        arguments = case_arguments(n, allocation, k, phases, ppm, fraction, trim)
+                        arguments = case_arguments(n, allocation, k, phases, ppm, far, trim)
                         event = simulate(*arguments)[:3]
                         loop = cycle_model(*arguments)
                         if event != loop:
                             print("check failed: n=%d %s event %s loop %s"
-                                  % (n, case_name(allocation, k, ppm, fraction, trim), event, loop))
+                                  % (n, case_name(allocation, k, ppm, far, trim), event, loop))
                             return False
                         cases += 1
     print("check: event model and cycle loop agree on %d cases" % cases)
@@ -544,6 +579,25 @@ def bank_verdict(words):
 # Runs
 # =============================================================================
 
+# Smallest region from the steady-state size up in which no start of the
+# sweep takes a lap or sends a replacement word once the client runs
+def start_region(n, steady, phases):
+    clean = lambda size: start_sweep(n, size, phases, first_fault=True)[0] <= STATED_START
+    if clean(steady):
+        return steady
+    low, step = steady, 2
+    while not clean(steady + step):
+        low, step = steady + step, step * 2
+    high = steady + step
+    while high - low > 1:
+        middle = (low + high) // 2
+        if clean(middle):
+            high = middle
+        else:
+            low = middle
+    return high
+
+
 def full_run(phases, counts):
     rows = []
     for n in counts:
@@ -551,37 +605,36 @@ def full_run(phases, counts):
         other = sweep(n, ALLOCATIONS[1:], phases) if 1 < n < CLIENTS else spread
         rows.append((n, spread, other))
 
+    start_phases = max(1, phases // 2)
     print("Region size per client at CLIENTS = %d" % CLIENTS)
-    print("%d phases, ppm +20 and -20, Cnom = P - %d, far rate Cnom +-0.5, pace trim %s, "
-          "%d warm-up and %d measured multiframes"
-          % (phases, CNOM_BELOW_P, ", ".join(TRIM_CASES), WARMUP_MF, MEASURE_MF))
+    print("%d phases, ppm +20 and -20, Cnom and far rate %s, pace trim %s, %d warm-up and %d measured multiframes"
+          % (phases, ", ".join("P-%d%+.1f" % far for far in FAR_RATES), ", ".join(TRIM_CASES), WARMUP_MF,
+             MEASURE_MF))
     print("peak: highest true fill; seen: highest fill seen at an access; empty: lowest fill seen at a data")
-    print("position; all relative to size/2. age: largest pointer age at a read, spread allocations.")
-    print("start: first MF, counting the start's MF as 0, from which a start in a region of R(n) takes no lap")
-    print("and sends no replacement word, over %d phases, start fills %s of size/2 at %s of an MF"
-          % (max(1, phases // 4), ", ".join("%.1f" % share for share in START_FILLS),
+    print("position; all relative to the set point. age: largest pointer age at a read, spread allocations.")
+    print("steady: region from these. R(n): smallest region from steady up in which no start takes a lap or")
+    print("sends a replacement word once running, over %d phases, start fills %s of the set point at %s of an MF"
+          % (start_phases, ", ".join("%.1f" % share for share in START_FILLS),
              ", ".join("%.1f" % point for point in START_POINTS)))
     print()
-    print("    n       P   M  age   peak   seen  empty  Cm swing   R(n)  R(n) any  start  laps in MF")
+    print("    n       P   M  age   peak   seen  empty  Cm swing  steady   R(n)  R(n) any")
     spread_region = {}
     any_region = {}
     passed = True
     for n, spread, other in rows:
         p = tsi.server_words(n, CLIENTS)
-        spread_region[n] = region_for(n, spread[0], spread[1], spread[2])
-        any_region[n] = region_for(n, max(spread[0], other[0]), min(spread[1], other[1]),
-                                   max(spread[2], other[2]))
-        settled, laps, worst = start_sweep(n, spread_region[n], max(1, phases // 4))
-        spread[5]["start"] = worst
-        laps = "%d to %d" % (min(laps), max(laps)) if laps else "none"
+        steady = region_for(n, spread[0], spread[1], spread[2])
+        spread_region[n] = start_region(n, steady, start_phases)
+        any_region[n] = max(spread_region[n], region_for(n, max(spread[0], other[0]), min(spread[1], other[1]),
+                                                         max(spread[2], other[2])))
         passed = passed and spread[3] <= tsi.lap_margin(p)
-        print("%5d  %6d  %2d  %3d  %5d  %5d  %5d  %8d  %5d  %8d  %5d  %s" % (
+        print("%5d  %6d  %2d  %3d  %5d  %5d  %5d  %8d  %6d  %5d  %8d" % (
             n, p, tsi.lap_margin(p), spread[3], spread[0], spread[2], spread[1],
-            max(spread[4], other[4]), spread_region[n], any_region[n], settled, laps))
+            max(spread[4], other[4]), steady, spread_region[n], any_region[n]), flush=True)
     print()
-    print("Worst cases (allocation at ingress/egress, phase index, line offset, far rate fraction, trim):")
+    print("Worst cases (allocation at ingress/egress, phase index, line offset, Cnom and far rate, trim):")
     for n, spread, other in rows:
-        for name in ("peak", "seen", "empty", "start"):
+        for name in ("peak", "seen", "empty"):
             print("%5d  %-5s %s" % (n, name, spread[5][name]))
     print()
 
@@ -603,7 +656,7 @@ def full_run(phases, counts):
 def quick_run():
     passed = True
     print("quick sweep at CLIENTS = %d, %d phases, spread allocations" % (CLIENTS, QUICK_PHASES))
-    print("    n   R(n)  stated  start")
+    print("    n  steady  stated  start")
     region = {}
     for n in subslot_counts(CLIENTS):
         high, low, seen_high, age, _, _ = sweep(n, ALLOCATIONS[:1], QUICK_PHASES, TRIM_CASES[2:])
@@ -616,7 +669,7 @@ def quick_run():
             settled, _, _ = start_sweep(n, stated, QUICK_PHASES, (1,), TRIM_CASES[1:2], START_FILLS[:1],
                                         START_POINTS[:1])
             passed = passed and settled <= STATED_START
-        print("%5d  %5d  %6s  %5s" % (n, region[n], "-" if stated is None else stated, settled))
+        print("%5d  %6d  %6s  %5s" % (n, region[n], "-" if stated is None else stated, settled))
 
     if CLIENTS == tsi.CLIENTS and STATED_REGION:
         region = STATED_REGION

@@ -168,17 +168,21 @@ def test_accumulator_stays_below_p():
 
 
 def test_cm_controller():
-    assert tsi.cm_next(300, 10, 20, 476) == 300
-    assert tsi.cm_next(300, 13, 20, 476) == 301
-    assert tsi.cm_next(300, 9, 20, 476) == 299
+    assert tsi.set_point(20, 476) == 9
+    assert tsi.cm_next(300, 9, 20, 476) == 300
+    assert tsi.cm_next(300, 13, 20, 476) == 302
+    assert tsi.cm_next(300, 8, 20, 476) == 299
     p = tsi.server_words(1)
     assert tsi.cm_next(p - 1, 6, 6, p) == p - 1
     assert tsi.cm_next(5, 0, 40, p) == 0
+    assert tsi.cm_next(300, 9, 20, 476, 304) == 298
+    assert tsi.cm_next(300, 9, 20, 476, 297) == 301
+    assert tsi.cm_next(300, 15, 20, 476, 302) == 302
 
 
 def test_lap_margin():
     margins = [tsi.lap_margin(tsi.server_words(n)) for n in (1, 2, 4, 8, 16, 32)]
-    assert margins == [2, 2, 3, 6, 12, 23]
+    assert margins == [2, 3, 5, 9, 16, 31]
     assert max(tsi.lap_margin(p) for p in range(tsi.MF_PAYLOAD + 1)) < 32
 
 

@@ -206,14 +206,26 @@ def advance_pointer(pointer, size):
     return (lap << 9) | offset
 
 
-def cm_next(cnom, fill, size, p):
-    return max(0, min(p - 1, cnom + ((fill - (size >> 1)) >> 1)))
-
-
 # The mapper takes a fill above size - lap_margin(P) as a lap, because its
 # last_wp may be that many words old.
 def lap_margin(p):
-    return (p >> 10) + (p >> 11) + 2
+    return (p >> 9) + 2
+
+
+# Set point of the fill, in the middle of the fills that take no lap
+def set_point(size, p):
+    return (size - lap_margin(p)) >> 1
+
+
+# error is the fill less the set point, and cm the Cm of the MF that holds
+# the record. The offset of that Cm from Cnom is taken off the error,
+# because it still moves words until the new Cm applies.
+def cm_step(cnom, error, cm, p):
+    return max(0, min(p - 1, cnom + ((error - (cm - cnom)) >> 1)))
+
+
+def cm_next(cnom, fill, size, p, cm=None):
+    return cm_step(cnom, fill - set_point(size, p), cnom if cm is None else cm, p)
 
 # =============================================================================
 # Client words

@@ -514,7 +514,7 @@ module tsi_tb;
   // rows takes the larger row.
   function automatic int region_words(input int n);
     int rows  [6] = '{1, 2, 4, 8, 16, 32};
-    int words [6] = '{11, 14, 18, 26, 43, 78};
+    int words [6] = '{11, 14, 18, 26, 43, 80};
     /*verilator unroll_disable*/
     for (int i = 0; i < 6; i++) begin
       if (n <= rows[i]) begin

@@ -277,8 +277,8 @@ sigma-delta of each egress client still steps at its positions while the
 egress is disabled, so the data positions keep to the Cm announced in the JC
 records. Every egress client stops, and after egress_enable returns to 1 it
 starts again as the specification describes in section 3.4, with
-replacement words at its data positions until its read pointer is
-recentred.
+replacement words at its data positions until the fill of its region
+reaches the set point.
 
 The client fields of ICAL and ECAL are 6 bits wide, and values of 32 and
 above are handled as follows. An ICAL entry that names such a client is

@@ -171,16 +171,24 @@ pointer returned by the bank and its own read pointer, with the lap bit
 taken into account, and the Cm of the next MF::
 
     fill    = last_wp - rp
-    Cm_next = clamp(Cnom + ((fill - size / 2) >>> 1), 0, P - 1)
+    set     = (size - M) >> 1
+    Cm_next = clamp(Cnom + ((fill - set - (Cm - Cnom)) >>> 1), 0, P - 1)
+
+The set point lies in the middle of the fills from 0 to size - M, which
+take no lap (M is the lap margin of section 3.4). Cm is the client's Cm in
+the MF of the record. It still moves words until Cm_next applies at the
+next MF start, so its offset from Cnom is taken off the fill error. The
+loop thus settles without overshoot after a start or a recentring, and a
+far end half a word above Cnom holds the fill at the record about two words
+above the set point.
 
 last_wp was returned for an earlier request of the client, so this fill
-can be short of the bank's by the words written since, at most the lap
-margin M of section 3.4. Cm_next is sent in the record and used in the next
-MF. A client with n = 0 sends Cm = 0. The cap at P - 1 lets a client cross
-from a +20 ppm ingress to an egress pace one trim unit (92 ppm, section
-6.4) slow. Such a client must carry at most P - 3 words per nominal period,
-because the 112 ppm between the two is 1.71 words of the largest period
-(P = 15,232).
+can be short of the bank's by the words written since, at most M. Cm_next
+is sent in the record and used in the next MF. A client with n = 0 sends
+Cm = 0. The cap at P - 1 lets a client cross from a +20 ppm ingress to an
+egress pace one trim unit (92 ppm, section 6.4) slow. Such a client must
+carry at most P - 3 words per nominal period, because the 112 ppm between
+the two is 1.71 words of the largest period (P = 15,232).
 
 3.4 Replacement words
 ---------------------
@@ -192,54 +200,54 @@ Every occurrence of a valid calendar entry issues a request, with
 rq_data = 0 at stuff positions, so that last_wp stays current. A return
 with rr_error set leaves last_wp and the down flag unchanged.
 
-The last_wp that an access sees was returned for an earlier request of the
-client, and the writer may have written more words since, most of all
-after the row gaps of overhead and FEC, in which the client makes no
-request. The mapper therefore takes a fill above size - M as a lap, with
-the lap margin M = (P >> 10) + (P >> 11) + 2. The table below gives M and
-the largest age of last_wp at a read, in words written since its return,
-that the region-size run of section 6.2 finds with spread allocations.
+The last_wp that an access sees was returned for a request of the client
+at least 9 cycles earlier, and the writer may have written more words
+since, most of all after the row gaps of overhead and FEC, in which the
+client makes no request. The mapper therefore takes a fill above size - M
+as a lap, with the lap margin M = (P >> 9) + 2. The table below gives M and
+the largest age of last_wp at a read, in words written since the bank
+returned it, that the region-size run of section 6.2 finds with spread
+allocations.
 
 =====  =====  ===========  ===========================
 n      P      M, words     Largest age of last_wp
 =====  =====  ===========  ===========================
 1      476    2            2
-2      952    2            2
-4      1904   3            3
-8      3808   6            6
-16     7616   12           12
-32     15232  23           23
+2      952    3            3
+4      1904   5            4
+8      3808   9            7
+16     7616   16           14
+32     15232  31           27
 =====  =====  ===========  ===========================
 
 The fill of a running client is checked at every access: its data and
 stuff positions and its JC record slot. When it lies outside 0 to size - M,
 because the writer has lapped the reader or comes within M words of it, or
-because the reader has passed the writer, the read pointer moves to half a
-region behind last_wp and an overflow event is counted (CNT_OVERFLOW,
+because the reader has passed the writer, the read pointer moves to the set
+point behind last_wp and an overflow event is counted (CNT_OVERFLOW,
 IRQ_STATUS bit 2) at any of them, and only a data position gets a
 replacement word. At the record slot the recentring comes first, so the
-record carries Cnom and a ΣCnD of size / 2, rounded down. A word that the
-writer has overwritten is thus never sent as data.
+record computes Cm_next from a fill at the set point and carries that fill
+as ΣCnD. A word that the writer has overwritten is thus never sent as data.
 
 A client starts after a reset, after egress_enable returns to 1, and after
-an MF in which it had no position, which its JC record slot detects. Its
-first 12 positions are held. Each issues a request with rq_data = 0 so that
-last_wp becomes current, and a data position among them gets a replacement
-word. At the next position with the source up the client runs. If the last
-held position found the fill above size / 2 or outside 0 to size, the read
-pointer moves to half a region behind last_wp, and otherwise it stays, so
-that after a reset the first word written is the first word sent. Until it
-runs, a client's JC record carries Cnom and a ΣCnD of size / 2, rounded
-down.
+an MF in which it had no position, which its JC record slot detects. It is
+held from its first position until the position at which it starts, and
+that position is held as well. Each held position issues a request with
+rq_data = 0 so that last_wp becomes current, and a held data position gets
+a replacement word. The client starts at a position after its first 12,
+with the source up, at which its previous access found the fill at or above
+the set point. The read pointer then stays where it is, so that after a
+reset the first word written is the first word sent. If the previous access
+found the fill outside 0 to size - M instead, the start moves the read
+pointer to the set point behind last_wp. The client reads from the position
+after its start. Until then its JC record carries Cnom and a ΣCnD of the
+set point.
 
-A start leaves the fill anywhere from 0 to size / 2, and the Cm loop, which
-acts one MF late, overshoots the set point before it settles. Counting the
-MF in which a client starts as MF 0, the client's words are carried without
-loss from MF 7 on in a region of R(n) (section 6.2): no lap is taken and no
-data position gets a replacement word. Before that, a start from a nearly
-empty region sends replacement words until its first words are written, and
-the overshoot can take a lap in MF 3 to 6, which loses the words that the
-recentring passes over and counts an overflow.
+A client thus starts at the set point of its Cm loop, with Cnom in use, and
+the loop does not overshoot. Its words are carried without loss from its
+first word in a region of R(n) (section 6.2): once it runs, no lap is taken
+and no data position gets a replacement word.
 
 4 Calendars and page switch
 ===========================
@@ -391,9 +399,9 @@ by reset.
 Each context macro holds one 64-bit word per client, laid out as in the
 table below. Unused bits are written as zero.
 
-========  ======================  =====================================
+========  ======================  =============================================
 Bits      Demapper                Mapper
-========  ======================  =====================================
+========  ======================  =============================================
 [13:0]    acc                     acc
 [27:14]   D                       D
 [41:28]   Cm                      Cm
@@ -401,10 +409,12 @@ Bits      Demapper                Mapper
 [52:43]   wp {lap, offset}        rp {lap, offset}
 [53]      unused                  running
 [57:54]   unused                  held positions before a start
-[58]      unused                  fill above size / 2 at the last access
+[58]      unused                  fill outside 0 to size - M at the last access
 [59]      unused                  position since the last JC record
-[63:60]   unused                  unused
-========  ======================  =====================================
+[60]      unused                  fill at or above the set point at the last
+                                  access
+[63:61]   unused                  unused
+========  ======================  =============================================
 
 Beside the macros, per-client flops hold Cm_next and its valid bit at both
 ends, and last_wp with the down flag of the last return at the egress.
@@ -464,10 +474,10 @@ set by software. The ingress and egress frame phases are unrelated, so a
 region must hold the worst swing between the client's writes and reads,
 and above it the lap margin M of section 3.4. The swing comes from the
 spread of its sub-slots over the calendar, the row gaps of overhead and FEC
-(about n/2 words), Cm dither and the age of last_wp, and the offset of the
-Cm loop that a line at 20 ppm and an egress pace one trim unit off need.
-The region size R(n) is derived by the region-size run of the reference
-model.
+(about n/2 words), Cm dither and the age of last_wp, the offset of the Cm
+loop that a line at 20 ppm and an egress pace one trim unit off need, and
+the start of a client. The region size R(n) is derived by the region-size
+run of the reference model.
 
 The regions of a bank must obey these rules:
 
@@ -485,30 +495,29 @@ per bank.
 The region sizes below come from the region-size run of the reference model
 at CLIENTS = 32 (python3 model/region_size.py --check). It sweeps 32
 relative frame phases, +20 and -20 ppm at the ingress, Cnom = P - 4 with a
-far-end rate half a word above and below it, an egress pace one trim unit
-fast, one unit slow and alternating every four MF, and spread and
-consecutive allocations at both ends. The egress Cm controller of section
-3.3 starts at its set point of half the region and takes its fill from
-last_wp as the mapper sees it. R(n) is the smallest region in which the
-mapper never sees a fill above size - M at an access or an empty region at
-a data position, and the writer never reaches an unread word, with spread
-allocations at both ends. The last column is the smaller of 32 / n and
-384 / R(n), rounded down.
+far-end rate half a word above and below it and Cnom = P - 3 with a far
+end half a word below it, an egress pace one trim unit fast, one unit slow
+and alternating every four MF, and spread and consecutive allocations at
+both ends. The Cm loop of section 3.3 starts at its set point and takes its
+fill from last_wp as the mapper sees it at every access. The run then
+starts a client as section 3.4 describes, at 16 of these frame phases, from
+an empty region, from half the set point and from a fill above size - M,
+at two points of an MF. R(n) is the smallest region in which the mapper
+never sees a fill above size - M at an access or an empty region at a data
+position once the client runs, and the writer never reaches an unread
+word, with spread allocations at both ends. The last column is the smaller
+of 32 / n and 384 / R(n), rounded down.
 
 =====  =====  ==============  ===================  ==========================
 n      P      R(n), words     R(n), any placement  Clients that one bank holds
 =====  =====  ==============  ===================  ==========================
 1      476    11              11                   32
-2      952    13              15                   16
-4      1904   17              23                   8
-8      3808   27              39                   4
-16     7616   49              65                   2
-32     15232  89              89                   1
+2      952    14              17                   16
+4      1904   18              27                   8
+8      3808   26              45                   4
+16     7616   43              68                   2
+32     15232  80              80                   1
 =====  =====  ==============  ===================  ==========================
-
-The same run starts a client in a region of R(n) at 8 frame phases, from a
-fill of 0, size / 4 and size / 2 at two points of an MF, and finds the MF
-of section 3.4 from which its words are carried without loss.
 
 32 clients of one sub-slot need 352 words, which fit in a bank. Among the
 mixes of these client sizes that fill the calendar, the same run finds none

@@ -315,6 +315,10 @@ if {$eco_step eq "repair"} {
   if {[info exists eco_setup_margin_ps]} {
     set setup_margin_ps $eco_setup_margin_ps
   }
+  # A second round (make eco-round) sets its own margin
+  if {[info exists ::env(ECO_SETUP_MARGIN_PS)] && $::env(ECO_SETUP_MARGIN_PS) ne ""} {
+    set setup_margin_ps $::env(ECO_SETUP_MARGIN_PS)
+  }
   if {[info exists eco_hold_margin_ps]} {
     set hold_margin_ps $eco_hold_margin_ps
   }
@@ -550,6 +554,9 @@ close $input
 set route_scope held
 if {[info exists eco_route_scope]} {
   set route_scope $eco_route_scope
+}
+if {[info exists ::env(ECO_ROUTE_SCOPE)] && $::env(ECO_ROUTE_SCOPE) ne ""} {
+  set route_scope $::env(ECO_ROUTE_SCOPE)
 }
 if {$route_scope ni {held all}} {
   error "eco_route_scope $route_scope is neither held nor all"

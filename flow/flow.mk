@@ -141,6 +141,25 @@ $(BUILD_DIR)/eco.odb: flow/eco.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/route.odb $(P
 	done
 	ECO_STEP=compare ECO_CORNERS="$(ECO_CORNERS)" $(OPENROAD) -log $(BUILD_DIR)/eco_compare.log -exit flow/eco.tcl || { mv $@ $(BUILD_DIR)/eco_failed.odb ; exit 1 ; }
 
+# A second round on eco.odb, for a top whose partition views changed after
+# its first round: repair to no setup margin, and route the changed nets with
+# every other net held, since a few dozen hold buffers do not need the two
+# and a half hours of a route of every net. The round runs the same sessions
+# in eco_round/ on a copy of eco.odb, and its result replaces eco.odb; the
+# first round's database stays as eco_round1.odb.
+ECO_ROUND_DIR := $(BUILD_DIR)/eco_round
+
+.PHONY: eco-round
+eco-round:
+	rm -rf $(ECO_ROUND_DIR)
+	mkdir -p $(ECO_ROUND_DIR)
+	cp $(BUILD_DIR)/eco.odb $(ECO_ROUND_DIR)/route.odb
+	cp $(BUILD_DIR)/eco_markers.rpt $(ECO_ROUND_DIR)/route_drc.rpt
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -o $(ECO_ROUND_DIR)/route.odb $(ECO_ROUND_DIR)/eco.odb \
+	  BUILD_DIR=$(ECO_ROUND_DIR) ECO_ROUTE_SCOPE=held ECO_SETUP_MARGIN_PS=0
+	cp -n $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_round1.odb
+	cp $(ECO_ROUND_DIR)/eco.odb $(BUILD_DIR)/eco.odb
+
 $(BUILD_DIR)/final.odb: flow/finish.tcl $(BUILD_DIR)/$(FINISH_INPUT).odb
 	$(OPENROAD) -log $(BUILD_DIR)/finish.log -exit flow/finish.tcl
 

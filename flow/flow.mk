@@ -146,15 +146,20 @@ $(BUILD_DIR)/eco.odb: flow/eco.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/route.odb $(P
 # every other net held, since a few dozen hold buffers do not need the two
 # and a half hours of a route of every net. The round runs the same sessions
 # in eco_round/ on a copy of eco.odb, and its result replaces eco.odb; the
-# first round's database stays as eco_round1.odb.
-ECO_ROUND_DIR := $(BUILD_DIR)/eco_round
+# first round's database stays as eco_round1.odb. A round that left markers
+# can be followed by one that only routes their nets again, from its failed
+# database (ECO_ROUTE_ONLY=1 ECO_ROUTE_MARKER_NETS=1, with ECO_ROUND_DIR,
+# ECO_ROUND_DB and ECO_ROUND_MARKERS naming the new folder and the old files).
+ECO_ROUND_DIR     ?= $(BUILD_DIR)/eco_round
+ECO_ROUND_DB      ?= $(BUILD_DIR)/eco.odb
+ECO_ROUND_MARKERS ?= $(BUILD_DIR)/eco_markers.rpt
 
 .PHONY: eco-round
 eco-round:
 	rm -rf $(ECO_ROUND_DIR)
 	mkdir -p $(ECO_ROUND_DIR)
-	cp $(BUILD_DIR)/eco.odb $(ECO_ROUND_DIR)/route.odb
-	cp $(BUILD_DIR)/eco_markers.rpt $(ECO_ROUND_DIR)/route_drc.rpt
+	cp $(ECO_ROUND_DB) $(ECO_ROUND_DIR)/route.odb
+	cp $(ECO_ROUND_MARKERS) $(ECO_ROUND_DIR)/route_drc.rpt
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -o $(ECO_ROUND_DIR)/route.odb $(ECO_ROUND_DIR)/eco.odb \
 	  BUILD_DIR=$(ECO_ROUND_DIR) ECO_ROUTE_SCOPE=held ECO_SETUP_MARGIN_PS=0
 	cp -n $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco_round1.odb

@@ -2352,6 +2352,7 @@ module tsi_tb;
   `include "tsi_tb_egress_reenable.svh"
   `include "tsi_tb_trim_settle.svh"
   `include "tsi_tb_lap.svh"
+  `include "tsi_tb_start.svh"
 
   // Bench state as at the start of a run, every clock nominal
   function automatic void clear_bench();
@@ -2426,6 +2427,21 @@ module tsi_tb;
     end
   endtask
 
+  // A test that follows another in one run starts from reset, as between
+  // the transients, and with the edge grid of time 0
+  task automatic restart_bench(input string name);
+    edge_grid_ns = 0.5;
+    set_loose(1'b1);
+    core_rst_n = 1'b0;
+    ctl_rst_n  = 1'b0;
+    rx_rst_n   = '0;
+    tx_rst_n   = '0;
+    #3000.0;
+    clear_bench();
+    test_began = $realtime;
+    note($sformatf("%s: %s", test_name, name));
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2465,7 +2481,11 @@ module tsi_tb;
       "recurrence":      run_recurrence();
       "errors":          run_errors();
       "txrate":          run_txrate();
-      "axi":             run_axi();
+      "axi": begin
+        run_axi();
+        restart_bench("regions");
+        run_regions();
+      end
       "interface":       run_interface();
       "ingress_disable": run_ingress_disable();
       "tx_reset_fill":   run_tx_reset_fill();
@@ -2473,6 +2493,7 @@ module tsi_tb;
       "trim_settle":     run_trim_settle();
       "lap":             run_lap();
       "transients":      run_transients();
+      "regions":         run_regions();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_sweep();

@@ -80,6 +80,24 @@ tsi_top 20 (8a3aa00)           detail                                           
 tsi_top 20 (8a3aa00)           route timing  -128.7    -3,083.8   -8.3             0       (port 12's views with input slews)
 tsi_top 20 (8a3aa00)           ECO repair    +15.1     0          +10.0                    450 resized, 208 buffers (routed parasitics)
 tsi_port 13 (cd9c705)          placement     -1.8      -5.3                                frozen outline, 52.1% at the floorplan
+tsi_port 13 (cd9c705)          global route  +1.9      0          +1.1   0                 (functional setup; hold joined)
+tsi_port 13 (cd9c705)          detail                                              0       (seven passes, 55 min)
+tsi_port 13 (cd9c705)          ECO           +29.1     0          +6.6             0       906 hold buffers, every net routed again
+tsi_port 13 (cd9c705)          finish        +29.1     0          +3.1             0       (joined session)
+tsi_top 20 (8a3aa00)           ECO route                                           0       (eight passes, 2 h 42 min)
+tsi_top 20 (8a3aa00)           ECO timing    -90.9     -663.1     +5.9             0       (port 13's views; configuration bus)
+trial p14t (d4af21f)           clock tree                         +3.2                     1,662 hold buffers, 12 HB cells at core inputs
+trial p14t (d4af21f)           ECO           +25.8     0          +5.6             0       488 hold buffers, every net routed again
+tsi_top 20 (8a3aa00)           ECO timing    +6.7      0          -12.6            0       (trial p14t's views)
+tsi_port 14 (fb25962)          placement     -5.5      -24.2                               40,904 cells (synthesis)
+tsi_port 14 (fb25962)          clock tree                         +3.0                     1,654 hold buffers (lockup paths)
+tsi_port 14 (fb25962)          global route  -1.3      -1.3       +2.7   0                 (functional setup; hold joined)
+tsi_port 14 (fb25962)          detail                                              0       (five passes, 58 min)
+tsi_port 14 (fb25962)          ECO           +21.9     0          +5.9             0       134 hold buffers, every net routed again
+tsi_port 14 (fb25962)          finish        +21.9     0          +4.1             0       (joined session)
+tsi_top 20 (8a3aa00)           ECO timing    +1.8      0          -4.6             0       (port 14's views)
+tsi_top 21 (8a3aa00)           ECO           +1.8      0          +10.0            0       eco-round: 56 hold buffers, 2 rounds
+tsi_top 21 (8a3aa00)           finish        +1.8      0          +4.3             0       (joined session; port 14's views)
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -261,3 +279,11 @@ f2f04b2, whose slack row gives setup at SS and hold at FF; top 20's route
 timed against port 12's views written again with the top's input slews,
 and its ECO repair's figures on the routed parasitics before the new
 route; port 13 is port 12's RTL on the outline fixed at RTL freeze.
+
+Port 13's later stages, top 20's ECO timing, trial p14t, port 14 and top
+20's second ECO round are the tenth round (run record "Closure, tenth
+round: the Cm loop's start and regions, and the input budget"). Trial p14t
+is the flow of d4af21f (the partition's shift budget at its core inputs) on
+the RTL of 67d6a36; port 14 is the flow of fb25962 with the mapper of
+issue 27. The ECO timing rows give setup at SS and hold at FF of top 20's
+eco.odb against the named partition views.

@@ -57,11 +57,21 @@ modes     = ["func"]
 input_ns  = [0.05, 0.45]
 output_ns = [0.0, 0.45]
 
+# In shift mode scan_clk takes the same trees at both levels as core_clk
+# does, and the top's registers drive the core inputs (rr_*, eg_*, cfg_*):
+# they keep the functional mode's hold budget of 0.05 ns. The top's slack
+# check times these paths through the partition's views in shift mode.
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.0]
+input_ns  = [0.05, 2.0]
 output_ns = [0.0, 2.0]
+
+# The scan inputs and the lanes' data come from outside the trees
+[[timing.port]]
+name      = ["scan_in*", "rx*_data*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
 
 [[timing.port]]
 name      = ["*clk"]

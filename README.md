@@ -10,32 +10,37 @@ which every egress port maps clients from any bank back onto its own lanes.
 
 ![tsi_port 11 after finish, signed off at d774725](runs/tsi_port11_route.png)
 
-The present RTL is **not signed off**. Five faults of the RTL were repaired after the last sign-off, each
-with a test of the project's testbench that failed before the repair and passes after it (run record
-"Closure, eighth round: the repaired RTL laid out again", section 6): the mapper sent words that the writer had
-already overwritten, because it judged a lap by a write pointer up to 23 words old (test lap; a lap margin now
-covers that age, and the region sizes R(n) of specification section 6.2 are derived again); the pace trim
-hunted over its whole range with every clock nominal (test trim_settle; the trim is now set from the
-interval's lowest tx fill); client words went out on stuff positions after egress_enable returned to 1 inside
-an MF (test egress_reenable); an ingress disable counted a loss of frame (test ingress_disable); and a tx
-buffer's fill left 0 to 64 at a tx reset (test tx_reset_fill). The five tests run in one bench run,
-transients. Both levels are being laid out again (run records "Closure, eighth round" and "Closure, ninth
-round"). Port 12's whole `signoff run` passed 27 checks and failed one, the outline goal: the floorplan had
-sized the core from the present cell area, so the repairs' 299 cells gave a die of 154.656 x 120.420 um
-against the 155.088 x 119.880 um fixed at RTL freeze; the flow now keeps the frozen outline (cd9c705), and
-port 13 is the same RTL laid out on it. Top 20 is routed to 0 markers on the frozen outline and is in its
-ECO stage against the partition's views with the top's own input slews (design review R28). Neither level
-of the present RTL is signed off yet. The layouts last signed off, port 11 and top 19 (SIGNOFF PASS, run records "Closure, fifth round" and
-"Closure, seventh round"), are of the RTL before these repairs (d774725); their figures below are marked
-with their runs. With port 11, top 19's own flat timing missed setup at SS by 37.1 ps on the configuration
-bus (design review R26, R28), and core_clk through the hierarchy is over its insertion limit (R14). Each
-miss stands in `signoff/pending` with its figure, and the open items below give the rest. The clock trees
-are built as structures at both levels, with clock gates cloned to leaf level and each node padded by
-measured arrival after every legalisation, the clock leaf nets on the default routing rule (f45e546), the
-top's critical nets on upper layers by resistance after repair (13c8fec), and shift mode joined to the
-functional one for hold repair. The RTL is frozen at commit 6e5afc1 (specification, section 11.5); the
-changes since, each with its reason and test, are the bridge's answer bit 31 (8088f14), the partitions' scan
-chain order (f3fdac4) and the five repairs above (merges 40f0a95, 7e39538, 8a3aa00, 77e3337 and d5c8ebb).
+Six faults of the RTL were repaired after the last sign-off of d774725, each with a test of the
+project's testbench that failed before the repair and passes after it: the mapper sent words that the
+writer had already overwritten, because it judged a lap by a write pointer older than its margin (test lap);
+the pace trim hunted over its whole range with every clock nominal (test trim_settle; the trim is now set
+from the interval's lowest tx fill); client words went out on stuff positions after egress_enable returned
+to 1 inside an MF (test egress_reenable); an ingress disable counted a loss of frame (test
+ingress_disable); a tx buffer's fill left 0 to 64 at a tx reset (test tx_reset_fill); and regions of R(n)
+lapped after a client's start and in steady state at the allowed rates, because the region-size run did
+not match the mapper's fill at an access and the Cm loop overshot after a start or a recentring (run
+record "Closure, tenth round", section 2; the mapper now starts a client at the set point (size - M) / 2,
+takes the Cm in use off the loop's error, and uses the lap margin M = (P >> 9) + 2, and R(n) of
+specification section 6.2 is derived again). The first five tests run in the bench run transients.
+
+Port 14 is the present RTL laid out (fb25962), with the partition's shift-mode hold budget at the inputs
+that the top's registers drive raised to the functional 50 ps (d4af21f, design review R26), so that 133 of
+the 236 loads of those inputs are slow hold cells at finish against 195 on port 13, and the worst setup arc
+of the configuration inputs at SS fell from +62.8 ps to -39.6 ps (run record "Closure, tenth round",
+sections 3 and 4). Top 21 is top 20's routed and ECO'd database (on the frozen outline, with the
+top's RTL unchanged since 200e3d9) after a second ECO round against port 14's views (`make eco-round`).
+Port 14's whole sign-off run, on the bench before the regions tests, passed every check but sdc: the
+partition's own port budget for shift mode still said 0 ns at every input. It now gives the inputs that
+the top's registers drive the functional 0.05 ns, and 0 ns to the scan inputs and the lanes' data. The
+status of both levels on this layout is in the sign-off table below.
+
+The clock trees are built as structures at both levels, with clock gates cloned to leaf level and each
+node padded by measured arrival after every legalisation, the clock leaf nets on the default routing rule
+(f45e546), the top's critical nets on upper layers by resistance after repair (13c8fec), and shift mode
+joined to the functional one for hold repair. The RTL is frozen at commit 6e5afc1 (specification, section
+11.5); the changes since, each with its reason and test, are the bridge's answer bit 31 (8088f14), the
+partitions' scan chain order (f3fdac4) and the six repairs above (merges 40f0a95, 7e39538, 8a3aa00,
+77e3337, d5c8ebb and fb25962).
 
 ## Targets and results
 

@@ -162,9 +162,16 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci
+.PHONY: ci ci-layout
 
-ci: model-test function-port function-top
+# The model tests, the two function runs and the layout checks side by side:
+# 5 + 5 sign-off jobs and the placer's 4 threads on 15 cores
+CI_JOBS ?= 5
+
+ci:
+	$(MAKE) --output-sync=target -j 4 model-test function-port function-top ci-layout JOBS=$(CI_JOBS)
+
+ci-layout:
 	$(MAKE) place check-floorplan LEVEL=tsi_port
 	$(MAKE) early-port
 	$(MAKE) early-top

@@ -373,6 +373,35 @@ if {$eco_step eq "repair"} {
     eco_report_repair $build_dir/eco_hold.rpt hold $margins [eco_resizer_lines $hold_text] $hold_left
     dict set repair_figures hold_buffers [rsz::hold_buffer_count]
     puts "ECO hold endpoints left under the margin [llength $hold_left] (eco_hold.rpt)"
+
+    # ECO_HOLD_LOADS names load pins (a partition's input pins at the top)
+    # whose paths flat timing reads short of hold while the partition's
+    # views read them met: each gets a delay cell (ECO_HOLD_CELL) of its own
+    # beside the net's driver. A name that matches no pin stops the round.
+    if {[info exists ::env(ECO_HOLD_LOADS)] && $::env(ECO_HOLD_LOADS) ne ""} {
+      set hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "HB1xp67_ASAP7_75t_R"}]
+      set added 0
+      foreach name $::env(ECO_HOLD_LOADS) {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+          error "ECO_HOLD_LOADS: $name matches [llength $pin] pins"
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+          error "ECO_HOLD_LOADS: the net of $name has [llength $driver] driving pins"
+        }
+        set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        lassign [$driver_inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name eco_flat_hold$added -net_name eco_flat_hold_net$added
+        puts "ECO flat hold cell eco_flat_hold$added ($hold_cell) before $name"
+        incr added
+      }
+      dict set repair_figures flat_hold_cells $added
+      puts [format "ECO after flat hold cells: setup wns_ps %.1f hold wns_ps %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]
+    }
   }
 
   puts [format "ECO repaired setup wns_ps %.1f tns_ps %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max]]

@@ -150,6 +150,9 @@ $(BUILD_DIR)/eco.odb: flow/eco.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/route.odb $(P
 # can be followed by one that only routes their nets again, from its failed
 # database (ECO_ROUTE_ONLY=1 ECO_ROUTE_MARKER_NETS=1, with ECO_ROUND_DIR,
 # ECO_ROUND_DB and ECO_ROUND_MARKERS naming the new folder and the old files).
+# ECO_HOLD_LOADS lists load pins whose paths flat timing (make flat-timing)
+# reads short of hold while the partition's views read them met; the round
+# gives each a delay cell of its own (ECO_HOLD_CELL, HB1xp67 by default).
 ECO_ROUND_DIR     ?= $(BUILD_DIR)/eco_round
 ECO_ROUND_DB      ?= $(BUILD_DIR)/eco.odb
 ECO_ROUND_MARKERS ?= $(BUILD_DIR)/eco_markers.rpt

@@ -40,9 +40,24 @@ Closure, tenth round: the Cm loop's start and regions, and the input budget
      - ``make eco-round LEVEL=tsi_top`` on top 20's eco.odb against port
        14's views, eight threads
      - section 5
-   * - sign-off
-     - ``signoff run signoff/tsi_port.toml -j 7 --record`` on port 14
+   * - port 14, first sign-off
+     - ``signoff run signoff/tsi_port.toml -j 7 --record`` on port 14,
+       bench of fb25962 (before the regions tests)
      - section 6
+   * - top 21, flat timing
+     - ``signoff run signoff/tsi_top.toml --only`` the timing checks on top
+       21 (own folder), then ``make flat-timing`` on it with port 14's
+       sign-off folder
+     - section 7
+   * - top 22
+     - ``make eco-round LEVEL=tsi_top`` with ``ECO_HOLD_LOADS`` on top 21's
+       eco.odb, four threads, then finish, GDS and views
+     - section 7
+   * - sign-off
+     - ``signoff run signoff/tsi_port.toml -j 7 --record`` on port 14 and
+       ``signoff run signoff/tsi_top.toml -j 7 --record`` on top 22, both on
+       the bench of 534fb7d, side by side; then ``make own-checks``
+     - section 8
 
 2 The Cm loop and the regions (issue 27)
 ========================================
@@ -178,3 +193,47 @@ ended at 0 markers:
 The second round's database is top 21's eco.odb. Its finish, in the
 joined session, read setup +1.8 ps and hold +4.3 ps; the GDS merge holds
 241 cells and reported no error.
+
+6 Port 14's first sign-off: the partition's shift budget
+========================================================
+
+The whole run of port 14 on the bench of fb25962 passed 27 checks and
+failed sdc: the partition's own port budget for shift mode still gave every
+input a minimum of 0 ns, against the 50 ps that d4af21f writes at rr_*,
+eg_* and cfg_* (193 ports). The budget now gives those inputs 0.05 ns, as
+the functional mode does, and 0 ns to scan_in* and rx*_data*; the top's
+slack check times these paths through the partition's views in shift
+mode. ``signoff run --only lock,sdc,exceptions,constrained`` then passed
+(28 of 28 items in sdc). The same check had failed the CI run of the last
+commit of the ninth round, in its early run of the placed partition.
+
+7 Top 21 flat, and top 22
+=========================
+
+Top 21's timing checks in sign-off (slack, corners, clocks, sdc,
+constrained, electrical, macros, parasitics) passed against port 14's
+views. Flat timing of top 21 with port 14 (``make flat-timing`` with
+FLAT_TOP_OUT on that run's folder):
+
+===========  ==========  ==========
+Mode, check  SS (ps)     FF (ps)
+===========  ==========  ==========
+func setup   +13.6       +227.3
+func hold    +13.2       -1.9
+shift setup  +167.2      +389.7
+shift hold   +13.9       +5.9
+===========  ==========  ==========
+
+The configuration bus, which read -37.1 ps flat on top 19 with port 11
+(design review R26), now meets setup at SS with 13.6 ps. Functional hold at
+FF misses on two endpoints (TNS -3.3 ps): rr_valid[1] into u_port1's
+rr_valid_q (-1.9 ps) and rr_data[30] into u_port0's rr_data_q[30]. The
+top's launch flop is clocked at 381.8 ps and the partition's capture flop at
+439.2 ps; on the views both paths are met above the ECO's hold margin of
+10 ps, so the views read them at least 12 ps better than flat timing does.
+An ECO round (12907fe, ``ECO_HOLD_LOADS="u_port1/rr_valid
+u_port0/rr_data[30]"``) gave each of the two pins an HB1xp67 beside its
+net's driver and routed 4 nets with every other net held, 0 markers, in
+8 minutes; setup at SS stayed +1.8 ps and hold at FF +10.0 ps on the
+views. That database is top 22; its finish read setup +1.8 ps and hold
++4.3 ps in the joined session, and its GDS merge 241 cells with no error.

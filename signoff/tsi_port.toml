@@ -5,6 +5,12 @@
 include = "signoff/tsi_port.limits.toml"
 design  = "designs/tsi_port.json"
 
+# Tool time-outs twice the default: on the final netlist of 40,900 cells the
+# bench's run transients (384 us) took 1,160 s of the 20 minutes from seed 1
+# at a machine load of about 14, and its other starts ran out of time (port
+# 14's second whole run, gatesim)
+patience = 2
+
 [files]
 synth = "build/tsi_port/synth.v"
 odb   = "build/tsi_port/final.odb"

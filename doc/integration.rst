@@ -22,12 +22,15 @@ The last layouts signed off are port 11, the partition's final database,
 and top 19, the top's final database built on port 11's views and layout,
 each of which ended SIGNOFF PASS in a whole run of the sign-off command.
 Both were laid out from the RTL of d774725, before the repairs of the
-mapper's lap test, the pace trim, the egress re-enable, the ingress disable
-and the tx buffer's fill at reset. The layouts of the repaired RTL (port 12
-and top 20, run record "Closure, eighth round: the repaired RTL laid out
-again") are not yet signed off, and these notes will take their figures once
-they are. The block is not released, and section 11 lists its known limits. Every figure in these
-notes is that of port 11 and top 19 unless its table names another run.
+mapper's lap test and Cm loop, the pace trim, the egress re-enable, the
+ingress disable and the tx buffer's fill at reset. The present RTL is laid
+out as port 14 and top 22 (run record "Closure, tenth round: the Cm loop's
+start and regions, and the input budget"), which are not yet signed off:
+the partition's whole runs failed sdc and then gatesim (a time-out), and
+the top's failed routing on two corner-spacing faults. Where a table below
+gives a figure of port 14 or top 22 it says so; every other figure is
+that of port 11 and top 19. The block is not released, and section 11
+lists its known limits.
 The register files have a typical-only timing view, so every timing and
 power figure that rests on them is an estimate.
 
@@ -46,6 +49,8 @@ sixth round        "Closure, sixth round: layers for the critical nets, and
 seventh round      "Closure, seventh round: the top's ECO in the flow" (top
                    19, its sign-off and the own checks of port 11 with top
                    19)
+tenth round        "Closure, tenth round: the Cm loop's start and regions,
+                   and the input budget" (port 14, tops 21 to 23)
 =================  ==========================================================
 
 The partition instances are placed as given in the table below. Origins are
@@ -379,6 +384,14 @@ The flat setup miss lies on the configuration bus inside the block, and
 section 11 gives its cause. The sign-off check of the top reads the same
 bus at its worst setup slack.
 
+The present RTL's layouts read as follows (tenth round, sections 4 and 7).
+Top 22's sign-off slack check passes all 42 items against port 14's views,
+and finish reads setup +1.8 ps at SS and hold +4.3 ps. Flat timing of top
+22 with port 14 meets both modes at both corners: functional setup +13.6 ps
+at SS and +227.3 ps at FF, hold +13.2 ps at SS and +0.7 ps at FF; shift
+setup +167.2 ps and +389.7 ps, hold +13.9 ps and +5.9 ps. Port 14's own
+sign-off slack reads setup +21.9 ps at SS and hold +5.9 ps at FF.
+
 7 Floorplan
 ===========
 
@@ -655,14 +668,15 @@ every open item.
    * - Item
      - Limit
      - Figures
-   * - core_clk setup on the configuration bus
-     - Flat timing misses setup at SS on the configuration bus into
-       u_port7 and u_port3. The partition's configuration inputs hold one
-       or two HB4xp67 cells of 125 to 177 ps each at SS for its shift-mode
-       input hold (design review R26). The partition's views characterise
-       their data inputs at no input transition, so the top's sign-off
-       reads these paths better than flat timing does (design review R28).
-     - section 6.3; seventh round, section 5
+   * - Boundary hold of the partition inputs
+     - The partition's views read hold at the inputs that the top's
+       registers drive at least 12 ps better than flat timing does (design
+       review R28): top 21 met hold on its views above the ECO's 10 ps
+       margin and missed by 1.9 ps at FF flat on two rr_* inputs. Top 22
+       gives those two a delay cell each; flat hold at FF is then +0.7 ps.
+       On port 11 with top 19 the configuration bus missed setup flat by
+       37.1 ps at SS (design review R26); port 14 with top 22 meets it.
+     - section 6.3; tenth round, section 7
    * - core_clk insertion and skew
      - Through the hierarchy both exceed their targets of 600 ps and 100 ps
        at SS and meet them at FF, because the trunk to the partition pins
@@ -689,7 +703,10 @@ every open item.
    * - Routing, DRC and LVS
      - Both levels routed without a marker. Sign-off's routing, drc and lvs
        checks pass, drc on 39 of 192 windows of the partition and on 496
-       of 2,479 windows of the top.
+       of 2,479 windows of the top. Of the present RTL's layouts, port 14
+       passes all three; top 22 passes lvs and fails routing on two
+       corner-spacing faults on M3 beside metal that its ECO rounds held,
+       which the router does not count (tenth round, section 8).
      - port 11 and top 19 sign-off (fifth round, section 3, and seventh
        round, section 4)
    * - Register file views

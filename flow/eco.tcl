@@ -519,6 +519,31 @@ if {$eco_step eq "repair"} {
   if {[info exists eco_route_marker_nets] && $eco_route_marker_nets} {
     set marker_list [eco_read_markers $build_dir/route_drc.rpt]
   }
+  # ECO_ROUTE_NETS names nets to route again as if a marker held them, such
+  # as the pairs of a sign-off routing fault that the router does not count
+  # (corner spacing beside held metal)
+  if {[info exists ::env(ECO_ROUTE_NETS)] && $::env(ECO_ROUTE_NETS) ne ""} {
+    # Sign-off writes names plain; the database escapes a bus index
+    # that is part of a flattened name
+    set named {}
+    foreach name [split [string trim $::env(ECO_ROUTE_NETS)]] {
+      if {$name eq ""} {
+        continue
+      }
+      set escaped [string map {[ \\[ ] \\]} $name]
+      set found ""
+      foreach candidate [list $name $escaped] {
+        if {$found eq "" && [$block findNet $candidate] ne "NULL"} {
+          set found $candidate
+        }
+      }
+      if {$found eq ""} {
+        error "ECO_ROUTE_NETS: no net $name"
+      }
+      lappend named $found
+    }
+    lappend marker_list $named
+  }
   foreach nets $marker_list {
     foreach name $nets {
       if {[dict exists $routed_set $name]} {

@@ -6,33 +6,49 @@ four 27.95 Gb/s lanes per direction, deskew and descramble the line, and demap u
 their own bank. The top (`tsi_top`) holds the eight banks of 384 words and a 128-bit 8x8 crossbar through
 which every egress port maps clients from any bank back onto its own lanes.
 
-![tsi_top 19 after finish, signed off at d774725](runs/tsi_top19_route.png)
+![tsi_top 22 after finish, the present RTL on port 14's views](runs/tsi_top22_route.png)
 
-![tsi_port 11 after finish, signed off at d774725](runs/tsi_port11_route.png)
+![tsi_port 14 after finish, the present RTL](runs/tsi_port14_route.png)
 
-Six faults of the RTL were repaired after the last sign-off of d774725, each with a test of the
-project's testbench that failed before the repair and passes after it: the mapper sent words that the
+**Status: neither level of the present RTL is signed off.** The last SIGNOFF PASS of both levels is of
+the RTL of d774725 (port 11 and top 19). Six faults of the RTL were repaired since, each with a test of
+the project's testbench that failed before the repair and passes after it: the mapper sent words that the
 writer had already overwritten, because it judged a lap by a write pointer older than its margin (test lap);
 the pace trim hunted over its whole range with every clock nominal (test trim_settle; the trim is now set
 from the interval's lowest tx fill); client words went out on stuff positions after egress_enable returned
 to 1 inside an MF (test egress_reenable); an ingress disable counted a loss of frame (test
 ingress_disable); a tx buffer's fill left 0 to 64 at a tx reset (test tx_reset_fill); and regions of R(n)
 lapped after a client's start and in steady state at the allowed rates, because the region-size run did
-not match the mapper's fill at an access and the Cm loop overshot after a start or a recentring (run
-record "Closure, tenth round", section 2; the mapper now starts a client at the set point (size - M) / 2,
-takes the Cm in use off the loop's error, and uses the lap margin M = (P >> 9) + 2, and R(n) of
-specification section 6.2 is derived again). The first five tests run in the bench run transients.
+not match the mapper's fill at an access and the Cm loop overshot after a start or a recentring (tests
+switch_start and steady_regions; the mapper now starts a client at the set point (size - M) / 2, takes the
+Cm in use off the loop's error, and uses the lap margin M = (P >> 9) + 2, and R(n) of specification
+section 6.2 is derived again). The first five tests run in the bench run transients, the last two in the
+run axi.
 
-Port 14 is the present RTL laid out (fb25962), with the partition's shift-mode hold budget at the inputs
-that the top's registers drive raised to the functional 50 ps (d4af21f, design review R26), so that 133 of
-the 236 loads of those inputs are slow hold cells at finish against 195 on port 13, and the worst setup arc
-of the configuration inputs at SS fell from +62.8 ps to -39.6 ps (run record "Closure, tenth round",
-sections 3 and 4). Top 21 is top 20's routed and ECO'd database (on the frozen outline, with the
-top's RTL unchanged since 200e3d9) after a second ECO round against port 14's views (`make eco-round`).
-Port 14's whole sign-off run, on the bench before the regions tests, passed every check but sdc: the
-partition's own port budget for shift mode still said 0 ns at every input. It now gives the inputs that
-the top's registers drive the functional 0.05 ns, and 0 ns to the scan inputs and the lanes' data. The
-status of both levels on this layout is in the sign-off table below.
+The present RTL is laid out once at both levels (run record "Closure, tenth round"):
+
+- **Port 14** is the flow of fb25962 from synthesis (40,904 cells), with the partition's shift-mode hold
+  budget at the inputs that the top's registers drive raised to the functional 50 ps (d4af21f, design
+  review R26): detailed route 0 markers, ECO stage 134 hold buffers, finish setup +21.9 ps at SS and hold
+  +4.1 ps. Its whole sign-off runs: the first (bench before the regions tests) passed 27 checks and failed
+  sdc, whose port budget for shift mode said 0 ns at those inputs (now 0.05 ns, 091f8ac); the second
+  passed 27 checks and failed gatesim, whose gate-level run transients from three of its four starts had no
+  verdict within the 20-minute time-out at a machine load of about 14 (seed 1 took 1,160 s); the tool's
+  time-outs are now doubled (patience = 2, b819787), and the third whole run was not complete when this
+  was written.
+- **Top 22** is top 20's routed and ECO'd database (top RTL unchanged since 200e3d9; flow of 8a3aa00)
+  after three ECO rounds against port 14's views (`make eco-round`): 56 hold buffers with the changed
+  nets routed and every other net held, then the 3 nets of its 2 router markers, then a delay cell at each
+  of the two partition inputs (u_port1/rr_valid, u_port0/rr_data[30]) whose paths flat timing read at
+  -1.9 ps of hold at FF while the views read them met (ECO_HOLD_LOADS, 12907fe). Finish: setup +1.8 ps
+  at SS and hold +4.3 ps. Its whole sign-off run (against port 14's views) passed every check that ended
+  before this was written but routing: 2 corner-spacing faults on M3 beside held metal, which the router
+  does not count. A fourth round that routes those 4 nets again with every other net held
+  (ECO_ROUTE_NETS) is top 23: 0 router markers, setup +1.8 ps at SS and hold +4.3 ps at finish, GDS merged
+  with no error; its sign-off has not run (the routing check alone took over two hours in top 22's run).
+- Flat timing of top 22 with port 14 (own check, port 14's second sign-off folder and top 22's): setup
+  +13.6 ps at SS and hold +0.7 ps at FF in the functional mode, shift +167.2 ps and +5.9 ps; the
+  configuration bus, which missed by 37.1 ps on top 19 with port 11 (R26), meets.
 
 The clock trees are built as structures at both levels, with clock gates cloned to leaf level and each
 node padded by measured arrival after every legalisation, the clock leaf nets on the default routing rule
@@ -54,7 +70,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Mutants caught (tsi_port draw) | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (the test-mode capture check of f2f04b2 catches the lane mux's scan clock; 25 of 30 without it) | signoff mutants in port 12's whole run (ninth round) |
 | Line and branch coverage | >= 90% at both levels | tsi_port 99.8% and 99.7%; tsi_top 99.9% and 99.8% | signoff coverage in port 12's whole run (ninth round) and in the top's function run on the bench of 8fde7cf (eighth round) |
 | Mutants caught (tsi_top draw) | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants in the top's function run on the bench of 8fde7cf (eighth round) |
-| tsi_port size | about 24,000 cells (limit 48,000 x 1.5) | 40,809 at CLIENTS = 32 (40,510 before the repairs) | port 12 synthesis (eighth round); port at d774725 |
+| tsi_port size | about 24,000 cells (limit 48,000 x 1.5) | 40,904 at CLIENTS = 32 (40,809 on port 12, 40,510 at d774725) | port 14 synthesis (tenth round); port 12; port at d774725 |
 | tsi_top own size | about 17,000 cells (limit 34,000 x 1.5) | 28,473 | top 20 synthesis (eighth round) |
 | SLVT share | <= 32% of cells | 7.4% (tsi_port), 8.2% (tsi_top) at synthesis; 2.11% (tsi_port) and 0.96% (tsi_top) of the finished cells | CI run of 7ad5dd8, synthesis; `make slvt-share` on port 5 and top 5 |
 | No control output unknown after reset (four-state) | none | 0 of 401 samples in 100 ns after a 50 ns reset | `make four-state` (Icarus, tsi_top) |
@@ -67,10 +83,10 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | Static IR drop per rail | <= 2.5% (1.0% partition, 1.5% top) | tsi_port 0.784% in sign-off's ir check (port 11; port 7 0.762% VDD and 0.782% VSS; port 5: 1.63%); tsi_top 1.295% VDD and 1.310% VSS in sign-off's ir check (top 19, whole run; top 13: 1.38% and 1.15%, grid of f3fdac4 with the split partition pins of 3e1e4fa; top 8 1.40% and 1.31%; top 5: 9.34% and 9.71%); the two added up 0.677% VDD and 0.643% VSS in the own check (port 11 0.525% and top 19 0.962% at TT, input activity 0.2; top 13 1.143%, top 6: 6.68%) | sign-off ir on port 11 (whole run, ECO stage of 5c35a59), top 19 (whole run, ECO stage of d0de41a) and top 13 (partial run, flow of 58868fa); `make ir-drop` on port 11's and top 19's final databases (seventh round) and top 13's (sixth round); `make ir-breakdown` and runs/ir_breakdown.rst (grid variants on copies of port 5 and top 6) |
 | Top channels | <= 12 um | 10 um between partitions, 5 um to the edge | tsi_top floorplan |
 | Crossbar hop, bank register to egress column (R11) | met at SS | +281.3 ps worst slack | tsi_top placement |
-| core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +22.6 ps and +5.6 ps in both modes (port 11; port 10: +25.4 ps and -1.6 ps); tsi_top +4.5 ps and +8.2 ps in both modes on port 11's views (top 19; top 16: -28.2 ps and -10.2 ps); flat timing of top 19 with port 11: setup -37.1 ps at SS (configuration bus, R26), hold +6.9 ps at SS and +4.3 ps at FF | sign-off slack of port 11 (ECO stage of 5c35a59, whole run of the fifth round) and of top 19 (ECO stage of d0de41a, whole run of the seventh round); `make flat-timing` on both sign-off folders (seventh round) |
-| Detailed routing, DRC, LVS | no marker, deck and LVS clean | 0 router markers at both levels; sign-off routing, drc (39 of 192 windows sampled at the partition, 496 of 2,479 at the top) and lvs pass | port 11 (ECO stage of 5c35a59) and top 19 (ECO stage of d0de41a), sign-off whole runs |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/tsi_port.toml` on port 11, whole run of the fifth round |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the partitions timed by port 11's views) | `signoff run signoff/tsi_top.toml -j 13 --record` on top 19, whole run of the seventh round |
+| core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +21.9 ps and +5.9 ps (port 14 in its sign-off slack check; finish +21.9 ps and +4.1 ps); tsi_top +1.8 ps and +4.3 ps at finish on port 14's views (top 22; its sign-off slack check passes, 42 of 42 items); flat timing of top 22 with port 14: setup +13.6 ps at SS, hold +13.2 ps at SS and +0.7 ps at FF (functional), shift +13.9 ps and +5.9 ps (top 21: hold -1.9 ps at FF on two rr_* inputs) | sign-off slack of port 14 (second whole run) and top 22 (whole run); `make flat-timing` on both sign-off folders (tenth round, section 7) |
+| Detailed routing, DRC, LVS | no marker, deck and LVS clean | 0 router markers at both levels; port 14: sign-off routing, drc (39 of 192 windows sampled) and lvs pass; top 22: lvs passes, routing fails on 2 corner-spacing faults on M3 beside held metal of the ECO rounds (top 23 routes their 4 nets again; not yet checked) | port 14 second whole run; top 22 whole run (tenth round) |
+| Partition sign-off | SIGNOFF PASS | not signed off: port 14's first whole run failed sdc (the shift budget), its second gatesim (time-out of run transients at a load of about 14), 27 checks passing in each; a third whole run with patience = 2 not complete (port 11 at d774725: SIGNOFF PASS, 28 checks) | `signoff run signoff/tsi_port.toml -j 7 --record` on port 14 (tenth round) |
+| Top sign-off | SIGNOFF PASS | not signed off: top 22 fails routing (2 faults), and levels cannot pass while the partition's run is not PASS (top 19 at d774725: SIGNOFF PASS, 29 checks) | `signoff run signoff/tsi_top.toml -j 7 --record` on top 22 (tenth round) |
 
 Figures that rest on the register files' typical-only timing view are estimates.
 
@@ -78,8 +94,31 @@ Figures that rest on the register files' typical-only timing view are estimates.
 
 | Level | Outline | Macros | Picture |
 |---|---|---|---|
-| tsi_port | 155.088 x 119.880 um die (core 152.928 x 117.720 um at 51.9%) | 10 fakeregfile_64x64 | `runs/tsi_port_place.png`, routed `runs/tsi_port_route.png` (port 5) and `runs/tsi_port7_route.png` (port 7, one detailed pass), at the clock tree `runs/tsi_port6_cts.png` (port 6) |
-| tsi_top | 660.528 x 369.900 um die, band 120 um | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png`, routed `runs/tsi_top_route.png` (top 5), `runs/tsi_top6_route.png` (top 6), `runs/tsi_top8_route.png` (top 8, one detailed pass), `runs/tsi_top13_route.png` (top 13), `runs/tsi_top16_route.png` (top 16, routed without a marker) and `runs/tsi_top19_route.png` (top 19, signed off) |
+| tsi_port | 155.088 x 119.880 um die (core 152.928 x 117.720 um at 51.9%) | 10 fakeregfile_64x64 | `runs/tsi_port_place.png`, routed `runs/tsi_port_route.png` (port 5) and `runs/tsi_port7_route.png` (port 7, one detailed pass), at the clock tree `runs/tsi_port6_cts.png` (port 6), finished `runs/tsi_port14_route.png` (port 14, the present RTL) |
+| tsi_top | 660.528 x 369.900 um die, band 120 um | 48 fakeregfile_128x64, 8 tsi_port | `runs/tsi_top_place.png`, routed `runs/tsi_top_route.png` (top 5), `runs/tsi_top6_route.png` (top 6), `runs/tsi_top8_route.png` (top 8, one detailed pass), `runs/tsi_top13_route.png` (top 13), `runs/tsi_top16_route.png` (top 16, routed without a marker) and `runs/tsi_top19_route.png` (top 19, signed off) and `runs/tsi_top22_route.png` (top 22, the present RTL) |
+
+### How the present layouts were made
+
+Runs repeat exactly at a fixed thread count. Every step below is the project's flow or `make eco-round`;
+no ECO script or metal patch of an earlier layout stands outside the flow, and none is needed by these.
+
+- Port 14: `make final LEVEL=tsi_port THREADS=6` at fb25962. The flow's later commits change only the ECO
+  rounds (12907fe and later), whose additions are off by default, so this commit builds the same.
+- Top 20: the flow of 8a3aa00 through the detailed route, eight threads, on the partition's clock-tree views
+  of d774725 with e3c2459 (run record "Closure, eighth round"), then the ECO stage's sessions against port
+  12's views with the input slews and its route of every net ("Closure, ninth round", section 5).
+- Top 21: `make eco-round LEVEL=tsi_top` on top 20's eco.odb against port 14's views, then
+  `make eco-round LEVEL=tsi_top ECO_ROUTE_ONLY=1 ECO_ROUTE_MARKER_NETS=1 ECO_ROUND_DIR=build/tsi_top/eco_round2
+  ECO_ROUND_DB=build/tsi_top/eco_round/eco_failed.odb ECO_ROUND_MARKERS=build/tsi_top/eco_round/eco_markers.rpt`
+  ("Closure, tenth round", section 5).
+- Top 22: `ECO_HOLD_LOADS="u_port1/rr_valid u_port0/rr_data[30]" make eco-round LEVEL=tsi_top
+  ECO_ROUND_DIR=build/tsi_top/eco_round3 ECO_ROUND_MARKERS=build/tsi_top/eco_round2/eco_markers.rpt`, then
+  `make -o build/tsi_top/eco.odb -W build/tsi_top/eco.odb final LEVEL=tsi_top` (section 7).
+- Top 23: `ECO_ROUTE_ONLY=1 ECO_ROUTE_NETS='_01816_ net41197 g_bank[4].u_bank.g_pair[0].u_right.rdata[43] net41216'
+  make eco-round LEVEL=tsi_top ECO_ROUND_DIR=build/tsi_top/eco_round4 ECO_ROUND_MARKERS=build/tsi_top/eco_round3/eco_markers.rpt`.
+
+`make signoff` from a clean checkout builds the top's whole flow on port 14's final views instead of this
+chain; that run has not been made.
 
 ## Tools
 
@@ -92,7 +131,7 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: model tests, `signoff --only lock,design,bench,coverage,mutants` on both levels, tsi_port through placement with the floorplan and scan check, `signoff --early` on both levels |
+| `make ci` | the test command of continuous integration, its parts side by side: model tests, `signoff --only lock,design,bench,coverage,mutants` on both levels, tsi_port through placement with the floorplan and scan check, `signoff --early` on both levels |
 | `make synth floorplan pdn place cts route finish LEVEL=...` | the flow, one saved database a stage, in `build/LEVEL/` (route writes `grt.odb` and `route.odb`) |
 | `make gds views LEVEL=tsi_port` | hand-off views: `final.gds`, `final.def`, `final.v`, `final.spef`, `tsi_port.lef` and a Liberty view for each of SS, TT and FF, each written in its own session |
 | `make abstract LEVEL=tsi_port` | early partition view from placement, with budgeted clock latency |
@@ -100,6 +139,7 @@ counts as signed off.
 | `make groute LEVEL=tsi_top` | the top through global route, to judge the band |
 | `make cts-views LEVEL=tsi_port` | early LEF and Liberty at SS, TT and FF of the built clock tree (one session each) into `build/early` |
 | `make eco LEVEL=...` | timing repair on the routed database before finish (`flow/eco.tcl`), compared at SS and FF against the routed one; `ECO_LEVELS` names both levels, whose stage (setup and hold repair, then every net routed again on its guides) made port 11 (run record "Closure, fifth round", section 2) and top 19 ("Closure, seventh round", section 2) |
+| `make eco-round LEVEL=tsi_top` | a further ECO round on `eco.odb` in its own folder (`ECO_ROUND_DIR`, from `ECO_ROUND_DB` and `ECO_ROUND_MARKERS`), with no setup margin and the changed nets routed while every other net is held; `ECO_ROUTE_ONLY=1` with `ECO_ROUTE_MARKER_NETS=1` or `ECO_ROUTE_NETS` routes named nets again, `ECO_HOLD_LOADS` gives named load pins a delay cell each; the result replaces `eco.odb`, then `make -o build/tsi_top/eco.odb -W build/tsi_top/eco.odb final LEVEL=tsi_top` |
 | `make handoff`, `make reports` | hand-off folders of both levels with a manifest and read-backs, and the flat timing, crossing, Gray bus, clock and IR report set (`build/handoff`); each has a `-case` target |
 | `make scan-select`, `make ir-breakdown` | proof that every scan flop loads its scan input with scan_en high; IR drop by layer at both levels |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks; fails on any miss not in `signoff/pending` |

@@ -98,6 +98,11 @@ tsi_port 14 (fb25962)          finish        +21.9     0          +4.1          
 tsi_top 20 (8a3aa00)           ECO timing    +1.8      0          -4.6             0       (port 14's views)
 tsi_top 21 (8a3aa00)           ECO           +1.8      0          +10.0            0       eco-round: 56 hold buffers, 2 rounds
 tsi_top 21 (8a3aa00)           finish        +1.8      0          +4.3             0       (joined session; port 14's views)
+tsi_port 14 (fb25962)          sign-off      +21.9     0          +5.9             0       whole runs: sdc, then gatesim fail
+tsi_top 22 (8a3aa00)           ECO           +1.8      0          +10.0            0       2 delay cells at flat hold misses
+tsi_top 22 (8a3aa00)           finish        +1.8      0          +4.3             0       flat: +13.6 SS setup, +0.7 FF hold
+tsi_top 22 (8a3aa00)           sign-off                                            2       slack passes; routing fails (corner spacing)
+tsi_top 23 (8a3aa00)           finish        +1.8      0          +4.3             0       4 nets routed again, held route
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -287,3 +292,7 @@ is the flow of d4af21f (the partition's shift budget at its core inputs) on
 the RTL of 67d6a36; port 14 is the flow of fb25962 with the mapper of
 issue 27. The ECO timing rows give setup at SS and hold at FF of top 20's
 eco.odb against the named partition views.
+Top 22 is top 21 with a delay cell at each of the two partition inputs
+whose paths flat timing read short of hold (ECO_HOLD_LOADS), top 23 is top
+22 with the 4 nets of its two sign-off routing faults routed again
+(ECO_ROUTE_NETS); port 14's sign-off row gives its second whole run's slack.

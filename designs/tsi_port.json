@@ -133,6 +133,7 @@
       "+test=errors",
       "+test=txrate",
       "+test=axi",
+      "+test=live_start",
       "+test=transients"
     ],
     "instance": "dut.u_port0",

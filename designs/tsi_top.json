@@ -493,6 +493,7 @@
       "+test=errors",
       "+test=txrate",
       "+test=axi",
+      "+test=live_start",
       "+test=interface",
       "+test=transients"
     ],

@@ -2484,7 +2484,7 @@ module tsi_tb;
       "axi": begin
         run_axi();
         restart_bench("regions");
-        run_regions();
+        run_starts(1'b0);
       end
       "interface":       run_interface();
       "ingress_disable": run_ingress_disable();
@@ -2493,7 +2493,8 @@ module tsi_tb;
       "trim_settle":     run_trim_settle();
       "lap":             run_lap();
       "transients":      run_transients();
-      "regions":         run_regions();
+      "regions":         run_starts(1'b0);
+      "live_start":      run_starts(1'b1);
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_sweep();

@@ -237,12 +237,19 @@ that position is held as well. Each held position issues a request with
 rq_data = 0 so that last_wp becomes current, and a held data position gets
 a replacement word. The client starts at a position after its first 12,
 with the source up, at which its previous access found the fill at or above
-the set point. The read pointer then stays where it is, so that after a
-reset the first word written is the first word sent. If the previous access
-found the fill outside 0 to size - M instead, the start moves the read
-pointer to the set point behind last_wp. The client reads from the position
-after its start. Until then its JC record carries Cnom and a ΣCnD of the
-set point.
+the set point. If the fill has just risen to the set point, at the previous
+access and not at the one before it, the read pointer stays where it is, so
+that after a reset, where the fill rises past the set point once the client
+has been held for 12 positions, the first word written is the first word
+sent.
+A fill that stood at or above the set point longer, or one outside 0 to
+size - M, makes the start move the read pointer to the set point behind
+last_wp, which passes over the words written before it. A source that
+writes while the client is held, as when its far end switches to a new
+page before the egress does (integration notes, section 9.1), laps the held
+read pointer, so the fill found at the start can lie anywhere from 0 to
+size. The client reads from the position after its start. Until then its
+JC record carries Cnom and a ΣCnD of the set point.
 
 A client thus starts at the set point of its Cm loop, with Cnom in use, and
 the loop does not overshoot. Its words are carried without loss from its
@@ -413,7 +420,9 @@ Bits      Demapper                Mapper
 [59]      unused                  position since the last JC record
 [60]      unused                  fill at or above the set point at the last
                                   access
-[63:61]   unused                  unused
+[61]      unused                  fill at or above the set point at the last
+                                  access and below it at the one before
+[63:62]   unused                  unused
 ========  ======================  =============================================
 
 Beside the macros, per-client flops hold Cm_next and its valid bit at both
@@ -501,8 +510,10 @@ and alternating every four MF, and spread and consecutive allocations at
 both ends. The Cm loop of section 3.3 starts at its set point and takes its
 fill from last_wp as the mapper sees it at every access. The run then
 starts a client as section 3.4 describes, at 16 of these frame phases, from
-an empty region, from half the set point and from a fill above size - M,
-at two points of an MF. R(n) is the smallest region in which the mapper
+an empty region, from half the set point, from one and a half times the
+set point (between the set point and size - M, as when the source writes
+before the client starts) and from a fill above size - M, at two points of
+an MF. R(n) is the smallest region in which the mapper
 never sees a fill above size - M at an access or an empty region at a data
 position once the client runs, and the writer never reaches an unread
 word, with spread allocations at both ends. The last column is the smaller

@@ -38,11 +38,13 @@ TRIM_CASES       = ("fast", "slow", "square")
 
 # Client start: the MF in which it is first held, the MFs followed after
 # it, and the fill at its first held access as a share of the set point.
-# An empty region waits for the writer, and three times the set point lies
-# above size - M, which recentres the client at its start.
+# An empty region waits for the writer, one and a half times the set point
+# lies between it and size - M, as when the source writes before the client
+# starts, and three times the set point lies above size - M.
 START_MF         = 3
 START_FOLLOW_MF  = 16
-START_FILLS      = (0.0, 0.5, 3.0)
+START_FILLS      = (0.0, 0.5, 1.5, 3.0)
+START_ACCESSES   = 12
 START_POINTS     = (0.1, 0.6)
 
 # Cycles per four ingress blocks at nominal line rate
@@ -268,9 +270,12 @@ def simulate(n, allocation, ingress_first, egress_first, client, phase, ppm, cno
 
 # The client is held from a position at START_POINTS of MF START_MF, with
 # start_fill words in its region as the first held access sees it. Each
-# access tests the fill for the next one. Once the fill has reached the set
-# point, the next position starts the client with its read pointer
-# unchanged, and a fill outside 0..size - M recentres it there instead. The
+# access tests the fill for the next one. Once the client has been held for
+# START_ACCESSES positions and the fill has reached the set point, the next
+# position starts it, with its read pointer unchanged if the fill has just
+# risen to the set point (at the previous access and not the one before).
+# A fill that stood at or above the set point longer, or one outside
+# 0..size - M, recentres the pointer to the set point instead. The
 # starting position is held too, and records before the start carry Cnom.
 # A running client recentres to the set point behind last_wp at every access
 # that finds the fill outside 0..size - M, and a data position that finds
@@ -297,7 +302,8 @@ def start_run(n, allocation, ingress_first, egress_first, client, phase, ppm, cn
     start_cycle = slot_cycle[START_MF * tsi.MF_BLOCKS + int(start_point * tsi.MF_BLOCKS)]
     rp = None
     running = False
-    filled, deep = False, False
+    held = 0
+    crossed, filled, deep = False, False, False
     cm = cnom
     rows = []
     for mf in range(START_MF, total):
@@ -323,11 +329,14 @@ def start_run(n, allocation, ingress_first, egress_first, client, phase, ppm, cn
 
             # held accesses, one at a time
             if not running:
-                if not is_jc[i] and (filled or deep):
+                if not is_jc[i] and held >= START_ACCESSES and (filled or deep):
                     running = True
-                    if deep:
+                    if deep or not crossed:
                         rp = int(pointer[i]) - point
+                elif not is_jc[i]:
+                    held = min(held + 1, START_ACCESSES)
                 fill = int(pointer[i]) - rp
+                crossed = fill >= point and not filled
                 filled, deep = fill >= point, fill > limit or fill < 0
                 if is_jc[i]:
                     cm = cnom

@@ -57,6 +57,7 @@ module mapper
   localparam logic [3:0] START_ACCESSES = 4'd12;
 
   typedef struct packed {
+    logic        crossed;
     logic        filled;
     logic        seen;
     logic        deep;
@@ -244,7 +245,7 @@ module mapper
     .wclk  (clk),
     .wen   (result_valid),
     .waddr (result_client),
-    .wdata ({3'd0, result_state}),
+    .wdata ({2'd0, result_state}),
     .rclk  (clk),
     .ren   (access_valid),
     .raddr (access_client),
@@ -355,7 +356,7 @@ module mapper
 
   // An uninitialised context reads as zero and is flagged as first of its multiframe
   always_comb begin
-    fetch_context = context_t'(context_read[60:0]);
+    fetch_context = context_t'(context_read[61:0]);
     if (!fetch_entry.valid) begin
       fetch_context       = '0;
       fetch_context.epoch = ~fetch_epoch;
@@ -456,15 +457,19 @@ module mapper
   assign advance = data & state.running & ~step_down & ~empty & ~over;
 
   // A client that is not running holds its accesses, each with a request,
-  // until its source is up and the fill has reached the set point, and then
-  // starts with the read pointer where it is. A fill outside 0..size - M
-  // recentres it instead. Both tests use the previous access, which keeps
-  // the compares out of this select.
+  // until its source is up and the fill has reached the set point. It then
+  // starts with the read pointer where it is if the fill has just risen to
+  // the set point, at the previous access and not the one before it. A
+  // fill that stood at or above the set point longer, as when the source
+  // writes while the client is held and laps the held pointer, or a fill
+  // outside 0..size - M recentres the pointer to the set point instead.
+  // The tests use the earlier accesses, which keeps the compares out of
+  // this select.
   assign ahead    = (state.rp[9] ^ step_resync[9]) ? (step_resync[8:0] > state.rp[8:0])
                                                    : (step_resync[8:0] < state.rp[8:0]);
   assign start    = step_live & ~state.running & state.held[3] & state.held[2] & ~step_down
                   & (state.filled | state.deep);
-  assign recentre = (over & state.running) | (start & state.deep);
+  assign recentre = (over & state.running) | (start & (state.deep | ~state.crossed));
 
   always_comb begin
     if (recentre) begin
@@ -483,6 +488,7 @@ module mapper
   // Disabled positions stop the client, and so does an MF without a
   // position, checked at its record slot
   always_comb begin
+    state_next.crossed = ~ahead & ~state.filled;
     state_next.filled  = ~ahead;
     state_next.seen    = step_live;
     state_next.deep    = over;

@@ -164,12 +164,9 @@ signoff:
 
 .PHONY: ci ci-layout
 
-# The model tests, the two function runs and the layout checks side by side:
-# 5 + 5 sign-off jobs and the placer's 4 threads on 15 cores
-CI_JOBS ?= 5
-
-ci:
-	$(MAKE) --output-sync=target -j 4 model-test function-port function-top ci-layout JOBS=$(CI_JOBS)
+# The model tests, the two function runs and the layout checks one after
+# the other, each printing as it goes (5,304 s in the CI run of 534fb7d)
+ci: model-test function-port function-top ci-layout
 
 ci-layout:
 	$(MAKE) place check-floorplan LEVEL=tsi_port

@@ -23,13 +23,14 @@ and top 19, the top's final database built on port 11's views and layout,
 each of which ended SIGNOFF PASS in a whole run of the sign-off command.
 Both were laid out from the RTL of d774725, before the repairs of the
 mapper's lap test and Cm loop, the pace trim, the egress re-enable, the
-ingress disable and the tx buffer's fill at reset. The present RTL is laid
-out as port 14 and top 22 (run record "Closure, tenth round: the Cm loop's
-start and regions, and the input budget"), which are not yet signed off:
-the partition's whole runs failed sdc and then gatesim (a time-out), and
-the top's failed routing on two corner-spacing faults. Where a table below
-gives a figure of port 14 or top 22 it says so; every other figure is
-that of port 11 and top 19. The block is not released, and section 11
+ingress disable, the tx buffer's fill at reset and a client's start while
+its source writes. The present RTL's partition is port 15, signed off
+(SIGNOFF PASS, run record "Closure, eleventh round: a client started while
+its source writes, and port 15"); no top of the present RTL is routed (top
+24 stops at the global route). Port 14 and top 22 are the layouts of the
+RTL of fb25962 (run record "Closure, tenth round"), the top not signed off.
+Where a table below gives a figure of port 14, port 15 or top 22 it says
+so; every other figure is that of port 11 and top 19. The block is not released, and section 11
 lists its known limits.
 The register files have a typical-only timing view, so every timing and
 power figure that rests on them is an estimate.
@@ -528,6 +529,14 @@ The new page is announced in the next egress MF and put in use in the one
 after. The far end switches at the same MF boundary by the NP bit. A new
 switch is armed only after PAGE[31] reads 0 and PAGE[0] shows the page of
 the previous switch.
+
+The ingress of the source port switches by the NP bit of its own far end,
+at that far end's MF boundary, which is not the egress MF of the port that
+reads the client, so a new client's source can write for up to an MF
+before its egress client starts. The egress client then starts at the set
+point of its region and the words written before its start are not sent
+(specification, section 3.4); the client's stream begins with a later word
+than the source's first.
 
 The egress calendars of all eight ports must be conflict-free, so that no
 two ports read one bank in the same sub-slot. Every conflict loses a word

@@ -103,6 +103,16 @@ tsi_top 22 (8a3aa00)           ECO           +1.8      0          +10.0         
 tsi_top 22 (8a3aa00)           finish        +1.8      0          +4.3             0       flat: +13.6 SS setup, +0.7 FF hold
 tsi_top 22 (8a3aa00)           sign-off                                            2       slack passes; routing fails (corner spacing)
 tsi_top 23 (8a3aa00)           finish        +1.8      0          +4.3             0       4 nets routed again, held route
+tsi_port 15 (508f9b0)          placement     -5.9      -10.2                               40,967 cells (synthesis)
+tsi_port 15 (508f9b0)          clock tree                         +2.0                     1,970 hold buffers
+tsi_port 15 (508f9b0)          global route  -16.3     -111.7     +3.4   0                 (functional setup; hold joined)
+tsi_port 15 (508f9b0)          detail                                              0       (seven passes, 21 min, 8 threads)
+tsi_port 15 (508f9b0)          ECO           +7.9      0          +3.3             0       114 hold buffers, every net routed again
+tsi_port 15 (508f9b0)          finish        +7.9      0          +2.4             0       (joined session)
+tsi_port 15 (508f9b0)          sign-off      +7.9      0          +3.3             0       SIGNOFF PASS, 28 checks
+tsi_top 24 (508f9b0)           placement     +3.6      0                                   port 15's placement views
+tsi_top 24 (508f9b0)           clock tree    +1.3      0          +9.4                     5,860 hold buffers; port 15's tree views
+tsi_top 24 (508f9b0)           global route  -60.7     -477.5     -16.4  0                 after repair (functional setup; hold joined)
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -296,3 +306,8 @@ Top 22 is top 21 with a delay cell at each of the two partition inputs
 whose paths flat timing read short of hold (ECO_HOLD_LOADS), top 23 is top
 22 with the 4 nets of its two sign-off routing faults routed again
 (ECO_ROUTE_NETS); port 14's sign-off row gives its second whole run's slack.
+Port 15 and top 24 are the eleventh round (run record "Closure, eleventh
+round: a client started while its source writes, and port 15"): the flow
+of 508f9b0 with the mapper of issue 32, laid out again because the earlier
+databases did not survive on the build machine; top 24 stops at the global
+route.

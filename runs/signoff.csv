@@ -1,19 +1,19 @@
 name,figure,value
 tsi_port,bench_line_words_per_kcycle,873.5
 tsi_port,bench_lost_words,0
-tsi_port,cell_area_um2,8263.51
+tsi_port,cell_area_um2,8277.65
 tsi_port,core_area_um2,18002.7
 tsi_port,die_area_um2,18591.9
-tsi_port,excepted_endpoints,11368
+tsi_port,excepted_endpoints,11447
 tsi_port,exceptions,17
-tsi_port,hold_slack_ns,0.005613
+tsi_port,hold_slack_ns,0.003336
 tsi_port,max_delays_ns,0.8
 tsi_port,period_ns,1
-tsi_port,power_mw,79.8038
-tsi_port,setup_slack_ns,0.022624
-tsi_port,synth_cells,40510
-tsi_port,timed_endpoints,51564
-tsi_port,wire_length_um,340833
+tsi_port,power_mw,79.408
+tsi_port,setup_slack_ns,0.00794
+tsi_port,synth_cells,40967
+tsi_port,timed_endpoints,51330
+tsi_port,wire_length_um,339796
 tsi_top,bench_line_words_per_kcycle,873.5
 tsi_top,bench_lost_words,0
 tsi_top,cell_area_um2,7453.08

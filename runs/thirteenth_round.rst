@@ -237,3 +237,23 @@ net's driver and routed 4 nets with every other net held, 0 markers, in
 8 minutes; setup at SS stayed +1.8 ps and hold at FF +10.0 ps on the
 views. That database is top 22; its finish read setup +1.8 ps and hold
 +4.3 ps in the joined session, and its GDS merge 241 cells with no error.
+
+8 Sign-off
+==========
+
+Top 22's whole run (``signoff run signoff/tsi_top.toml -j 7 --record``
+against port 14's views) passed lock, size, structure, design, placement,
+crossings, equiv, grid, bench, coverage, parasitics, electrical, slack,
+corners, lvs, power, macros, rtl, ir, exceptions, clocks, sdc, constrained
+and gatesim, and failed routing: two Corner_Spacing faults on M3 beside
+metal that the ECO rounds had held, which the router does not count. Its
+routing check took 2 h 17 min. Top 23 routes those four nets again. The
+clock-tree own check on port 14's second sign-off folder and top 22's
+(``make clock-tree``) read core_clk through the hierarchy at 689.1 ps of
+insertion at SS (over 600 ps) with 60.5 ps of skew (met; top 19 with port
+11 read 109.3 ps), and the lane clocks at worst 170.1 ps of insertion and
+24.8 ps of skew (met). The third whole run of port 14 (patience = 2), top
+23's sign-off and the other own checks did not end within the round, and
+their databases did not survive on the build machine: the next round (run
+record "Closure, eleventh round") lays both levels out again from the
+flow.

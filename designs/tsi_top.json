@@ -493,8 +493,7 @@
       "+test=errors",
       "+test=txrate",
       "+test=axi",
-      "+test=live_start",
-      "+test=interface",
+         "+test=interface_live_start",
       "+test=transients"
     ],
     "timescale": "1ns/1fs"

@@ -2487,6 +2487,13 @@ module tsi_tb;
         run_starts(1'b0);
       end
       "interface":       run_interface();
+      // The top's bench holds twelve runs at most, so there the clients
+      // started live follow the interface run, after a reset
+      "interface_live_start": begin
+        run_interface();
+        restart_bench("live_start");
+        run_starts(1'b1);
+      end
       "ingress_disable": run_ingress_disable();
       "tx_reset_fill":   run_tx_reset_fill();
       "egress_reenable": run_egress_reenable();

@@ -26,7 +26,7 @@ M = (P >> 9) + 2, and R(n) of specification section 6.2 is derived again); and a
 wrote when it started kept its read pointer at any fill up to size - M and lapped within an MF (test
 live_start; the start now keeps the pointer only where the fill has just risen to the set point, and
 recentres it otherwise, 508f9b0). The first five tests run in the bench run transients, switch_start and
-steady_regions in the run axi, live_start in a run of its own.
+steady_regions in the run axi, live_start in a run of its own in the partition's bench and after the interface test in the top's run interface_live_start (the top's bench may hold twelve runs; the top's function run in the CI of 24e87c3 failed the design check with thirteen).
 
 The present RTL's layouts (run record "Closure, eleventh round"; the earlier databases of port 14 and tops
 20 to 23 did not survive on the build machine, so both levels are laid out again from the flow):

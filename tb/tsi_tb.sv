@@ -524,6 +524,45 @@ module tsi_tb;
     return words[5];
   endfunction
 
+  // Region for n sub-slots in any placement (specification section 6.2, the
+  // last column but one); region_words gives the column of spread allocations
+  function automatic int region_words_any(input int n);
+    int rows  [6] = '{1, 2, 4, 8, 16, 32};
+    int words [6] = '{11, 17, 27, 45, 68, 80};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      if (n <= rows[i]) begin
+        return words[i];
+      end
+    end
+    return words[5];
+  endfunction
+
+  // The region for the sub-slots set in slots: the spread column where the n
+  // sub-slots lie evenly apart (section 3.1), the other column otherwise
+  function automatic int region_words_at(input logic [31:0] slots);
+    int n;
+    int first;
+    n     = $countones(slots);
+    first = -1;
+    /*verilator unroll_disable*/
+    for (int s = SUBSLOTS - 1; s >= 0; s--) begin
+      if (slots[s]) begin
+        first = s;
+      end
+    end
+    if (n == 0 || SUBSLOTS % n != 0) begin
+      return region_words_any(n);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < n; i++) begin
+      if (!slots[(first + i * (SUBSLOTS / n)) % SUBSLOTS]) begin
+        return region_words_any(n);
+      end
+    end
+    return region_words(n);
+  endfunction
+
   function automatic int random_cm(input int n, input int low_percent, input int high_percent);
     return (server_words(n) * (low_percent + int'($urandom_range(high_percent - low_percent)))) / 100;
   endfunction
@@ -1478,6 +1517,7 @@ module tsi_tb;
   task automatic run_recurrence();
     int client;
     int n [26];
+    logic [31:0] slots [26];
 
     set_line_rates();
     set_lane_skew(2, 2720);
@@ -1485,18 +1525,24 @@ module tsi_tb;
     set_lane_skew(6, 2000);
     /*verilator unroll_disable*/
     for (int i = 0; i < 26; i++) begin
-      n[i] = 0;
+      n[i]     = 0;
+      slots[i] = '0;
     end
     /*verilator unroll_disable*/
     for (int s = 0; s < SUBSLOTS; s++) begin
       if (RECURRENCE[s] != ".") begin
         n[RECURRENCE[s] - "A"]++;
+        slots[RECURRENCE[s] - "A"][s] = 1'b1;
       end
     end
+    // Each client gets the region of section 6.2 for its placement; none of
+    // these allocations is spread evenly. Up to dacde57 the bench gave the
+    // spread column to all, below the section's figure, and with +seed=2 and
+    // +seed=9 the model's client 30 (16 sub-slots, uneven) lost 15 words.
     /*verilator unroll_disable*/
     for (int i = 0; i < 26; i++) begin
       if (n[i] > 0) begin
-        add_ingress_client(2, i, n[i], random_cm(n[i], 70, 98), region_words(n[i]));
+        add_ingress_client(2, i, n[i], random_cm(n[i], 70, 98), region_words_at(slots[i]));
         add_egress_client(1, 16 + i, 2, i);
       end
     end
@@ -1524,7 +1570,7 @@ module tsi_tb;
     source_replay[6] = 1'b1;
     /*verilator unroll_disable*/
     for (int i = 0; i < MODEL_CLIENTS; i++) begin
-      add_ingress_client(6, MODEL_ID[i], MODEL_N[i], MODEL_CM[i], region_words(MODEL_N[i]));
+      add_ingress_client(6, MODEL_ID[i], MODEL_N[i], MODEL_CM[i], region_words_at(MODEL_SLOTS[i]));
       add_egress_client(7, 16 + i, 6, MODEL_ID[i]);
       /*verilator unroll_disable*/
       for (int s = 0; s < SUBSLOTS; s++) begin

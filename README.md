@@ -163,13 +163,15 @@ Every miss of a sign-off or own check is listed in `signoff/pending` with its fi
   gates as enables in a copy of the RTL gave 122 s, which would be an RTL change against the architecture's
   clock gating. The gate-level runs come near the sign-off tool's time-outs at a high machine load, so the
   partition's configuration doubles them (patience = 2).
-- Test recurrence with `+seed=2` and `+seed=9` (of seeds 1 to 9 tried, Verilator, tsi_top) fails: port 7's
-  egress client 19 (the reference model's client 30, 16 sub-slots, Cnom 7,609 = P - 7, its line at +20 ppm)
-  loses 15 words about 42 us into the run, some 5,200 words after its first, on the mapper before issue 32's
-  mend (7d1bf74) as on the present one. That client's sub-slots (mask 0x5555_5D15) are not spread evenly, as
-  the integration notes (section 9.1) require, yet the test gives it the region of the spread column, R(16)
-  = 43 words, where specification section 6.2 gives 68 for any placement; this is the likely cause, not yet
-  confirmed by a run. The bench's own runs use seed 1, which passes.
+- Test recurrence failed with `+seed=2` and `+seed=9` (of seeds 1 to 9, Verilator, tsi_top) up to dacde57:
+  port 7's egress client 19 (the reference model's client 30, 16 sub-slots, Cnom 7,609 = P - 7, its line at
+  +20 ppm) lost 15 words about 42 us into the run. That client's sub-slots (mask 0x5555_5D15) are not spread
+  evenly, and the bench gave it the spread column's R(16) = 43 words where specification section 6.2 gives
+  68 for any placement. With 68 for that client alone, seeds 1 to 9 pass (same build, same mapper); the
+  fault was the test's region, not the design. The bench now gives each client of the test the region of
+  its placement (spread column where its sub-slots lie evenly apart, the other column otherwise, for the
+  model's clients and the test's own recurring ones), and recurrence passes with seeds 1 to 9. The bench's
+  own runs use seed 1.
 - Four mutants of each draw survive at both levels, with no margin to the bar; the survivors are listed
   with their reasons in the sign-off reports.
 - tsi_port is about 41,000 cells against a plan of about 24,000, even at the smallest client count in range;

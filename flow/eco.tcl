@@ -180,7 +180,17 @@ if {$eco_step eq "repair"} {
   set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
   flow_layer_adjustments
   set_dont_use $dont_use_cells
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  # The delay cells (HB*xp67) are freed for hold repair. With them free from
+  # the start, slew repair and setup repair may use them as plain buffers:
+  # top 24's first round drove a 24.8 fF read-data wire of bank 0 with
+  # HB1xp67 (wire40899, 194 ps of slew at SS), and the path to
+  # bank_data[111] read -17.2 ps. ECO_DELAY_CELLS_HOLD_ONLY=1 frees them only
+  # for the hold repair; without it the stage runs as in the first rounds.
+  set delay_cells_hold_only [expr {[info exists ::env(ECO_DELAY_CELLS_HOLD_ONLY)] && \
+                                   $::env(ECO_DELAY_CELLS_HOLD_ONLY) eq "1"}]
+  if {!$delay_cells_hold_only} {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  }
 
   set block [ord::get_db_block]
   set repair_figures [dict create]
@@ -322,6 +332,11 @@ if {$eco_step eq "repair"} {
   if {[info exists eco_hold_margin_ps]} {
     set hold_margin_ps $eco_hold_margin_ps
   }
+  # A later round may set its own hold margin, for a database whose hold is
+  # already met at both corners
+  if {[info exists ::env(ECO_HOLD_MARGIN_PS)] && $::env(ECO_HOLD_MARGIN_PS) ne ""} {
+    set hold_margin_ps $::env(ECO_HOLD_MARGIN_PS)
+  }
   set margins [dict create \
     setup_margin_ps $setup_margin_ps \
     hold_margin_ps  $hold_margin_ps \
@@ -365,6 +380,9 @@ if {$eco_step eq "repair"} {
     flow_shift_overlay
     set_propagated_clock [all_clocks]
 
+    if {$delay_cells_hold_only} {
+      unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    }
     utl::teeStringBegin
     repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -repair_tns 100 \
       -max_buffer_percent 20 -verbose

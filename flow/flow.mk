@@ -150,6 +150,9 @@ $(BUILD_DIR)/eco.odb: flow/eco.tcl $(SETTINGS) $(SDC) $(BUILD_DIR)/route.odb $(P
 # can be followed by one that only routes their nets again, from its failed
 # database (ECO_ROUTE_ONLY=1 ECO_ROUTE_MARKER_NETS=1, with ECO_ROUND_DIR,
 # ECO_ROUND_DB and ECO_ROUND_MARKERS naming the new folder and the old files).
+# ECO_HOLD_MARGIN_PS sets a round's hold margin, and ECO_DELAY_CELLS_HOLD_ONLY=1
+# keeps the delay cells (HB*xp67) out of its slew and setup repair (top 24's
+# second round, after the first had driven a read-data wire with HB1xp67).
 # ECO_HOLD_LOADS lists load pins whose paths flat timing (make flat-timing)
 # reads short of hold while the partition's views read them met; the round
 # gives each a delay cell of its own (ECO_HOLD_CELL, HB1xp67 by default).

@@ -173,3 +173,73 @@ The commands of rounds 2 and 3, after the first round's ``make gds``:
 
 (with ``-o`` on the partition's views and on route.odb, whose files are
 older than the copies).
+
+5 Top 24's sign-off
+===================
+
+``signoff run signoff/tsi_top.toml -j 12 --record`` against port 15's final
+views and sign-off folder ended **SIGNOFF FAIL**: 26 checks passed (among
+them slack, corners, clocks, sdc, constrained, exceptions, lvs, ir, power,
+levels, bench, coverage, mutants and gatesim), and three failed:
+
+- routing: 13 Corner_Spacing faults, 5 on M2 and 8 on M3, most of them
+  between bank 0's register-file read-data nets and net41714 near (54 to
+  57, 206 to 217) um, one net of round 2's held route that round 3 routed
+  again; the router counted none of them (the same kind as top 22's two).
+  The check took 3,961 s.
+- drc: the deck's M2.S.6 and M3.S.6 (corner-to-corner spacing, 5 each) at
+  the same places, on 496 of 2,479 windows.
+- electrical: 31 pins over the slew limit of 0.32 ns at SS, worst
+  u_request_crossbar.request_addr[29]'s D at 0.414 ns, and 24 at TT and FF,
+  worst the clock-gate clones' SE pins of banks 0 and 1 at 0.39 to 0.40 ns.
+  Top 19's whole run had passed this check; which of this round's stages
+  left these pins over was not read.
+
+Figures of the run: setup +8.6 ps, hold +5.7 ps, 52,028 timed endpoints,
+power 1,019.6 mW, wire 1,201,500 um. runs/signoff.csv holds them
+(``--record``). runs/fifteenth_round_excerpts.txt holds the failing items.
+
+6 Own checks on port 15 with top 24
+===================================
+
+``make own-checks THREADS=3``, while the sign-off ran:
+
+=====================================  =======================================
+Check                                  Result
+=====================================  =======================================
+flat timing, func and shift, SS, FF    func setup at SS -3.9 ps (one endpoint,
+                                       cfg_wdata[24] into u_port7 through the
+                                       partition's hold cell hold7990,
+                                       HB4xp67 at 205 ps); hold +17.7 ps at SS
+                                       and +1.4 ps at FF; shift met
+Gray buses, SS and FF                  128 buses; 137.3 ps and 53.7 ps spread
+                                       at SS; 66.9 and 26.5 ps at FF
+clock trees                            core_clk 689.7 ps insertion and
+                                       106.4 ps skew at SS (both over), 434.5
+                                       and 64.6 ps at FF; lane clocks worst
+                                       168.3 ps and 24.4 ps at SS (met)
+IR drop at TT                          tsi_port 3.044% VDD, 2.933% VSS at one
+                                       spot near (139.5, 27.3) um (share
+                                       1.0%); tsi_top 1.038% and 0.835%
+                                       (share 1.5%, met)
+channels, scan select, four-state,     pass
+SLVT share
+scan shift on the final netlists       both levels exit 1 after the chain
+                                       count, with no message read yet
+=====================================  =======================================
+
+Each miss is in signoff/pending. The partition's IR spot is new: port 11
+read 0.525% in the same check, and sign-off's ir check on port 15 read
+0.606%; the grid there (M5 straps 5.4 um apart with their vias down to the
+rails) looked regular in the database; the cause was not found.
+
+7 What stays open
+=================
+
+- Top 24 is not signed off: the corner-spacing faults of the held ECO
+  routes (next: route the nets of the 13 faults again with ECO_ROUTE_NETS,
+  or avoid held routes at the top and route every net again after the
+  repair) and the 31 slew pins.
+- Flat setup -3.9 ps on the configuration bus into u_port7; the IR spot of
+  port 15; the scan shift runs; core_clk insertion (R14) and skew at SS.
+- Issues 23, 27 and 32 stay open until both levels pass on the present RTL.

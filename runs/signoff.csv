@@ -16,16 +16,16 @@ tsi_port,timed_endpoints,51330
 tsi_port,wire_length_um,339796
 tsi_top,bench_line_words_per_kcycle,873.5
 tsi_top,bench_lost_words,0
-tsi_top,cell_area_um2,7453.08
+tsi_top,cell_area_um2,7617.35
 tsi_top,core_area_um2,242108
 tsi_top,die_area_um2,244329
-tsi_top,excepted_endpoints,7947
+tsi_top,excepted_endpoints,7954
 tsi_top,exceptions,11
-tsi_top,hold_slack_ns,0.008172
+tsi_top,hold_slack_ns,0.005671
 tsi_top,max_delays_ns,0.8
 tsi_top,period_ns,1
-tsi_top,power_mw,1022.52
-tsi_top,setup_slack_ns,0.004494
-tsi_top,synth_cells,28627
-tsi_top,timed_endpoints,52002
-tsi_top,wire_length_um,1.21485e+06
+tsi_top,power_mw,1019.57
+tsi_top,setup_slack_ns,0.00864
+tsi_top,synth_cells,28473
+tsi_top,timed_endpoints,52028
+tsi_top,wire_length_um,1.20147e+06

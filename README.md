@@ -10,8 +10,9 @@ which every egress port maps clients from any bank back onto its own lanes.
 
 ![tsi_top 22 after finish, the RTL of fb25962 on port 14's views (not of the present RTL)](runs/tsi_top22_route.png)
 
-**Status: the partition of the present RTL is signed off (port 15, SIGNOFF PASS); the top is not: no
-top of the present RTL is routed.** The last SIGNOFF PASS of the top is of the RTL of d774725 (top 19 on port
+**Status: the partition of the present RTL is signed off (port 15, SIGNOFF PASS); the top is not: top 24,
+routed and repaired on port 15's views, ended SIGNOFF FAIL on routing, drc and electrical (run record
+"Closure, twelfth round").** The last SIGNOFF PASS of the top is of the RTL of d774725 (top 19 on port
 11). Seven faults of the RTL were repaired since, each with a test of the project's testbench that failed
 before the repair and passes after it: the mapper sent words that the writer had already overwritten,
 because it judged a lap by a write pointer older than its margin (test lap); the pace trim hunted over its
@@ -36,9 +37,14 @@ The present RTL's layouts (run record "Closure, eleventh round"; the earlier dat
   again (0 markers), finish setup +7.9 ps at SS and hold +2.4 ps. Its whole sign-off, `signoff run
   signoff/tsi_port.toml -j 8 --record`, ended **SIGNOFF PASS** with 28 checks: setup +7.9 ps, hold +3.3 ps,
   IR drop 0.606%, mutants 26 of 30 and 17 of 20, gatesim with every bench run at gate level.
-- **Top 24** is the top's flow from synthesis (28,473 cells) on port 15's early views, run through the
-  global route only: no overflow, setup -60.7 ps and joined hold -16.4 ps after repair. Its detailed route,
-  the ECO stage against port 15's final views and the sign-off were not run.
+- **Top 24** is the top's flow from synthesis (28,473 cells), placed and routed on port 15's early views
+  (detailed route 0 markers in 49 minutes at twelve threads), then repaired on port 15's final views: ECO
+  round 1 (803 hold buffers, every net routed again) left setup -17.2 ps; round 2 (ECO_HOLD_MARGIN_PS=2,
+  ECO_DELAY_CELLS_HOLD_ONLY=1, held route) and round 3 (the nets of round 2's 2 markers routed again) ended
+  at 0 router markers; finish setup +8.6 ps, hold +3.0 ps. Its whole sign-off, `signoff run
+  signoff/tsi_top.toml -j 12 --record`, ended **SIGNOFF FAIL**: 26 checks passed, and routing (13
+  corner-spacing faults on M2 and M3 beside the held routes, which the router does not count), drc (M2.S.6
+  and M3.S.6 at the same places) and electrical (31 pins over the 0.32 ns slew limit at SS) failed.
 
 The clock trees are built as structures at both levels, with clock gates cloned to leaf level and each
 node padded by measured arrival after every legalisation, the clock leaf nets on the default routing rule
@@ -76,7 +82,7 @@ Each figure names the run that made it (see `runs/runs.rst`).
 | core_clk after routing: setup at SS, hold at FF | >= 0 | tsi_port +7.9 ps and +3.3 ps (port 15 in its sign-off slack check; finish +7.9 ps and +2.4 ps); the top of the present RTL is not routed (top 24 after global route: -60.7 ps and -16.4 ps joined); on the RTL of fb25962, top 22 on port 14's views +1.8 ps and +4.3 ps at finish, flat with port 14 +13.6 ps at SS and +0.7 ps at FF | sign-off slack of port 15 (eleventh round); top 24's route log; top 22 (tenth round, section 7) |
 | Detailed routing, DRC, LVS | no marker, deck and LVS clean | port 15: 0 router markers, sign-off routing, drc (39 of 192 windows sampled) and lvs pass; no top of the present RTL is routed (top 22, RTL of fb25962: routing failed on 2 corner-spacing faults on M3 beside held metal) | port 15 whole run (eleventh round); top 22 whole run (tenth round) |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (port 15, the present RTL) | `signoff run signoff/tsi_port.toml -j 8 --record` on port 15 (eleventh round) |
-| Top sign-off | SIGNOFF PASS | not signed off: no top of the present RTL is routed (top 24 stops at the global route); top 19 at d774725: SIGNOFF PASS, 29 checks | top 24 (eleventh round) |
+| Top sign-off | SIGNOFF PASS | not signed off: top 24 SIGNOFF FAIL (routing, drc, electrical; 26 checks passed); top 19 at d774725: SIGNOFF PASS, 29 checks | top 24's whole run (twelfth round) |
 
 Figures that rest on the register files' typical-only timing view are estimates.
 
@@ -141,7 +147,11 @@ Each own check has a `-case` target that runs it on a bad input and expects it t
 
 Every miss of a sign-off or own check is listed in `signoff/pending` with its figure. The main ones are:
 
-- The top of the present RTL is not laid out past the global route (top 24, run record "Closure, eleventh
+- Top 24 (twelfth round) failed sign-off on routing, drc and electrical; the own checks with port 15 miss
+  flat setup at SS by 3.9 ps (configuration bus into u_port7), IR drop of the partition at one spot (3.04%,
+  cause not found; sign-off's ir check reads 0.606%), and both scan shift runs exit without a count; all
+  are in `signoff/pending` and runs/fifteenth_round.rst. Before that round: the top of the present RTL was
+  not laid out past the global route (top 24, run record "Closure, eleventh
   round", section 5: no overflow, setup -60.7 ps and joined hold -16.4 ps after repair, on port 15's
   clock-tree views). Its detailed route (about two hours at twelve threads on earlier tops), the ECO stage
   against port 15's final views and the whole sign-off are next; so are the own checks on port 15 with it

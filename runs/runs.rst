@@ -113,6 +113,11 @@ tsi_port 15 (508f9b0)          sign-off      +7.9      0          +3.3          
 tsi_top 24 (508f9b0)           placement     +3.6      0                                   port 15's placement views
 tsi_top 24 (508f9b0)           clock tree    +1.3      0          +9.4                     5,860 hold buffers; port 15's tree views
 tsi_top 24 (508f9b0)           global route  -60.7     -477.5     -16.4  0                 after repair (functional setup; hold joined)
+tsi_top 24 (508f9b0)           detail                                              0       (seven passes, 49 min, 12 threads)
+tsi_top 24 (493aeb1)           ECO           -17.2     -22.3      +5.6             0       round 1 on port 15's final views, 803 hold buffers
+tsi_top 24 (493aeb1)           ECO           +8.6      0          +5.7             0       rounds 2 and 3, held route
+tsi_top 24 (493aeb1)           finish        +8.6      0          +3.0             0       (joined session)
+tsi_top 24 (2b69d14)           sign-off      +8.6      0          +5.7             13      SIGNOFF FAIL: routing, drc, electrical
 =============================  ============  ========  =========  =====  ========  ======  =======================
 
 Runs 5 are the second round of the first full pass (second_pass.rst), run 6
@@ -311,3 +316,7 @@ round: a client started while its source writes, and port 15"): the flow
 of 508f9b0 with the mapper of issue 32, laid out again because the earlier
 databases did not survive on the build machine; top 24 stops at the global
 route.
+
+Top 24's detailed route, ECO rounds, finish and sign-off are the twelfth round (run record "Closure,
+twelfth round: top 24 against port 15's views"); its sign-off's DRC column gives the routing check's
+corner-spacing faults, which the router did not count.

@@ -233,7 +233,29 @@ read 0.525% in the same check, and sign-off's ir check on port 15 read
 0.606%; the grid there (M5 straps 5.4 um apart with their vias down to the
 rails) looked regular in the database; the cause was not found.
 
-7 What stays open
+7 Top 25: the faults' nets routed again
+=======================================
+
+Top 25 is top 24 with a fourth ECO round that routes the 18 nets of the
+13 corner-spacing faults again with every other net held
+(``ECO_ROUTE_ONLY=1 ECO_ROUTE_NETS="..."``, the nets listed in the sign-off
+run's routing/violations.txt, same margins as round 3): 18 nets in 196 s,
+0 router markers, every slack unchanged; finish setup +8.6 ps, hold
++3.0 ps, GDS 231 cells with no error. ``signoff run signoff/tsi_top.toml
+-j 12 --only routing,drc,electrical --out build/signoff/top25_check``:
+
+- electrical: the same 31 pins at SS and 24 at TT and FF as top 24. At
+  SS, 21 of them are the SE pins of the banks' output clock-gate clones
+  (u_out_gate.u_icg_clone*), 3 request_addr and 1 request_client register
+  inputs of the request crossbar, 2 of the bridge's answer words and 2
+  bank_data registers. The ECO stage's slew repair found only 17 pins over
+  in round 2 and logged that it had no estimated parasitics and used wire
+  load models, so it does not see the routed slews; that is the likely
+  reason these pins stay over, not yet confirmed.
+- routing and drc: still running when this record was committed; the
+  closing note of the round gives their result if they ended in time.
+
+8 What stays open
 =================
 
 - Top 24 is not signed off: the corner-spacing faults of the held ECO

@@ -252,16 +252,25 @@ run's routing/violations.txt, same margins as round 3): 18 nets in 196 s,
   in round 2 and logged that it had no estimated parasitics and used wire
   load models, so it does not see the routed slews; that is the likely
   reason these pins stay over, not yet confirmed.
-- routing and drc: still running when this record was committed; the
-  closing note of the round gives their result if they ended in time.
+- routing: 9 corner-spacing faults (3 on M2, 6 on M3; top 24 had 13),
+  all within (53 to 57, 206 to 217) um beside bank 0's register-file
+  read-data nets, 6 of them with net41714 again (a net of round 2's slew
+  repair), the others between read-data nets and nets that were not
+  routed again. The check took 1,927 s. The drc check had not ended when
+  this section was written.
+
+A held route in that crowded corner moves the faults rather than removing
+them. The next round should route every net again after its repair (the
+top's own setting, eco_route_scope all), with the slew repair run on
+parasitics it can see, so that neither held metal nor unseen slews remain.
 
 8 What stays open
 =================
 
-- Top 24 is not signed off: the corner-spacing faults of the held ECO
-  routes (next: route the nets of the 13 faults again with ECO_ROUTE_NETS,
-  or avoid held routes at the top and route every net again after the
-  repair) and the 31 slew pins.
+- Top 24 and top 25 are not signed off: the corner-spacing faults of the
+  held ECO routes (top 25 still has 9; next: one ECO round that routes
+  every net again after the repair) and the 31 slew pins (next: the ECO
+  stage's slew repair on parasitics that it can see).
 - Flat setup -3.9 ps on the configuration bus into u_port7; the IR spot of
   port 15; the scan shift runs; core_clk insertion (R14) and skew at SS.
 - Issues 23, 27 and 32 stay open until both levels pass on the present RTL.

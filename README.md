@@ -44,7 +44,9 @@ The present RTL's layouts (run record "Closure, eleventh round"; the earlier dat
   at 0 router markers; finish setup +8.6 ps, hold +3.0 ps. Its whole sign-off, `signoff run
   signoff/tsi_top.toml -j 12 --record`, ended **SIGNOFF FAIL**: 26 checks passed, and routing (13
   corner-spacing faults on M2 and M3 beside the held routes, which the router does not count), drc (M2.S.6
-  and M3.S.6 at the same places) and electrical (31 pins over the 0.32 ns slew limit at SS) failed.
+  and M3.S.6 at the same places) and electrical (31 pins over the 0.32 ns slew limit at SS) failed. Top 25 routed the 18 nets of those faults
+  again with every other net held: 9 faults stay in the same corner by bank 0, and the same 31 slew pins
+  (`signoff --only routing,drc,electrical`, run record section 7).
 
 The clock trees are built as structures at both levels, with clock gates cloned to leaf level and each
 node padded by measured arrival after every legalisation, the clock leaf nets on the default routing rule
